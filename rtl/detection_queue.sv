@@ -1,0 +1,100 @@
+// Four-entry detection queue with sequence numbers and a loss counter.
+module detection_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // accepted record
+  input  logic        record_valid,
+  input  logic [6:0]  record_bin,
+  input  logic [7:0]  record_phase,
+  input  logic [24:0] record_stat,
+  input  logic [15:0] record_noise,
+
+  // detection port
+  output logic        det_valid,
+  output logic [63:0] det_data,
+  input  logic        det_ready,
+
+  output logic [31:0] cnt_lost
+);
+
+  logic [7:0]       sequence_number;
+  logic [3:0]       entry_valid;
+  logic [3:0][63:0] entry_data;
+  logic             pop;
+  logic [3:0]       kept_valid;
+  logic [3:0][63:0] kept_data;
+  logic             lost;
+  logic             store;
+  logic [63:0]      record;
+
+  // The head entry is the port register, so the queue shifts towards it on a pop.
+  assign pop = entry_valid[0] && det_ready;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (pop) begin
+        kept_valid[i] = i < 3 ? entry_valid[(i + 1) % 4] : 1'b0;
+        kept_data[i]  = entry_data[(i + 1) % 4];
+      end else begin
+        kept_valid[i] = entry_valid[i];
+        kept_data[i]  = entry_data[i];
+      end
+    end
+  end
+
+  assign lost   = record_valid && kept_valid[3];
+  assign store  = record_valid && !kept_valid[3];
+  assign record = {sequence_number, record_bin, record_phase, record_stat, record_noise};
+
+  // ENTRIES
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        entry_valid[i] <= kept_valid[i] || (store && (i == 0 || kept_valid[(i + 3) % 4]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_data <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (store && !kept_valid[i] && (i == 0 || kept_valid[(i + 3) % 4])) begin
+          entry_data[i] <= record;
+        end else begin
+          entry_data[i] <= kept_data[i];
+        end
+      end
+    end
+  end
+
+  assign det_valid = entry_valid[0];
+  assign det_data  = entry_data[0];
+
+  // SEQUENCE AND LOSS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_number <= '0;
+      cnt_lost        <= '0;
+    end else begin
+      if (record_valid) begin
+        sequence_number <= sequence_number + 8'd1;
+      end
+      if (clear) begin
+        cnt_lost <= '0;
+      end else if (lost) begin
+        cnt_lost <= cnt_lost + 32'd1;
+      end
+    end
+  end
+
+  // QUEUE CHECKS
+  entries_packed : assert property (@(posedge clk) disable iff (!rst_n) entry_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
+  no_overflow    : assert property (@(posedge clk) disable iff (!rst_n) !(record_valid && entry_valid == 4'b1111 && !pop && !lost));
+
+endmodule
