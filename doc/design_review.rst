@@ -1,0 +1,232 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show, each with its failing
+case. A second review worked cases through the specification that followed
+in the same way. Each finding
+is listed below with its failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+
+Covers are named as the bench runs them (``workload``, ``nnc1``, ``late``,
+``fraction_strong``, ``spur_multitile``, ``verify_dismiss``,
+``backpressure``, ``control``, ``resets``) or as the flow runs them. No
+cover has been run yet, so every one is marked planned.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - R1
+     - With ``N_nc = 4`` a crossing at phase 249 in the last pass of dwell
+       ``g`` reached the compare after dwell ``g + 1`` had started. The
+       noise update then took ``g + 1``'s one-pass statistics as complete,
+       cut the noise entries to 5/8 and raised the false-alarm rate about
+       650 times. With ``N_nc = 1`` a pass started during a pending outcome
+       raised a second candidate for the accepted cell.
+     - critical
+     - Each pass's assignment is fixed at its first replay read, and a late
+       decision applies one pass later. A search dwell cut short is
+       abandoned and searched again from its first pass. Candidates come
+       only from the last pass of a completed search dwell.
+     - ``late`` and ``nnc1`` (crossings at phases 224 to 255 with ``N_nc``
+       of 4 and 1, exactly one record, unchanged noise entries for the
+       abandoned group, search order against the model). Planned.
+   * - R2
+     - A signal between phases 100 and 101 crossed in both cells. Cell 100
+       was accepted, cell 101 of a verification pass then found the Tong
+       unit idle, and a second record followed for the same signal.
+     - major
+     - The pass mode travels in the cell stream, and verification cells
+       never raise a candidate.
+     - ``fraction_strong`` (a signal at a fractional code phase gives one
+       record). Planned.
+   * - R3
+     - The banks swapped while the last slot's 32 cells were still in their
+       read-modify-write. Phases 224 to 255 were written as a first pass and
+       never compared, or their bank met the noise update in one cycle.
+     - major
+     - Bank select, group, mode and flags travel with each slot's dumps, and
+       the banks swap only after the last write-back of a dwell.
+     - ``late`` (every statistic of phases 224 to 255 against the model with
+       ``N_nc`` of 2 or more), and an RTL assertion that no bank gets a noise
+       read and a read-modify-write in one cycle, active in every run.
+       Planned.
+   * - R4
+     - The throughput figure counted completed statistics, so at
+       ``N_nc = 4`` the workload would print 256 although 1,024 cells are
+       tested each block.
+     - minor
+     - ``cells_per_block`` counts statistic updates per block period, as the
+       specification defines it in section Throughput.
+     - ``workload`` at ``N_nc = 4`` and ``nnc1`` both print 1,024.
+       Planned.
+   * - R5
+     - Bin, phase, a 32-bit statistic and a 16-bit noise entry took 63 of
+       the record's 64 bits, so two records lost in a row went unseen.
+     - minor
+     - An 8-bit sequence number, with the statistic narrowed to
+       ``stat >> 7`` (Interface and behaviour, section Detections).
+     - ``backpressure`` (lost records, the gap in sequence numbers and the
+       LOST counter). Planned.
+   * - R6
+     - Writing STOP did not stop a running engine, because control came only
+       with a configuration set, which the engine takes only while stopped.
+       Counter clears could not reach it either.
+     - critical
+     - START, STOP and CLEAR are command bits of every transfer, which the
+       ``clk`` side captures at any time. A STOP lets the current pass
+       finish. The level crossing first proposed for control was replaced by
+       this in the second review (S5).
+     - ``control`` (stop during a search and a verification dwell,
+       reconfigure, restart, and CLEAR while running). Planned.
+   * - R7
+     - A synchronizer on ``hresetn`` kept the slave in reset for two more
+       edges, so a transfer in the first cycle after release got OKAY and
+       wrote nothing.
+     - major
+     - The slave uses ``hresetn`` directly, because the fabric releases it
+       synchronously. Recovery and removal are timed.
+     - ``resets`` (a write and a read in the first cycle after ``hresetn``
+       rises). Planned.
+   * - R8
+     - After ``rst_n`` alone the configuration depended on the parity of
+       earlier commits, and a write right after a commit could be captured
+       half done.
+     - major
+     - Staging and held sets, a four-phase transfer captured on the rising
+       request, wait states on writes while a transfer is in flight, and a
+       reload requested by the engine after ``rst_n`` (S6).
+     - ``resets`` (``rst_n`` alone after one and after two commits,
+       ``hresetn`` alone while running) and ``control`` (a commit followed
+       at once by a write). Planned.
+   * - R9
+     - Registers at the tile edge on ``scan_en``, ``test_mode`` and the
+       reset raised the tile's shift enable a cycle late and put the reset
+       on a chain, so shifting cleared the tile.
+     - major
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are
+       not registered at the tile edge.
+     - Scan shift simulation through all 20 top chains. Planned.
+   * - R10
+     - A preload of 31 chips left taps 32 to 39 undefined at 40 correlators,
+       so phases 32 to 39 differed from the model and between gate-level
+       starts.
+     - minor
+     - After every START the top shifts a whole code period into the delay
+       lines, so every tap holds a defined chip at any correlator count.
+     - ``workload`` (the first pass after START against the model),
+       repeated by sign-off's gate-level runs from random and all-ones
+       starts. Planned.
+   * - R11
+     - All correlators dump at the slot's end into one energy pipeline that
+       takes a cell every two cycles, so correlator 31 entered 62 cycles late
+       and the loop measured 72 cycles from the slot's end.
+     - critical
+     - No change to the design. The 14 cycles count from the dump leaving
+       its hold register, and the wait for the common pipeline is
+       contention. Removing it needs about eight energy lanes and eight
+       read-modify-writes a cycle per tile, which two single-port SRAMs
+       cannot give, and staggered dumps fail because the correlators share
+       the code taps. The specification states this reading in section Dwell
+       decision loop.
+     - An RTL assertion that the loop takes at most 14 cycles, active in
+       every run. ``late`` reads LATENCY and checks 79 cycles at 32
+       correlators. Planned.
+   * - R12
+     - The sample SRAMs' supplies are vertical Metal4 shapes under a Metal1
+       to Metal4 blockage, and the top's grid of TopMetal2, TopMetal1 and
+       Metal1 rails reached none of them.
+     - major
+     - Horizontal Metal5 stripes over both sample SRAMs, joined to
+       TopMetal1, and no SRAM turned 90 degrees.
+     - CI floorplan check (no unconnected supply at the top), sign-off grid
+       and macros checks. Planned.
+   * - R13
+     - At 52% the tile's 330,000 um2 of cells and 127,104 um2 of SRAM left
+       88,000 um2 for halos, against 133,000 um2 for 40 um halos on every
+       side.
+     - minor
+     - Halos of 20 um on sides that face logic, SRAMs flush with the core
+       edge, a 5 um core margin, and a stated definition of the measured
+       utilization (specification, section Partitions and floorplan).
+     - CI floorplan check of the tile at 52% at global placement. Planned.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - S1
+     - The noise entry is formed from ``N_nc``-pass statistics, while a
+       verification statistic holds ``N_v`` passes. With ``N_v = 1`` and
+       ``N_nc = 4`` a single factor set the verification threshold about
+       four times too high, so true candidates were dismissed.
+     - major
+     - A separate factor, ALPHA.verify, chosen by the pass mode that travels
+       with the cell stream (Interface and behaviour, section Threshold).
+     - ``verify_dismiss``, ``fraction_strong``. Planned.
+   * - S2
+     - A persistent crossing early in a group became the candidate at every
+       sweep and was dismissed each time, and the search then moved to the
+       next group. Later cells of that group were never candidates.
+     - major
+     - After a decision the group is searched again with every cell at or
+       before the decided one barred. The search moves on when a dwell of
+       that group raises no candidate.
+     - ``spur_multitile``, ``verify_dismiss``. Planned.
+   * - S3
+     - The energy of two 18-bit sums takes up to 36 bits, so a strong
+       signal wrapped the 32-bit statistic to a small value and was missed. The noise entry had
+       no stated scale against the statistic, so the threshold was not
+       defined.
+     - critical
+     - Energy shifted right by 6, a saturating 32-bit statistic, a noise
+       entry in units of 16 statistic LSBs and an unsigned 4.4 factor, whose
+       product is exact in statistic units.
+     - ``fraction_strong``. Planned.
+   * - S4
+     - The port budgets had no clock reference. Counted from the clock pin,
+       with about 4.3 ns of insertion, the earliest sample change came about
+       4.3 ns before the capturing edge, and hold repair would have to delay
+       every input by as much.
+     - major
+     - Budgets count from the mean clock arrival at the engine's port
+       registers (sign-off's ``at_mean_arrival`` in the constraints). The
+       outside registers are balanced to the same insertion, and the
+       Integration notes state their window.
+     - Sign-off timing, sdc and clocks checks. Planned.
+   * - S5
+     - The run level crossed from the ``hclk`` register file, so a fabric
+       reset alone stopped the engine.
+     - major
+     - The run state is on ``clk`` and only ``rst_n`` resets it. START and
+       STOP are commands carried by the acknowledged transfer, so a slave in
+       reset sends none.
+     - ``resets`` (``hresetn`` alone while running) and ``control``.
+       Planned.
+   * - S6
+     - The reload after ``rst_n`` could capture the held set while a COMMIT
+       on ``hclk`` was changing it.
+     - major
+     - The reload is a handshake requested by the engine, and commits wait
+       until it ends. The payload register is loaded at transfer start and
+       has no reset.
+     - ``resets`` (a COMMIT in the first cycle after ``rst_n`` is
+       released). Planned.

@@ -1,0 +1,506 @@
+Acquisition engine specification
+================================
+
+The engine searches the code-phase and Doppler grid of a TT&C downlink for
+the ground receiver. Samples from the down-converter are stored a block at a
+time in a ping-pong buffer and replayed eight times per block period to four
+identical correlator tiles. Each tile removes one Doppler bin with its own
+carrier NCO and correlates the replayed samples against a window of code
+phases. The squared dumps are accumulated over several blocks into cell
+statistics, compared with an adaptive CFAR threshold, and confirmed by a Tong
+multiple-dwell test before a detection record leaves for the tracking loops.
+
+We build it in IHP SG13G2 for 140 MHz on ``clk`` (7.14 ns). Configuration and
+status use a 32-bit AHB-Lite slave on ``hclk`` (100 MHz, asynchronous to
+``clk``). The tile ``acq_tile`` is hardened once and placed four times
+(``u_tile0`` to ``u_tile3``) under the top level ``acq_top``. Ports,
+registers and the exact arithmetic are specified in Interface and behaviour
+and are not repeated here.
+
+Size
+----
+
+The number of correlators per tile (``CORRELATORS``, written ``C`` below)
+sets the size. We plan 32, and trial synthesis may move it anywhere from 24
+to 40. A replay then tests ``4 C`` hypotheses, 128 at 32 correlators, and
+eight replays test 1,024 cells per block period.
+
+The figures below are estimates made before synthesis. Trial synthesis
+replaces them.
+
+================== ============== ============== ==========================
+Item               Tile           Top            Engine
+================== ============== ============== ==========================
+Cells              18,000         12,000         84,000 placed,
+                                                 30,000 unique
+Cell area          330,000 um2    220,000 um2    1,540,000 um2
+SRAMs              3              2              14
+SRAM area          127,104 um2    56,254 um2     564,670 um2
+================== ============== ============== ==========================
+
+The top's cell area assumes the tile's mean of 18.3 um2 per cell.
+
+Operation
+---------
+
+Normal operation runs as follows.
+
+- **Blocks and replays.** A block is 256 samples of 8-bit I and Q, one code
+  period. Samples arrive at most one every 8 cycles, so a block takes at
+  least 2,048 cycles to fill. While one sample SRAM fills, the other is
+  replayed. A replay, or slot, reads the 256 samples at one per cycle and
+  broadcasts them to the four tiles. The eight slots of a block run back to
+  back, so a block's replay takes exactly 2,048 cycles and ends before the
+  next block is complete.
+- **Search.** Tile ``t`` works on Doppler bin ``4 g + t`` of bin group ``g``.
+  In each slot a tile tests ``C`` consecutive code phases from a code base. A
+  pass covers the 256 phases of one group once, which at 32 correlators is
+  the eight slots of one block. A search dwell is ``N_nc`` passes of the same
+  group on new blocks, accumulated non-coherently. Every visit of a cell must
+  use a different block, so above 32 correlators a pass is padded to eight
+  slots and the idle slots are clock gated. Below 32 a pass takes
+  ``ceil(256 / C)`` slots and runs on across block boundaries. Correlators whose phase falls
+  past 255 are masked.
+- **Code and carrier.** The Gold generator reloads its two 18-bit LFSRs at
+  the start of every slot, and each slot reads the sample buffer from a
+  rotated start address (the code base). The code stream and the tiles' delay
+  lines therefore run on across slot boundaries. The carrier must stay
+  continuous in sample index, so the NCO steps its phase back by 256 times
+  its frequency word where the rotated address wraps from 255 to 0. After
+  every START the top shifts one whole code period into the delay lines
+  before the first pass.
+- **Statistics.** At the end of a slot each correlator's sums are copied to
+  its hold register and the accumulators restart. A dump moves one hold
+  register into the tile's energy pipeline every two cycles, because the
+  accumulating statistics SRAM is single-port and needs a read and a write
+  per cell. The first pass of a dwell writes the energy and later passes add
+  to it. The two statistics SRAMs alternate by dwell. One accumulates the
+  current dwell while the other holds the completed dwell for the noise
+  update.
+- **Context with the dumps.** Each slot's dumps carry their own bank select,
+  bin group, pass mode and first and last flags, because the last slot of a
+  pass is still draining when the next pass starts. The banks swap roles, and
+  the noise update starts, only after the last write-back of a dwell.
+- **Noise floor and threshold.** Each tile keeps one 16-bit noise entry per
+  bin group and code region (eight regions of 32 phases). After each
+  completed search dwell a background pass forms the censored mean of each
+  region and averages it into the entry. In the last pass of a dwell every
+  final statistic streams to the top with its region's entry, and the top
+  compares it with ``alpha`` times the entry. Search and verification use
+  separate factors, because a verification statistic holds ``N_v`` passes
+  while the entry was formed from ``N_nc``. The scaling of energy, statistic,
+  entry and factor keeps the product exact and the statistic from wrapping
+  (Interface and behaviour, section Signal processing).
+- **Tong verification.** Only the last pass of a completed search dwell
+  raises a candidate, and only while the Tong unit is idle. The counter
+  starts at ``B``. Verification dwells of ``N_v`` passes then run on the
+  candidate's bin group, so each tile keeps its own bins and noise entries.
+  Each verification dwell steps the counter up or down. At ``A`` a detection
+  record is queued, and at zero the candidate is dismissed. Verification
+  passes never raise a candidate and never update the noise floor.
+- **After a decision.** The candidate's group is searched again from its
+  first pass, with every cell at or before the decided cell barred from
+  candidacy. The search moves on to the next group after a dwell of that
+  group raises no candidate. A persistent crossing therefore cannot hide the
+  cells after it.
+- **Detections.** A 64-bit record enters a four-entry queue that drains on
+  ``det_valid && det_ready``. Backpressure never stalls the replays. A record
+  that finds the queue full is lost and counted, and its sequence number is
+  still used, so the gap shows downstream.
+
+Two cases need care at pass boundaries. The sequencer fixes each pass's
+assignment (mode, group, first and last pass) at the pass's first replay read,
+from the Tong state at that moment. A decision from the last active slot of a
+pass arrives after the next pass has started, so it applies one pass later
+(see `Dwell decision loop`_). A search dwell cut short by verification is
+abandoned. Its bank is not handed to the noise update, and the group is
+searched again from its first pass. A verification pass that was started
+before the outcome was known runs out and is discarded.
+
+Control and configuration
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The configuration registers form a staging set on ``hclk``, and COMMIT copies
+it into a held set. Every command write starts a four-phase transfer to
+``clk`` that carries the held set and the START, STOP and CLEAR bits. The
+run state is kept on ``clk`` and only ``rst_n`` resets it, so a fabric reset
+cannot stop the engine. The engine applies a captured set only while it is stopped. A STOP lets
+the current pass finish, drops any candidate and leaves the engine stopped.
+The rules of the transfer, its wait states and the reload after ``rst_n`` are
+in Interface and behaviour, section Configuration transfer.
+
+Units
+-----
+
+===== ====================== =================================================
+Level Unit                   Function
+===== ====================== =================================================
+top   sample buffer          ping-pong writer, replay reader with rotated start
+                             address, overrun flag
+top   replay sequencer       slot, pass and dwell counters, search order and
+                             bar, verification assignment, broadcast registers
+top   Gold generator         two programmable 18-bit LFSRs, reloaded per slot
+top   CFAR threshold         ``alpha * noise`` for four cell streams
+top   Tong verifier          candidate register, counter, accept and dismiss,
+                             crossing and loss counters
+top   detection queue        four entries, valid/ready output
+top   AHB-Lite slave         register file on ``hclk``, staging and held sets,
+                             transfers to ``clk``, status snapshots
+tile  carrier NCO            phase accumulator with wrap correction, sine and
+                             cosine table, complex mixer
+tile  code delay line        ``C`` taps of the broadcast code chip
+tile  correlator bank        ``C`` complex accumulators with hold registers
+tile  energy and statistics  squares, read-modify-write of the statistics
+                             SRAMs, cell stream
+tile  noise floor            censored mean, noise SRAM, initialisation sweep
+===== ====================== =================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_256x16``,
+``sram_256x32``, ``clock_gate`` and ``sync_2ff``.
+
+Memories
+--------
+
+============== ====================================== ===== ======= ===============
+Memory         Macro                                  Level Count   Size, um
+============== ====================================== ===== ======= ===============
+sample buffer  ``RM_IHPSG13_1P_256x16_c2_bm_bist``    top   2       236.80 x 118.78
+statistics     ``RM_IHPSG13_1P_256x32_c2_bm_bist``    tile  2 each  416.64 x 118.78
+noise floor    ``RM_IHPSG13_1P_256x16_c2_bm_bist``    tile  1 each  236.80 x 118.78
+============== ====================================== ===== ======= ===============
+
+Every SRAM is single-port, and its accesses are scheduled so that no two
+meet in one cycle.
+
+- Sample buffer. The bank that fills is written at most once every 8 cycles,
+  and the other bank is read every cycle of a replay.
+- Statistics. The accumulating bank is read and written on alternate cycles,
+  one cell every two cycles, which is 64 of the slot's 256 cycles at 32
+  correlators. The held bank is read only by the noise update.
+- Noise floor. The last pass of a dwell reads one entry per region, and the
+  noise update writes one entry per region.
+
+Every SRAM output is registered before any logic, because clock to output
+is 5.1 to 5.4 ns at the slow corner. The BIST ports are tied off and
+``A_DLY`` is tied high, as the datasheet asks. No SRAM is cleared by reset.
+The first pass of a dwell writes its statistics instead of adding, and every
+START writes all 256 noise entries before the first pass.
+
+Clocks, resets and modes
+------------------------
+
+========= ============ ========================= =============================
+Mode      ``clk``      ``hclk``                  Case analysis
+========= ============ ========================= =============================
+``func``  7.14 ns      10.0 ns, asynchronous     ``scan_en = 0``,
+                                                 ``test_mode = 0``
+``shift`` 40 ns        40 ns, asynchronous       ``scan_en = 1``,
+                                                 ``test_mode = 1``
+========= ============ ========================= =============================
+
+Setup uncertainty is 0.2 ns on ``clk`` and 0.3 ns on ``hclk``, and hold
+uncertainty is 50 ps, in both modes. Setup is closed at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold at the slow and fast corners. The tiles
+have ``clk`` only, and ``hclk`` ends in the top's AHB slave.
+
+Crossings
+^^^^^^^^^
+
+These signals cross between the clocks.
+
+- Configuration and commands go from ``hclk`` to ``clk`` as a four-phase
+  transfer. The payload register is loaded when the transfer starts and has
+  no reset, so that an ``hresetn`` during a transfer cannot change data that
+  the ``clk`` side is capturing.
+- After ``rst_n`` the engine's request for its configuration goes to
+  ``hclk``, and the slave answers with such a transfer.
+- Status and counters go from ``clk`` to ``hclk`` by the same kind of
+  handshake, running continuously.
+- The engine's reset state reaches ``hclk`` as a level, so that the slave
+  abandons a transfer that the engine cannot acknowledge.
+
+Each request, acknowledge and level passes a ``sync_2ff``. The data paths of
+the handshakes are bounded by ``set_max_delay`` of one ``clk`` period, with the
+hold check removed.
+
+Resets
+^^^^^^
+
+``rst_n`` is asserted asynchronously and released through a ``sync_2ff`` on
+``clk``, which is bypassed while ``test_mode`` is high. The tiles get the
+synchronized reset from the top. The fabric releases ``hresetn`` synchronously
+to ``hclk``, as AHB-Lite requires, so the slave uses it directly and its
+recovery and removal are timed. A synchronizer there would hold the slave in
+reset for two more edges and lose a transfer in the first cycle.
+
+Each reset can be asserted alone. Two rules of the design make that safe.
+The run state is on ``clk`` and only ``rst_n`` resets it, so a fabric reset
+leaves the engine running. After ``rst_n`` the engine itself requests its
+configuration, and commits wait until that reload ends. What each reset
+alone does at the ports is given in Interface and behaviour, section Reset
+behaviour.
+
+Partitions and floorplan
+------------------------
+
+The tile is hardened once and placed four times. The tiles sit in two pairs
+with a column of top logic between them, and plain channels of 40 um separate
+the north and south tiles of each pair.
+
+::
+
+  +--------------------------------------------------------------+
+  | NW tile (MY)          |  AHB slave    |   NE tile (R0)        |
+  |                       |  sample SRAMs |                       |
+  |== west channel 40 um ==  CFAR, Tong   == east channel 40 um ==|
+  | samples in ->         |  sequencer    |       -> detections   |
+  | SW tile (R180)        |  clock tap    |   SE tile (MX)        |
+  |                       |  scan pins    |                       |
+  +clk-----------------------------------------------------------+
+
+- The tile's pins are on the master's west edge, so every placed tile faces
+  the column. The tile's clock pin is at the master's south-west corner, so
+  the four clock pins lie next to the centre of the die.
+- Samples enter mid-height on the west edge and run through the west channel
+  to the column. Detections leave through the east channel to mid-height on
+  the east edge. The AHB-Lite pins are on the north edge of the column, and
+  ``scan_*``, ``test_mode`` and ``rst_n`` on its south edge, with ``rst_n``
+  at the west end next to ``clk``. The clock pin is at the south-west corner.
+
+Tile
+^^^^
+
+The SRAMs lie along the tile's north, south and east edges, away from the pin
+edge, with their signal pins facing the logic. The statistics SRAMs sit in
+the north-east corner (R0) and the south-east corner (MX, so that its pins
+face north). The noise SRAM sits at mid-height on the east edge (R0). No SRAM
+is turned 90 degrees, so their vertical Metal4 supply pins cross horizontal
+Metal5 stripes. The correlator bank sits near the pin edge, the energy and
+statistics logic between the statistics SRAMs, and the noise-floor logic
+beside the noise SRAM.
+
+Each SRAM is flush with the core edge on its outer side and has a 20 um halo
+on each side that faces logic. The core margin is 5 um. Utilization is the
+standard-cell area (taps and fill excluded) over the core area less the
+macros and their halos, measured at global placement with the scan flops in.
+The target is 52% with the tile at most 1.4:1. Our own floorplan check
+reports this figure and holds it within 1.5 points of 52%, and sign-off's
+``utilisation_pct``, which counts the macros, stands beside it.
+
+======================================= ==============
+Tile area at the estimate               um2
+======================================= ==============
+standard cells                          330,000
+free area for them at 52%               634,615
+SRAMs (2 x 49,488 + 28,127)             127,104
+halos of the two corner SRAMs           22,217
+halos of the noise SRAM                 12,648
+core area                               796,584
+tile at 1.4:1 with a 5 um margin        about 1,068 x 763 um
+======================================= ==============
+
+The halo figures are 20 um bands along the sides that face logic and their
+corners. The noise SRAM faces logic on three sides, the corner SRAMs on two.
+
+We round the core to the placement grid at 2,190 sites by 199 rows, which is
+1,051.20 by 752.22 um, and the tile to 1,061.20 by 762.22 um (1.39:1). The
+core is 0.7% smaller than the table's, so the estimate places at 52.5%.
+Trial synthesis replaces the estimate, and at RTL freeze the outline is sized
+again by the same table.
+
+The tile has 201 pins (189 functional, 12 of clock, reset and test), which
+take a pitch of about 3.8 um along the 762 um west edge.
+
+Top
+^^^
+
+The top's height is two tile heights, the 40 um channel and a 20 um margin
+at each edge. The 2:1 outline then fixes the width, and the column takes what
+is left. Landscape tiles at the 1.4:1 limit give the smallest top, because
+the tile's height sets the top's height and the 2:1 ratio scales the rest.
+
+================ ========================================== ==============
+Top              Arithmetic                                 um
+================ ========================================== ==============
+height           20 + 762.22 + 40 + 762.22 + 20             1,604.44
+width            2 x 1,604.44                               3,208.88
+column width     3,208.88 - 2 x 20 - 2 x 1,061.20           1,046.48
+================ ========================================== ==============
+
+The column is mostly empty. Its estimated 220,000 um2 of cells and two
+sample SRAMs fill about 17% of it. The outline is fixed at RTL freeze.
+
+Routing layers
+^^^^^^^^^^^^^^
+
+The tile routes signals on Metal1 to Metal5, with its grid on Metal5 and
+TopMetal1. The top routes signals on Metal1 to TopMetal1, with TopMetal2 for
+power.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner pin, next to the chip's clock
+generator. A buffered trunk runs up the west margin and through the west
+channel to a tap at the centre of the column. From the tap four matched
+branches reach the tile clock pins, and a local tree feeds the top's flops
+and sample SRAMs.
+
+======================================= ===================================
+Segment                                 Budget at the slow corner
+======================================= ===================================
+corner pin to centre tap                2.0 ns
+centre tap to the four tile clock pins  0.5 ns
+tile clock pin to tile flops            1.8 ns
+corner pin to any flop                  4.3 ns, against a cap of 5.1 ns
+======================================= ===================================
+
+- The top's flops are balanced to the arrival at the tile flops, and the
+  skew over every flop of the engine is at most 0.7 ns. Flat timing across
+  the two levels shows it.
+- The port budgets count from the mean clock arrival at the engine's port
+  registers, planned at about 4.3 ns after the corner pin. The outside
+  registers are balanced to the same insertion, and the Integration notes
+  give the window they must keep.
+- SRAM clock pins are fed about 0.6 ns ahead of their flops, and skew is
+  counted at flops only. The early clock buys read time and cuts hold repair
+  on SRAM inputs, whose hold reaches 1.4 ns at the slow corner.
+- Clock buffers and inverters come from a restricted list of drives, and
+  every clock net keeps the kit's fanout limit of 8. Delay cells are used
+  only by hold repair.
+- ``hclk`` enters on the north edge and has a local tree in the AHB slave.
+  The AHB budgets count from its mean arrival at the slave's port registers.
+
+In ``shift`` mode the same trees run at 40 ns, and ``scan_en`` gets a buffer
+tree of its own.
+
+Power grid
+----------
+
+- Tile. Metal1 rails joined by via stacks to TopMetal1 straps, which are the
+  tile's supply pins. Horizontal Metal5 stripes over each SRAM cross its
+  Metal4 supply pins and join the TopMetal1 straps.
+- Top. TopMetal2 straps over the whole die, joined to the tiles' TopMetal1
+  pins, with TopMetal1 straps and Metal1 rails in the column and channels.
+  Horizontal Metal5 stripes cross the sample SRAMs' Metal4 supply pins,
+  including the ``VDDARRAY!`` band, and join the TopMetal1 straps.
+
+The static drop at a tile's cells is the top's drop to the tile's supply pins
+plus the tile's own drop from them, so the 3% limit per rail is split
+between the levels.
+
+============ ===================================== ==========================
+Level        Drop measured                         Limit per rail
+============ ===================================== ==========================
+tile         tile supply pins to tile cells        1.5% (18 mV at 1.2 V)
+top          top supply straps to tile pins and    1.5% (18 mV at 1.2 V)
+             top cells
+engine       sum of both                           3%
+============ ===================================== ==========================
+
+Scan and clock gating
+---------------------
+
+Every flop is on a chain, and each chain holds one clock domain. No chain ends
+on a synchronizer's first stage. Scan ports are declared in the RTL, with the
+outputs tied low until the chains are stitched.
+
+============ ========== ====================================================
+Level        Chains     Content
+============ ========== ====================================================
+tile         0 to 3     tile flops, ``clk``
+top          0 to 15    tile ``t`` chain ``c`` is top chain ``4 t + c``
+top          16 to 18   the top's ``clk`` flops
+top          19         the top's ``hclk`` flops
+============ ========== ====================================================
+
+The tile's ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and scan ports are
+not registered at its edge. A register there would raise the shift enable a
+cycle late and put the reset on a chain.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with the test
+enable on ``scan_en``. They gate the correlator bank in idle slots and while
+stopped, the energy pipeline outside the dump window, the noise update and
+the register file.
+
+Throughput
+----------
+
+``cells_per_block`` is the number of cell tests per block period (2,048
+cycles) over all four tiles, in steady state. A cell test is one statistic
+update, whether it starts, adds to or completes a statistic, and in any pass
+mode. The figure is therefore the same for every dwell length. Counting
+completed statistics instead would give 256 at ``N_nc = 4`` although 1,024
+cells are tested each block. ``replays_per_block`` is the number of slots per
+block period.
+
+The figure follows from the correlator count as ``4 min(256, 8 C)``.
+
+=============== =================== ===================
+``C``           cells_per_block     replays_per_block
+=============== =================== ===================
+24              768                 8
+32 (planned)    1,024               8
+40              1,024               8
+=============== =================== ===================
+
+The sustained workload feeds one sample every 8 cycles and prints
+``FIGURE cells_per_block N`` and ``FIGURE replays_per_block N``. The limits
+ask for 1,024 and 8. They are restated at RTL freeze if the correlator count
+moves from 32. The UPDATES, REPLAYS and BLOCKS counters count the same events.
+
+Dwell decision loop
+-------------------
+
+The loop runs from the last correlator dump of a dwell in any tile, through
+energy, accumulation and the noise read, to the top's threshold compare and
+Tong update, and then to the new assignment loaded in all four tiles. It must
+take no more than 14 cycles without contention, and the candidate's compare
+and counter update stay in one cycle.
+
+We count the 14 cycles from the cycle in which the dump leaves its hold
+register. All correlators dump at the end of a slot, and they share one energy
+pipeline and one single-port statistics SRAM per tile, so dump ``j`` leaves
+``2 j`` cycles after dump 0. That wait is contention for the pipeline and not
+depth of the loop. Removing it would take about eight energy lanes and eight
+read-modify-writes a cycle per tile, which two single-port SRAMs cannot give.
+Staggered dumps do not help either, because the correlators share the code
+taps.
+
+===== ====================================================== =====
+Cycle Stage                                                  Where
+===== ====================================================== =====
+0     dump register into the energy pipeline                 tile
+1     squares, first stage, statistics read started          tile
+2     squares, second stage, SRAM output registered, noise   tile
+      read started
+3     energy added to the statistic, noise registered        tile
+4     write-back, cell stream output register                tile
+5     top input register                                     top
+6     ``alpha * noise`` registered                           top
+7     compare and Tong counter update                        top
+8     assignment register                                    top
+9     tile input register                                    tile
+10    assignment loaded, used from the next pass             tile
+===== ====================================================== =====
+
+The loop takes 10 cycles and leaves four spare. The four cell streams run in
+lockstep, so the top compares all four in each cycle. Contention at the top
+means that two or more tiles cross in the same cycle, and the lowest tile
+index is then taken first.
+
+Counted from a slot's last replay read, the sample needs two cycles to reach
+the tile's ports and five more to reach dump 0. The decision on correlator
+``j`` can therefore be taken up by a pass whose first replay read comes
+``7 + 2 j + 10`` cycles later. For the slot's last cell that is 79 cycles at
+32 correlators and 95 at 40. An assertion in the RTL checks the loop depth
+in every run, and the bench reads the worst case from the LATENCY register.
+
+RTL freeze status
+-----------------
+
+The RTL is not frozen. The correlator count stands at the planned 32, and the
+sizes, areas and clock budgets above are estimates until trial synthesis
+replaces them. The outline is fixed at RTL freeze, when the tile is sized to
+place at 52%. The setup margins of placement, clock tree synthesis and global
+routing are set from the first runs of the flow and recorded with them.
