@@ -8,18 +8,19 @@ that verification needs are given here once.
 Clocks, resets and modes
 ------------------------
 
-========== ========================================== =========================
-Name       Function                                   Notes
-========== ========================================== =========================
-``clk``    engine clock, 140 MHz (7.14 ns)            25 MHz in ``shift`` mode
-``hclk``   AHB-Lite fabric clock, 100 MHz (10 ns)     asynchronous to ``clk``
-``rst_n``  engine reset, active low                   asserted asynchronously,
+=========== ========================================= ===========================
+Name        Function                                  Notes
+=========== ========================================= ===========================
+``clk``     engine clock, 140 MHz (7.14 ns)           25 MHz in ``shift`` mode
+``hclk``    AHB-Lite fabric clock, 100 MHz (10 ns)    asynchronous to ``clk``,
+                                                      25 MHz in ``shift`` mode
+``rst_n``   engine reset, active low                  asserted asynchronously,
                                                       released through
                                                       ``sync_2ff`` on ``clk``
 ``hresetn`` fabric reset, active low                  released synchronously
                                                       by the fabric, used
                                                       directly
-========== ========================================== =========================
+=========== ========================================= ===========================
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and the scan chains shift on ``clk`` and ``hclk``. With ``test_mode``
@@ -28,33 +29,33 @@ high the ``rst_n`` synchronizer is bypassed.
 Ports
 -----
 
-================ ===== ====== ======= =========================================
-Port             Dir   Width  Clock   Function
-================ ===== ====== ======= =========================================
-``clk``          in    1              engine clock
-``rst_n``        in    1              engine reset
-``smp_valid``    in    1      clk     a sample is present
-``smp_data``     in    16     clk     [15:8] I, [7:0] Q, two's complement
-``det_valid``    out   1      clk     a detection record is present
-``det_data``     out   64     clk     the record at the head of the queue
-``det_ready``    in    1      clk     the tracking loops take the record
-``hclk``         in    1              fabric clock
-``hresetn``      in    1              fabric reset
-``ahb_hsel``     in    1      hclk    AHB-Lite slave select
-``ahb_haddr``    in    12     hclk    byte address
-``ahb_htrans``   in    2      hclk    transfer type
-``ahb_hwrite``   in    1      hclk    write
-``ahb_hsize``    in    3      hclk    transfer size
-``ahb_hwdata``   in    32     hclk    write data
-``ahb_hready``   in    1      hclk    bus ready
-``ahb_hreadyout`` out  1      hclk    slave ready
-``ahb_hresp``    out   1      hclk    always 0 (OKAY)
-``ahb_hrdata``   out   32     hclk    read data
-``scan_en``      in    1              scan shift enable
-``test_mode``    in    1              test mode
-``scan_in``      in    20             scan chain inputs
-``scan_out``     out   20             scan chain outputs
-================ ===== ====== ======= =========================================
+================= ===== ====== ======= ========================================
+Port              Dir   Width  Clock   Function
+================= ===== ====== ======= ========================================
+``clk``           in    1              engine clock
+``rst_n``         in    1              engine reset
+``smp_valid``     in    1      clk     a sample is present
+``smp_data``      in    16     clk     [15:8] I, [7:0] Q, two's complement
+``det_valid``     out   1      clk     a detection record is present
+``det_data``      out   64     clk     the record at the head of the queue
+``det_ready``     in    1      clk     the tracking loops take the record
+``hclk``          in    1              fabric clock
+``hresetn``       in    1              fabric reset
+``ahb_hsel``      in    1      hclk    AHB-Lite slave select
+``ahb_haddr``     in    12     hclk    byte address
+``ahb_htrans``    in    2      hclk    transfer type
+``ahb_hwrite``    in    1      hclk    write
+``ahb_hsize``     in    3      hclk    transfer size
+``ahb_hwdata``    in    32     hclk    write data
+``ahb_hready``    in    1      hclk    bus ready
+``ahb_hreadyout`` out   1      hclk    slave ready
+``ahb_hresp``     out   1      hclk    always 0 (OKAY)
+``ahb_hrdata``    out   32     hclk    read data
+``scan_en``       in    1              scan shift enable
+``test_mode``     in    1              test mode
+``scan_in``       in    20             scan chain inputs
+``scan_out``      out   20             scan chain outputs
+================= ===== ====== ======= ========================================
 
 Port budgets, counted from the mean clock arrival at the engine's own port
 registers:
@@ -76,8 +77,8 @@ Ports               Input     Output    Notes
 =================== ========= ========= =========================================
 
 The outside registers of the down-converter and the tracking loops are
-taken to be clocked at the same mean arrival as ours. The integration notes
-give the arrival window that the neighbouring blocks must keep.
+taken to be clocked at the same mean arrival as ours, within 0.3 ns. Any
+larger offset is counted in the neighbour's share of the budget.
 
 Reset behaviour
 ---------------
@@ -195,7 +196,8 @@ Threshold
 Dwells and the Tong test
 ------------------------
 
-- A search dwell is ``N_nc`` passes on one bin group, each on a new block.
+- A search dwell is ``N_nc`` passes on one bin group, each on a new block
+  (at ``C`` of 32 or more, where a pass is one block).
   Groups run from 0 to ``GROUPS - 1`` and wrap.
 - The cells of a dwell's last pass are compared in the order in which they
   are dumped: by phase, then by tile. Only a search dwell's last pass can
@@ -322,8 +324,9 @@ write) and the START, STOP and CLEAR bits.
   The payload is copied into its own register when the transfer starts and is
   stable until the acknowledge returns.
 - The engine applies the captured set at once if it is stopped, else when it
-  next stops, and then carries out the command bits. START while running and
-  STOP while stopped are ignored.
+  next stops. The command bits act at once. START while initialising,
+  running or stopping and STOP while stopped are ignored, and a write with
+  both START and STOP set is a STOP.
 - A write to a configuration register or to COMMAND while a transfer is in
   flight gets wait states until the transfer ends. While the engine is seen in
   reset (STATUS[3]) a transfer is abandoned, writes get no wait states, and a
@@ -356,7 +359,7 @@ statistics bank read by the noise update    never in the same cycle as a
 and by a read-modify-write                  read-modify-write of that bank
 noise entry read by a last pass and         the read sees the update of every
 written by the noise update                 earlier completed dwell
-START while a STOP is pending               ignored until stopped
+START while stopping                        ignored
 =========================================== ====================================
 
 Tile interface
