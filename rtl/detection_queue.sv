@@ -26,6 +26,7 @@ module detection_queue (
   logic [3:0]       kept_valid;
   logic [3:0][63:0] kept_data;
   logic             lost;
+  logic             lost_seen;
   logic             store;
   logic [63:0]      record;
 
@@ -77,17 +78,20 @@ module detection_queue (
   assign det_data  = entry_data[0];
 
   // SEQUENCE AND LOSS
+  // A loss is counted a cycle late to keep det_ready off the counter's carry chain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_number <= '0;
+      lost_seen       <= 1'b0;
       cnt_lost        <= '0;
     end else begin
+      lost_seen <= lost;
       if (record_valid) begin
         sequence_number <= sequence_number + 8'd1;
       end
       if (clear) begin
         cnt_lost <= '0;
-      end else if (lost) begin
+      end else if (lost_seen) begin
         cnt_lost <= cnt_lost + 32'd1;
       end
     end

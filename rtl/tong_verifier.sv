@@ -63,6 +63,11 @@ module tong_verifier (
   logic             dismiss;
   logic             dwell_end;
   logic             bar_release;
+  logic [2:0]       crossings_seen;
+  logic [2:0]       dropped_seen;
+  logic             raise_seen;
+  logic             accept_seen;
+  logic             dismiss_seen;
 
   // CROSSINGS
   for (genvar t = 0; t < 4; t++) begin : g_stream
@@ -161,6 +166,23 @@ module tong_verifier (
   end
 
   // COUNTERS
+  // Events are counted a cycle late to keep the counters' carry chains off the compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossings_seen <= '0;
+      dropped_seen   <= '0;
+      raise_seen     <= 1'b0;
+      accept_seen    <= 1'b0;
+      dismiss_seen   <= 1'b0;
+    end else begin
+      crossings_seen <= crossing_count;
+      dropped_seen   <= dropped_count;
+      raise_seen     <= raise;
+      accept_seen    <= accept;
+      dismiss_seen   <= dismiss;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cnt_crossings  <= '0;
@@ -175,11 +197,11 @@ module tong_verifier (
       cnt_accepts    <= '0;
       cnt_dismisses  <= '0;
     end else begin
-      cnt_crossings  <= cnt_crossings + 32'(crossing_count);
-      cnt_dropped    <= cnt_dropped + 32'(dropped_count);
-      cnt_candidates <= cnt_candidates + 32'(raise);
-      cnt_accepts    <= cnt_accepts + 32'(accept);
-      cnt_dismisses  <= cnt_dismisses + 32'(dismiss);
+      cnt_crossings  <= cnt_crossings + 32'(crossings_seen);
+      cnt_dropped    <= cnt_dropped + 32'(dropped_seen);
+      cnt_candidates <= cnt_candidates + 32'(raise_seen);
+      cnt_accepts    <= cnt_accepts + 32'(accept_seen);
+      cnt_dismisses  <= cnt_dismisses + 32'(dismiss_seen);
     end
   end
 
