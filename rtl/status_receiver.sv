@@ -11,9 +11,9 @@ module status_receiver #(
   output logic [WIDTH-1:0] data_out
 );
 
-  // This side has no reset, so the copies go on through hresetn and a read in
-  // the first cycle after it sees a fresh snapshot. Its state settles within
-  // three hclk cycles of the engine reset, which clears the copy.
+  // This side has no reset, so copies go on through hresetn and a read in the
+  // first cycle after it sees a fresh snapshot. The handshake settles within
+  // three hclk cycles of power-up, while the engine reset holds the copy at 0.
   logic request_sync;
   logic request_seen;
   logic copy;
