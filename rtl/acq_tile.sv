@@ -5,8 +5,10 @@ module acq_tile #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        test_mode,
   input  logic [3:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out,
 
   input  logic [1:0]  tile_id,
@@ -42,11 +44,6 @@ module acq_tile #(
 
   // Scan ports are connected when the chains are stitched.
   assign scan_out = '0;
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [4:0] unused_test;
-  assign unused_test = {test_mode, scan_in};
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // INPUT REGISTERS
   logic        in_valid;
@@ -184,6 +181,8 @@ module acq_tile #(
   // CARRIER AND CODE
   logic signed [9:0]     mixed_i;
   logic signed [9:0]     mixed_q;
+  logic signed [9:0]     negated_i;
+  logic signed [9:0]     negated_q;
   logic [CORRELATORS-1:0] taps;
 
   carrier_nco u_nco (
@@ -198,7 +197,9 @@ module acq_tile #(
     .sample_i   (in_i),
     .sample_q   (in_q),
     .mixed_i    (mixed_i),
-    .mixed_q    (mixed_q)
+    .mixed_q    (mixed_q),
+    .negated_i  (negated_i),
+    .negated_q  (negated_q)
   );
 
   code_delay_line #(.CORRELATORS(CORRELATORS)) u_code (
@@ -284,6 +285,8 @@ module acq_tile #(
     .taps       (taps),
     .mixed_i    (mixed_i),
     .mixed_q    (mixed_q),
+    .negated_i  (negated_i),
+    .negated_q  (negated_q),
     .select     (dump_index),
     .dump_i     (dump_i),
     .dump_q     (dump_q)

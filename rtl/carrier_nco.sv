@@ -11,7 +11,9 @@ module carrier_nco (
   input  logic signed [7:0] sample_i,
   input  logic signed [7:0] sample_q,
   output logic signed [9:0] mixed_i,
-  output logic signed [9:0] mixed_q
+  output logic signed [9:0] mixed_q,
+  output logic signed [9:0] negated_i,
+  output logic signed [9:0] negated_q
 );
 
   // QUARTER-WAVE TABLE
@@ -147,9 +149,18 @@ module carrier_nco (
   end
 
   // MIXER SUMS
+  logic signed [9:0] sum_i;
+  logic signed [9:0] sum_q;
+
+  assign sum_i = 10'((17'(i_cos) + 17'(q_sin)) >>> 7);
+  assign sum_q = 10'((17'(q_cos) - 17'(i_sin)) >>> 7);
+
+  // Both signs are registered so that the correlators only select.
   always_ff @(posedge clk) begin
-    mixed_i <= 10'((17'(i_cos) + 17'(q_sin)) >>> 7);
-    mixed_q <= 10'((17'(q_cos) - 17'(i_sin)) >>> 7);
+    mixed_i <= sum_i;
+    mixed_q <= sum_q;
+    negated_i <= -sum_i;
+    negated_q <= -sum_q;
   end
 
 endmodule

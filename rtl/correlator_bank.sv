@@ -10,6 +10,8 @@ module correlator_bank #(
   input  logic [CORRELATORS-1:0] taps,
   input  logic signed [9:0]      mixed_i,
   input  logic signed [9:0]      mixed_q,
+  input  logic signed [9:0]      negated_i,
+  input  logic signed [9:0]      negated_q,
   input  logic [5:0]             select,
   output logic signed [17:0]     dump_i,
   output logic signed [17:0]     dump_q
@@ -41,8 +43,8 @@ module correlator_bank #(
 
   assign plus_i = 18'(mixed_i);
   assign plus_q = 18'(mixed_q);
-  assign minus_i = -plus_i;
-  assign minus_q = -plus_q;
+  assign minus_i = 18'(negated_i);
+  assign minus_q = 18'(negated_q);
 
   // ACCUMULATORS
   logic [CORRELATORS-1:0][17:0] sum_i;

@@ -52,8 +52,16 @@ module energy_stats (
   clock_gate u_e4_gate (.clk(clk), .enable(e3_valid), .test_enable(scan_en), .gated_clk(e4_clk));
 
   // VALID PIPELINE
-  logic wb_valid;
-  logic wb_dwell_end;
+  logic        wb_valid;
+  logic        wb_dwell_end;
+  logic [29:0] e3_energy;
+  logic [7:0]  e3_phase;
+  logic        e3_cell_last;
+  logic        e3_bank;
+  logic [4:0]  e3_group;
+  logic        e3_mode;
+  logic        e3_first;
+  logic        e3_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,14 +141,6 @@ module energy_stats (
 
   // LOOP CYCLE 2: SQUARES, SECOND HALF
   logic [35:0] sum_of_squares;
-  logic [29:0] e3_energy;
-  logic [7:0]  e3_phase;
-  logic        e3_cell_last;
-  logic        e3_bank;
-  logic [4:0]  e3_group;
-  logic        e3_mode;
-  logic        e3_first;
-  logic        e3_last;
 
   assign sum_of_squares = ({e2_high_i, 18'd0} + {7'd0, e2_cross_i, 10'd0} + {18'd0, e2_low_i})
                         + ({e2_high_q, 18'd0} + {7'd0, e2_cross_q, 10'd0} + {18'd0, e2_low_q});
@@ -271,6 +271,9 @@ module energy_stats (
   assign held_data = held_bank ? bank_data_1 : bank_data_0;
 
   dump_to_cell_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    cell_update == $past(dump_issue, 4));
+    $past(dump_issue, 4) |-> cell_update);
+
+  cell_from_dump: assert property (@(posedge clk) disable iff (!rst_n)
+    cell_update |-> $past(dump_issue, 4));
 
 endmodule
