@@ -1,0 +1,98 @@
+include tools/flow.mk
+
+BUILD = build
+PLATFORM_DIR = $(BUILD)/platform/ihp-sg13g2
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+
+TILE = $(BUILD)/acq_tile
+TILE_SDC = constraints/acq_tile.sdc
+TILE_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath flow/acq_tile/config.mk) SDC_FILE=$(abspath $(TILE_SDC))
+TILE_RESULTS = $(TILE)/flow/results/ihp-sg13g2/acq_tile/base
+TILE_FAULT = tests/faults/acq_tile_floorplan.tcl
+
+.PHONY: all platform tile-synth tile-global-place tile-place tile-abstract tile-equivalence tile-check tile-check-fault ci-flow FORCE
+
+all: tile-place tile-abstract
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so that a step is redone
+# for a changed input and never for a newer date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# TECHNOLOGY
+platform:
+	@flow/make_platform.sh $(PLATFORM_DIR)
+
+# TILE SYNTHESIS
+tile-synth: $(TILE)/synth/acq_tile.v
+
+$(TILE)/synth.sha256: platform FORCE
+	$(call stamp,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+
+$(TILE)/synth/acq_tile.v: export RTL_FILES := $(RTL_FILES)
+$(TILE)/synth/acq_tile.v: export SDC_FILE = $(TILE_SDC)
+$(TILE)/synth/acq_tile.v: export SYNTH_LIB_FILES = $(SLOW_LIBS)
+$(TILE)/synth/acq_tile.v: export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+$(TILE)/synth/acq_tile.v: export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+$(TILE)/synth/acq_tile.v: export ADDITIONAL_LEFS = $(MACRO_LEFS)
+$(TILE)/synth/acq_tile.v: export SYNTH_DONT_USE = $(file < $(PLATFORM_DIR)/dont_use.txt) sg13g2_sdfrbp*
+$(TILE)/synth/acq_tile.v: $(TILE)/synth.sha256
+	$(call synthesize,acq_tile,$(TILE)/synth)
+
+# TILE FLOOR PLAN AND PLACEMENT
+tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
+
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+$(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk flow/scripts/*.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
+	rm -rf $(TILE)/flow
+	$(TILE_FLOW) 3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_FLOW) place
+
+# TILE ABSTRACT
+# Each corner's timing view is written in a session of its own.
+tile-abstract: $(TILE)/abstract/acq_tile.lef
+
+$(TILE)/abstract/acq_tile.lef: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	for corner in slow fast; do \
+	  $(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(TILE_RESULTS)/acq_tile_$$corner.lib $(@D)/; \
+	done
+	cp $(TILE_RESULTS)/acq_tile.lef $@
+
+# TILE CHECKS
+tile-equivalence: $(TILE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(TILE)/equivalence
+	DB=$(TILE_RESULTS)/3_3_place_gp.odb NETLIST=$(TILE)/equivalence/placed.v \
+	$(PNR) flow/scripts/write_netlist.tcl > $(TILE)/equivalence/write.log
+	$(call equivalence,acq_tile,$(TILE)/equivalence/run,$(TILE)/equivalence/placed.v,$(RTL_FILES),$(TILE)/synth/stages,$(SLOW_LIBS))
+
+tile-check: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_FLOW) vars > /dev/null
+	DB=$< FLOW_VARS=$(TILE)/flow/objects/ihp-sg13g2/acq_tile/base/vars.tcl \
+	$(PNR) scripts/check_floorplan.tcl
+
+tile-check-fault: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_FLOW) vars > /dev/null
+	DB=$< FLOW_VARS=$(TILE)/flow/objects/ihp-sg13g2/acq_tile/base/vars.tcl FAULT=$(TILE_FAULT) \
+	  $(PNR) scripts/check_floorplan.tcl > $(TILE)/check_fault.log 2>&1 || true
+	grep FAIL $(TILE)/check_fault.log
+	grep -q "floor-plan checks failed" $(TILE)/check_fault.log
+
+# CONTINUOUS INTEGRATION
+ci-flow: tile-equivalence tile-check tile-check-fault

@@ -1,0 +1,47 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD := $(ROOT)/build
+SCRIPTS := $(ROOT)/flow/scripts
+
+export DESIGN_NAME = acq_tile
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(BUILD)/platform/ihp-sg13g2
+export WORK_HOME = $(BUILD)/acq_tile/flow
+export SYNTH_NETLIST_FILES = $(BUILD)/acq_tile/synth/acq_tile.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(ROOT)/constraints/acq_tile.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Core of 2422 sites by 221 rows (1162.56 x 835.38 um), die 1.383:1.
+export DIE_AREA = 0 0 1173.12 847.94
+export CORE_AREA = 5.28 7.56 1167.84 842.94
+export MACRO_HALO = 20
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(SCRIPTS)/rows.tcl
+export PDN_TCL = $(SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACE
+export SCAN_CHAINS = 4
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
+export TNS_END_PERCENT = 100
+
+# CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1

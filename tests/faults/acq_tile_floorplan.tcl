@@ -1,0 +1,33 @@
+# A floor plan that breaks the rules in three places: the noise SRAM turned by 90 degrees,
+# one signal pin moved to the north edge, and the second link of chain 2 cut.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+foreach inst [$block getInsts] {
+  if { [string match *_256x16_* [[$inst getMaster] getName]] } {
+    set box [$inst getBBox]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R90
+    $inst setLocation [$box xMin] [$box yMin]
+  }
+}
+
+foreach bpin [[$block findBTerm cell_valid] getBPins] {
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  odb::dbBox_destroy $box
+  set x [expr { ([$die xMin] + [$die xMax]) / 2 }]
+  odb::dbBox_create $bpin $layer $x [expr { [$die yMax] - 400 }] [expr { $x + 400 }] [$die yMax]
+}
+
+set first [lindex [lmap iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] { $iterm getInst }] 0]
+foreach iterm [[[$first findITerm X] getNet] getITerms] {
+  if { [[$iterm getMTerm] getName] == "SCD" } {
+    set second [[[$iterm getInst] findITerm Q] getNet]
+    foreach load [$second getITerms] {
+      if { [[$load getMTerm] getName] == "SCD" } {
+        $load disconnect
+      }
+    }
+  }
+}
