@@ -16,7 +16,7 @@ Name        Function                                  Notes
                                                       25 MHz in ``shift`` mode
 ``rst_n``   engine reset, active low                  asserted asynchronously,
                                                       released through
-                                                      ``sync_2ff`` on ``clk``
+                                                      ``reset_sync`` on ``clk``
 ``hresetn`` fabric reset, active low                  released synchronously
                                                       by the fabric, used
                                                       directly
@@ -68,7 +68,8 @@ Ports               Input     Output    Notes
 ``det_data``
 ``det_ready``       0 / 3.2   \-        on ``clk``, the same budget as the
                                         detection outputs
-``ahb_*`` inputs    0 / 5.0   \-        on ``hclk``
+``ahb_*`` inputs,   0 / 5.0   \-        on ``hclk``
+``hresetn``
 ``ahb_*`` outputs   \-        0 / 4.5   on ``hclk``
 ``scan_in``,        0 / 10    0 / 10    ``shift`` mode only, on the shift clock
 ``scan_out``
@@ -188,7 +189,9 @@ Noise entry
 Threshold
    A cell crosses when ``stat > alpha * noise``, with the 8-bit factor
    ``alpha`` read as unsigned 4.4 fixed point and ``noise`` the cell's noise
-   entry. The product is exact and in statistic units. Search cells use
+   entry. The product of the 8-bit field value and the entry is exact and
+   already in statistic units, because the four fractional bits of ``alpha``
+   cancel the 16-LSB unit of the entry. Search cells use
    ALPHA.search and verification cells use ALPHA.verify, because a
    verification statistic holds ``N_v`` passes while the noise entry was
    formed from ``N_nc``.
@@ -203,8 +206,8 @@ Dwells and the Tong test
   are dumped: by phase, then by tile. Only a search dwell's last pass can
   raise a candidate.
 - A crossing becomes the candidate when the Tong unit is idle and the cell
-  is not barred (below). A crossing while the unit is busy is counted in
-  DROPPED. Every search crossing is counted in CROSSINGS.
+  is not barred (below). A crossing that is not barred while the unit is
+  busy is counted in DROPPED. Every search crossing is counted in CROSSINGS.
 - A candidate starts the counter at ``B``. Verification dwells of ``N_v``
   passes then run on the candidate's bin group. At the end of each, the
   candidate cell's statistic is compared using ALPHA.verify, and the counter
@@ -227,8 +230,9 @@ Dwells and the Tong test
   not handed to the noise update, and the group is searched again from its
   first pass later. A verification pass that was started before the outcome
   was known runs out and is discarded.
-- A stop lets the current pass finish, drops any candidate and leaves the
-  engine stopped. A START begins at group 0 with no bar and an idle Tong
+- A stop lets the current pass finish, drops any candidate at once and
+  leaves the engine stopped. Cells that reach the Tong unit while the engine
+  is stopping are not compared and not counted. A START begins at group 0 with no bar and an idle Tong
   unit.
 
 Dwell decision loop
@@ -256,7 +260,10 @@ Bits   Field  Content
 15:0   noise  the noise entry used in that compare
 ====== ====== ==================================================
 
-A record enters a four-entry queue in the cycle after its accept. ``det_valid``
+A record enters a four-entry queue in the cycle after its accept, so
+``det_valid`` can rise in cycle ``e + 17 + 2 j`` for correlator ``j`` of a
+slot whose last replay read is in cycle ``e``. A record that arrives while
+the queue is full and its head leaves in the same cycle is stored. ``det_valid``
 is high while the queue is not empty, with ``det_data`` at its head, and the
 head leaves on ``det_valid && det_ready``. A record that finds the queue full
 is lost and counted in LOST, and its sequence number is still used, so the
@@ -334,10 +341,21 @@ write) and the START, STOP and CLEAR bits.
 - After ``rst_n`` is released the engine requests its configuration. The
   slave then sends the held set with no command, and writes to COMMAND and to
   configuration registers wait until that transfer ends. This keeps a commit
-  from changing the held set while the engine captures it.
+  from changing the held set while the engine captures it. A COMMIT while the
+  engine is seen in reset still copies the staging set, so the reload carries
+  it. A command written in the few ``hclk`` cycles after ``rst_n`` is released,
+  while STATUS[3] still shows the reset, is discarded.
+- No transfer starts in the first 3 ``hclk`` cycles after ``hresetn`` or after
+  the engine is seen leaving reset, and writes to COMMAND or configuration
+  registers wait during that time.
+- Known limit: an ``rst_n`` pulse shorter than about two ``hclk`` cycles during
+  a transfer can let the engine capture that transfer, command included,
+  before the reload. The reload then sends the held set again.
 - Status and counters reach ``hclk`` by the same kind of handshake, running
   continuously. Every crossing has a ``sync_2ff`` on its request or level,
   and its data paths are bounded to one ``clk`` period.
+- Only bits [3:0] of COMMAND count, so a write of other bits alone starts no
+  transfer.
 
 Conflicts on one resource
 -------------------------
@@ -402,9 +420,16 @@ Port                Dir   Width  Function
 
 - ``asg_*`` is taken in the cycle that has ``bc_valid``, ``bc_slot_first``
   and ``bc_slot = 0``, and holds for the whole pass and its dumps.
-- The delay line holds ``c(256 - j)`` in tap ``j`` after the top has sent one
-  whole code period with ``bc_chip_valid`` high and ``bc_valid`` low. The top
-  does that after every START, before the first pass.
+- After every START and before the first pass, the top sends one whole code
+  period, ``c(0)`` to ``c(255)``, with ``bc_chip_valid`` high and ``bc_valid``
+  low. Correlator ``j`` uses the chip from ``j`` shifts earlier, so in every
+  slot it sees ``c((i - j) mod 256)`` from the first sample on. Only the last
+  ``C - 1`` chips of the preload matter.
+- ``bc_slot`` is read with ``bc_slot_first``. ``cell_last`` marks the last
+  unmasked cell of a slot, which in a pass's last active slot is phase 255.
+- A ``cfg_init`` during a noise update ends that update, and a dwell that
+  completes during the initialisation sweep does not update the noise
+  entries.
 - With the slot's last sample at the tile's ports in cycle ``t``, the cell of
   correlator ``j`` is at the ``cell_*`` ports in cycle ``t + 10 + 2 j``.
 - The noise entries are written within 300 cycles of ``cfg_init``. The top
