@@ -6,6 +6,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_COR
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
@@ -64,16 +66,14 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_FLOW) place
 
 # TILE ABSTRACT
-# Each corner's timing view is written in a session of its own.
 tile-abstract: $(TILE)/abstract/acq_tile.lef
 
 $(TILE)/abstract/acq_tile.lef: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(@D)
-	for corner in slow fast; do \
-	  $(TILE_FLOW) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(TILE_RESULTS)/acq_tile_$$corner.lib $(@D)/; \
-	done
-	cp $(TILE_RESULTS)/acq_tile.lef $@
+	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(FAST_LIBS)" \
+	  VIEW=$(@D)/acq_tile_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
+	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(SLOW_LIBS)" \
+	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
 
 # TILE CHECKS
 tile-equivalence: $(TILE_RESULTS)/3_3_place_gp.odb
