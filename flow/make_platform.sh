@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Writes build/platform/ihp-sg13g2 from the installed kit and the stock flow platform.
-# Files whose content did not change keep their dates, so that make redoes no stage for them.
 set -euo pipefail
 
 stock=$FLOW_HOME/platforms/ihp-sg13g2
@@ -68,6 +66,8 @@ include $(PLATFORM_DIR)/config.mk
 all: ; @echo $(DONT_USE_CELLS)
 MK
 
+# CONTENT STAMP AND COPY
+# Only files whose content changed are copied, so that the others keep their dates.
 (cd "$staging" && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum) > "$staging/SHA256SUMS"
 mkdir -p "$target"
 rsync -rc --delete "$staging"/ "$target"/

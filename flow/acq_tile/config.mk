@@ -45,3 +45,4 @@ export TNS_END_PERCENT = 100
 # CTS
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
+export POST_CTS_TCL = $(SCRIPTS)/cts.tcl

@@ -1,8 +1,7 @@
-# A floor plan that breaks the rules in three places: the noise SRAM turned by 90 degrees,
-# one signal pin moved to the north edge, and the second link of chain 2 cut.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
+# NOISE SRAM TURNED BY 90 DEGREES
 foreach inst [$block getInsts] {
   if { [string match *_256x16_* [[$inst getMaster] getName]] } {
     set box [$inst getBBox]
@@ -12,6 +11,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SIGNAL PIN ON THE NORTH EDGE
 foreach bpin [[$block findBTerm cell_valid] getBPins] {
   set box [lindex [$bpin getBoxes] 0]
   set layer [$box getTechLayer]
@@ -20,6 +20,7 @@ foreach bpin [[$block findBTerm cell_valid] getBPins] {
   odb::dbBox_create $bpin $layer $x [expr { [$die yMax] - 400 }] [expr { $x + 400 }] [$die yMax]
 }
 
+# SECOND LINK OF CHAIN 2 CUT
 set first [lindex [lmap iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] { $iterm getInst }] 0]
 foreach iterm [[[$first findITerm X] getNet] getITerms] {
   if { [[$iterm getMTerm] getName] == "SCD" } {
