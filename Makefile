@@ -56,7 +56,7 @@ tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
-	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk flow/scripts/*.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(filter-out flow/scripts/top_%,$(wildcard flow/scripts/*.tcl)) $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
 	rm -rf $(TILE)/flow
