@@ -96,3 +96,17 @@ tile-check-fault: $(TILE_RESULTS)/3_3_place_gp.odb
 
 # CONTINUOUS INTEGRATION
 ci-flow: tile-equivalence tile-check tile-check-fault
+
+# CONSTRAINTS BEFORE ROUTING
+# The sign-off command reads a DEF, not the router's database.
+$(TILE)/early/placed.def: $(TILE_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(@D)
+	DB=$< DEF=$@ $(PNR) flow/scripts/write_def.tcl > $(@D)/write.log
+
+tile-early: $(TILE)/early/placed.def
+	signoff run signoff/acq_tile.toml --early $< --out $(BUILD)/signoff/acq_tile.early
+
+.PHONY: tile-early ci
+
+ci:
+	tests/ci.sh

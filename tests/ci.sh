@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Landing checks, each a step that passes or fails; the last line counts them.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/${name}.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS ${name} ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures="${failures} ${name}"
+        echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# An early run's best verdict is PARTIAL, which exits 0 like a FAIL-free run does.
+early() {
+    "$@" && grep -q "^SIGNOFF PARTIAL" "$log"
+}
+
+# FUNCTION AND SPECIFICATION
+step tile-function signoff run signoff/acq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci-tile-function
+step top-function signoff run signoff/acq_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top-function
+
+# TILE FLOW THROUGH GLOBAL PLACEMENT
+step tile-global-place make tile-global-place
+step tile-equivalence make tile-equivalence
+step tile-floorplan-check make tile-check
+step tile-floorplan-fault make tile-check-fault
+
+# CONSTRAINTS BEFORE ROUTING
+step tile-early early make tile-early
+step top-early early make top-early
+
+echo "failed steps:${failures:- none}"
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
