@@ -95,7 +95,7 @@ module engine_control (
       start_pulse <= 1'b0;
       case (state)
         STATE_STOPPED: begin
-          if (cmd_start) begin
+          if (cmd_start && !cmd_stop) begin
             state       <= STATE_INITIALISING;
             start_pulse <= 1'b1;
           end
