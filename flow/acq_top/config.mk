@@ -1,0 +1,51 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BUILD := $(ROOT)/build
+SCRIPTS := $(ROOT)/flow/scripts
+TILE_ABSTRACT := $(BUILD)/acq_tile/abstract
+
+export DESIGN_NAME = acq_top
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(BUILD)/platform/ihp-sg13g2
+export WORK_HOME = $(BUILD)/acq_top/flow
+export SYNTH_NETLIST_FILES = $(BUILD)/acq_top/synth/acq_top.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(ROOT)/constraints/acq_top.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# MACROS
+# The tile comes as its abstract and one timing view a corner, written from the placed tile.
+SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_ABSTRACT)/acq_tile.lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_ABSTRACT)/acq_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_ABSTRACT)/acq_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Two tile heights, a 39.90 um channel and margins of 20.20 and 20.02 um give 1776 um, and the
+# 2:1 outline 3552 um. The column between the tile pairs is 1165.44 um wide.
+export DIE_AREA = 0 0 3552 1776
+export CORE_AREA = 2.88 9.24 3549.12 1766.94
+export TILE_MARGIN = 20
+export TILE_CHANNEL = 40
+export TILE_HALO = 2
+export SRAM_HALO = 20
+export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
+export TAPCELL_TCL = $(SCRIPTS)/top_rows.tcl
+export PDN_TCL = $(SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# PLACE
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
+export TNS_END_PERCENT = 100
+
+# CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
