@@ -24,14 +24,17 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Two tile heights, a 39.90 um channel and margins of 20.20 and 20.02 um give 1776 um, and the
-# 2:1 outline 3552 um. The column between the tile pairs is 1165.44 um wide.
+# 2:1 outline 3552 um. The column between the tile pairs is 1165.44 um wide. Core of 7388 sites
+# by 464 rows.
 export DIE_AREA = 0 0 3552 1776
-export CORE_AREA = 2.88 9.24 3549.12 1766.94
+export CORE_AREA = 2.88 11.34 3549.12 1765.26
 export TILE_MARGIN = 20
 export TILE_CHANNEL = 40
 export TILE_HALO = 2
 export SRAM_HALO = 20
-export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
+# The placer keeps cells TILE_HALO off every macro, so that the channels and margins keep their
+# rows. Blockages keep the SRAMs' wider halo.
+export MACRO_PLACE_HALO = $(TILE_HALO) $(TILE_HALO)
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL = $(SCRIPTS)/top_rows.tcl
 export PDN_TCL = $(SCRIPTS)/top_pdn.tcl
