@@ -14,6 +14,7 @@ export FLOW_SDC = $(SDC_FILE)
 
 # MACROS
 # The tile comes as its abstract and one timing view a corner, written from the placed tile.
+# It has no typical view, which the flow does not need with both corners named.
 SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_ABSTRACT)/acq_tile.lef
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
