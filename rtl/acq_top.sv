@@ -371,9 +371,9 @@ module acq_top #(
   );
 
   // TILES
-  acq_tile #(
-    .CORRELATORS (CORRELATORS)
-  ) u_tile0 (
+  // The tile is hardened once, so it is instantiated without a parameter override and its
+  // CORRELATORS default must equal the top's.
+  acq_tile u_tile0 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -408,9 +408,7 @@ module acq_top #(
     .cell_update    (cell_update[0])
   );
 
-  acq_tile #(
-    .CORRELATORS (CORRELATORS)
-  ) u_tile1 (
+  acq_tile u_tile1 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -445,9 +443,7 @@ module acq_top #(
     .cell_update    (cell_update[1])
   );
 
-  acq_tile #(
-    .CORRELATORS (CORRELATORS)
-  ) u_tile2 (
+  acq_tile u_tile2 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
@@ -482,9 +478,7 @@ module acq_top #(
     .cell_update    (cell_update[2])
   );
 
-  acq_tile #(
-    .CORRELATORS (CORRELATORS)
-  ) u_tile3 (
+  acq_tile u_tile3 (
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .scan_en        (scan_en),
