@@ -8,6 +8,8 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 
@@ -19,7 +21,7 @@ TILE_FAULT = tests/faults/acq_tile_floorplan.tcl
 
 .PHONY: all platform tile-synth tile-global-place tile-place tile-abstract tile-equivalence tile-check tile-check-fault ci-flow FORCE
 
-all: tile-place tile-abstract
+all: tile-place tile-abstract top-place
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the content of its inputs changes, so that a step is redone
@@ -72,6 +74,8 @@ $(TILE)/abstract/acq_tile.lef: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(@D)
 	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(FAST_LIBS)" \
 	  VIEW=$(@D)/acq_tile_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
+	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(TYP_LIBS)" \
+	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
 	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(SLOW_LIBS)" \
 	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
 
@@ -106,7 +110,17 @@ $(TILE)/early/placed.def: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-early: $(TILE)/early/placed.def
 	signoff run signoff/acq_tile.toml --early $< --out $(BUILD)/signoff/acq_tile.early
 
-.PHONY: tile-early ci
+# TOP
+include flow/acq_top/rules.mk
+
+$(TOP)/early/placed.def: $(TOP_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(@D)
+	DB=$< DEF=$@ $(PNR) flow/scripts/write_def.tcl > $(@D)/write.log
+
+top-early: $(TOP)/early/placed.def
+	signoff run signoff/acq_top.toml --early $< --out $(BUILD)/signoff/acq_top.early
+
+.PHONY: tile-early top-early ci
 
 ci:
 	tests/ci.sh

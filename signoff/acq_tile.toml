@@ -48,9 +48,9 @@ name = "cell_*"
 modes = ["func"]
 output_ns = [0.0, 4.5]
 
+# Scan ports carry data in shift mode only, and keep the shift budget in both modes.
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 

@@ -23,16 +23,22 @@ input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = "hresetn"
-modes = ["func"]
 input_ns = [0.0, 5.0]
 
+# Scan ports carry data in shift mode only, and keep the shift budget in both modes.
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # MACROS
+# The tile's views come from its own flow.
+[[macro]]
+name = "acq_tile"
+lef = "build/acq_tile/abstract/acq_tile.lef"
+gds = "build/acq_tile/final/acq_tile.gds"
+lib = { slow = "build/acq_tile/abstract/acq_tile_slow.lib", typical = "build/acq_tile/abstract/acq_tile_typ.lib", fast = "build/acq_tile/abstract/acq_tile_fast.lib" }
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
