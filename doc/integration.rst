@@ -37,7 +37,7 @@ timing read.
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             1,061.20 by 762.22 um until RTL freeze, at most 1.4:1
+outline             1,173.12 by 847.94 um (1.383:1), fixed at RTL freeze
 signal pins         all on the master's west edge
 clock pin           ``clk`` at the master's south-west corner
 supply pins         TopMetal1 straps, ``VDD`` and ``VSS``

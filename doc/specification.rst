@@ -25,8 +25,12 @@ sets the size. We plan 32, and trial synthesis may move it anywhere from 24
 to 40. A replay then tests ``4 C`` hypotheses, 128 at 32 correlators, and
 eight replays test 1,024 cells per block period.
 
-The figures below are estimates made before synthesis. Trial synthesis
-replaces them.
+The figures below are estimates made before synthesis. Trial synthesis at 32
+correlators (run tile-place-1) gave 19,080 cells per tile, 18,687 without
+buffers and ties, within 4% of the estimate, and 13,661 cells at the top. At
+40 correlators the tile grows by about 48,000 um2 of cells, further from the
+plan, and below 32 a block can't be searched in one pass. ``CORRELATORS``
+therefore stays at 32.
 
 ================== ============== ============== ==========================
 Item               Tile           Top            Engine
@@ -302,14 +306,21 @@ tile at 1.4:1 with a 5 um margin        about 1,068 x 763 um
 The halo figures are 20 um bands along the sides that face logic and their
 corners. The noise SRAM faces logic on three sides, the corner SRAMs on two.
 
-We round the core to the placement grid at 2,190 sites by 199 rows, which is
-1,051.20 by 752.22 um, and the tile to 1,061.20 by 762.22 um (1.39:1). The
-core is 0.7% smaller than the table's, so the estimate places at 52.5%.
-Trial synthesis replaces the estimate, and at RTL freeze the outline is sized
-again by the same table.
+Trial synthesis replaced the estimate (run tile-place-1). Scan flops and the
+tie cell that each flop without a reset needs bring the placed cell area to
+421,659 um2, and the SRAMs with their halos, cut to the core, block 161,969
+um2. The same rule then gives the outline below. It is fixed at RTL freeze.
+
+======================================= ==============
+Tile outline from trial synthesis       um
+======================================= ==============
+core (2,422 sites by 221 rows)          1,162.56 x 835.38
+die, margins of 5.28 and 7.56 um        1,173.12 x 847.94 (1.383:1)
+utilization                             421,659 / (971,179 - 161,969) = 52.1%
+======================================= ==============
 
 The tile has 201 pins (189 functional, 12 of clock, reset and test), which
-take a pitch of about 3.8 um along the 762 um west edge.
+take a pitch of about 4.2 um along the 848 um west edge.
 
 Top
 ^^^
@@ -322,13 +333,16 @@ the tile's height sets the top's height and the 2:1 ratio scales the rest.
 ================ ========================================== ==============
 Top              Arithmetic                                 um
 ================ ========================================== ==============
-height           20 + 762.22 + 40 + 762.22 + 20             1,604.44
-width            2 x 1,604.44                               3,208.88
-column width     3,208.88 - 2 x 20 - 2 x 1,061.20           1,046.48
+height           20.20 + 847.94 + 39.90 + 847.94 + 20.02    1,776.00
+width            2 x 1,776.00                               3,552.00
+column width     3,552.00 - 2 x 20.16 - 2 x 1,173.12        1,165.44
 ================ ========================================== ==============
 
-The column is mostly empty. Its estimated 220,000 um2 of cells and two
-sample SRAMs fill about 17% of it. The outline is fixed at RTL freeze.
+The south margin is 20.20 um so that the mirrored tiles' pins land on the
+top's routing tracks, and the channel is rounded down to the same grid. The
+column is mostly empty. Its 320,485 um2 of placed cells, the two sample SRAMs
+and their halos fill about a fifth of it (run top-place-1). The outline is
+fixed at RTL freeze.
 
 Routing layers
 ^^^^^^^^^^^^^^

@@ -186,7 +186,7 @@ def check_fraction(case, result):
 
 
 def check_spur(case, result):
-    return found(result)[:2] == [(1, 40), (2, 100)]
+    return found(result)[:2] == [(9, 40), (10, 100)]
 
 
 def check_multitile(case, result):
@@ -203,7 +203,7 @@ def check_verify_weak(case, result):
 
 
 def check_strong(case, result):
-    return found(result) == [(6, 100)] and result.records[0].stat >= 2**24
+    return found(result) == [(4, 100)] and result.records[0].stat >= 2**24
 
 
 def check_dismiss(case, result):
@@ -232,8 +232,8 @@ CASES = [
          cut="after barred dwell", extra=4, check=check_late),
     Case("fraction", 105, 30, "signal half a chip between phases 100 and 101",
          signals=[signal(6, 100.5, 25.0)], cut="after accept", extra=6, check=check_fraction),
-    Case("spur", 106, 16, "persistent spur ahead of a wanted signal in one group",
-         signals=[signal(1, 40, 15.0), signal(2, 100)], check=check_spur),
+    Case("spur", 106, 24, "persistent spur ahead of a wanted signal in one group",
+         groups=4, signals=[signal(9, 40, 15.0), signal(10, 100)], check=check_spur),
     Case("multitile", 107, 16, "two tiles cross at the same phase",
          signals=[signal(0, 60), signal(3, 60)], check=check_multitile),
     Case("verify_noise", 108, 24, "noise only, N_v 16 with the verify factor scaled up",
@@ -244,7 +244,7 @@ CASES = [
          contrast={"alpha_verify": 0x60}),
     Case("strong", 110, 14, "full-scale signal with the largest threshold factors",
          alpha_search=0xFF, alpha_verify=0x7F, noise_init=0xFFFF, sigma=4.0,
-         signals=[Signal(6, 100, amplitude=91 + 91j, aligned=True)], check=check_strong),
+         signals=[Signal(4, 100, amplitude=91 + 91j, aligned=True)], check=check_strong),
     Case("dismiss", 111, 16, "signal present only during one search dwell",
          signals=[signal(6, 100, blocks=(4, 8))], check=check_dismiss),
     Case("fast", 112, 20, "samples every 6 cycles for ten blocks",
