@@ -110,6 +110,11 @@ $(TILE)/early/placed.def: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-early: $(TILE)/early/placed.def
 	signoff run signoff/acq_tile.toml --early $< --out $(BUILD)/signoff/acq_tile.early
 
+# BACK END, CHECKS AND EXTRACTION
+-include flow/acq_tile/backend.mk
+-include scripts/checks.mk
+-include flow/rc/rules.mk
+
 # TOP
 include flow/acq_top/rules.mk
 
@@ -124,3 +129,15 @@ top-early: $(TOP)/early/placed.def
 
 ci:
 	tests/ci.sh
+
+# PICTURES
+pictures: doc/acq_top_place.png
+
+doc/acq_top_place.png: $(TOP_RESULTS)/3_place.odb $(TILE_LEF)
+	mkdir -p $(TOP)/picture
+	DB=$< DEF=$(TOP)/picture/placed.def $(PNR) flow/scripts/write_def.tcl > $(TOP)/picture/write.log
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(TILE_LEF)" \
+	  DEF=$(TOP)/picture/placed.def WIDTH=900 IMAGE=$(abspath $@) \
+	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(TOP)/picture/picture.log 2>&1
+
+.PHONY: pictures
