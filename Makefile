@@ -110,11 +110,6 @@ $(TILE)/early/placed.def: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-early: $(TILE)/early/placed.def
 	signoff run signoff/acq_tile.toml --early $< --out $(BUILD)/signoff/acq_tile.early
 
-# BACK END, CHECKS AND EXTRACTION
--include flow/acq_tile/backend.mk
--include scripts/checks.mk
--include flow/rc/rules.mk
-
 # TOP
 include flow/acq_top/rules.mk
 
@@ -141,3 +136,8 @@ doc/acq_top_place.png: $(TOP_RESULTS)/3_place.odb $(TILE_LEF)
 	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(TOP)/picture/picture.log 2>&1
 
 .PHONY: pictures
+
+# BACK END, CHECKS AND EXTRACTION
+-include flow/acq_tile/backend.mk
+-include scripts/checks.mk
+-include flow/rc/rules.mk
