@@ -57,8 +57,12 @@ tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 
 tile-place: $(TILE_RESULTS)/3_place.odb
 
+# The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
+TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
+                       $(wildcard flow/scripts/*.tcl))
+
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
-	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(filter-out flow/scripts/top_%,$(wildcard flow/scripts/*.tcl)) $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
 	rm -rf $(TILE)/flow
@@ -68,16 +72,8 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_FLOW) place
 
 # TILE ABSTRACT
-tile-abstract: $(TILE)/abstract/acq_tile.lef
-
-$(TILE)/abstract/acq_tile.lef: $(TILE_RESULTS)/3_place.odb
-	mkdir -p $(@D)
-	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(FAST_LIBS)" \
-	  VIEW=$(@D)/acq_tile_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
-	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(TYP_LIBS)" \
-	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
-	DB=$< FLOW_SDC=$(TILE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_LIB_FILES="$(SLOW_LIBS)" \
-	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+# The views are written from the routed tile (flow/acq_tile/backend.mk).
+tile-abstract: tile-views
 
 # TILE CHECKS
 tile-equivalence: $(TILE_RESULTS)/3_3_place_gp.odb

@@ -43,6 +43,13 @@ export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
 export TNS_END_PERCENT = 100
 
 # CTS
+# The SRAMs' clock pins leave the net for the tree builder and join an early tap afterwards.
+export PRE_CTS_TCL = $(SCRIPTS)/tile_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 export POST_CTS_TCL = $(SCRIPTS)/cts.tcl
+
+# ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tile_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tile_antennas.tcl

@@ -1,0 +1,67 @@
+TILE_LOGS = $(TILE)/flow/logs/ihp-sg13g2/acq_tile/base
+TILE_VIEW_DIR = $(TILE)/abstract
+SIGNOFF_RUN ?= 1
+
+.PHONY: tile-cts tile-route tile-final tile-views tile-signoff
+
+# TILE CLOCK TREE
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+
+$(TILE)/cts.sha256: $(TILE_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/tile_pre_cts.tcl flow/scripts/cts.tcl,true)
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/cts.sha256
+	$(TILE_FLOW) do-cts
+
+# TILE ROUTING
+# Global route, antenna repair, detailed route and fill cells.
+tile-route: $(TILE_RESULTS)/5_route.odb
+
+$(TILE)/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl,true)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE)/route.sha256
+	$(TILE_FLOW) do-route
+
+# TILE ECO, FINAL DATABASE AND GDS
+# The ECO stage stands in for the flow's metal fill step and writes 6_1_fill.odb. It reads
+# parasitics extracted in a session of their own, since extraction drops the router's patches.
+tile-final: $(TILE_RESULTS)/6_final.gds
+
+$(TILE)/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/tile_extract.tcl flow/scripts/tile_eco.tcl,true)
+
+$(TILE_RESULTS)/6_final.gds: $(TILE)/final.sha256
+	DB=$(TILE_RESULTS)/5_route.odb SPEF=$(TILE_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR) flow/scripts/tile_extract.tcl > $(TILE_LOGS)/5_4_extract.log 2>&1
+	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/tile_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ROUTED_SPEF=$(abspath $(TILE_RESULTS)/5_route.spef) > /dev/null
+	grep -E 'FLW-093|ECO|Error' $(TILE_LOGS)/6_1_eco.log
+	$(TILE_FLOW) do-6_final.sdc do-6_report do-gds
+
+# TILE VIEWS
+# One session for each corner, from the routed database with its extracted parasitics.
+tile-views: $(TILE_VIEW_DIR)/acq_tile.lef
+
+$(TILE)/views.sha256: $(TILE_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/scripts/abstract.tcl,true)
+
+$(TILE_VIEW_DIR)/acq_tile.lef: $(TILE)/views.sha256
+	mkdir -p $(@D)
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(FAST_LIBS)" \
+	  VIEW=$(@D)/acq_tile_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(TYP_LIBS)" \
+	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(SLOW_LIBS)" \
+	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+
+# TILE SIGN-OFF
+# A whole run into a folder of its own: make tile-signoff SIGNOFF_RUN=N.
+tile-signoff: $(BUILD)/signoff/acq_tile-full-$(SIGNOFF_RUN)/report.json
+
+$(TILE)/signoff.sha256: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_DIR)/acq_tile.lef FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE)/synth/acq_tile.v \
+	  signoff/acq_tile.toml signoff/acq_tile.limits.toml designs/acq_tile.json $(TILE_SDC) $(RTL_FILES),true)
+
+$(BUILD)/signoff/acq_tile-full-$(SIGNOFF_RUN)/report.json: $(TILE)/signoff.sha256
+	signoff run signoff/acq_tile.toml --out $(@D)
