@@ -1,0 +1,64 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# EXTRACTED WIRES
+# The SPEF comes from a session of its own, because extraction drops the router's patches
+# from the database that this stage writes.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ROUTED_SPEF)
+}
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+utl::info FLW 930 [format "Routed setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
+
+# REPAIR
+# Only the nets whose pins changed or moved lose their wires, so the router redoes them alone.
+proc net_pins { block } {
+  set pins {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+if { $setup < 0 || $hold < 0 } {
+  set block [ord::get_db_block]
+  set before [net_pins $block]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(HOLD_CELLS)
+  detailed_placement
+  set changed 0
+  dict for { name places } [net_pins $block] {
+    if { ![dict exists $before $name] || [dict get $before $name] != $places } {
+      set net [$block findNet $name]
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  utl::info FLW 931 "ECO changed $changed nets"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+} else {
+  utl::info FLW 932 "No setup or hold misses on the routed tile"
+}
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
