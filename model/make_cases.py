@@ -232,7 +232,7 @@ CASES = [
          cut="after barred dwell", extra=4, check=check_late),
     Case("fraction", 105, 30, "signal half a chip between phases 100 and 101",
          signals=[signal(6, 100.5, 25.0)], cut="after accept", extra=6, check=check_fraction),
-    Case("spur", 106, 24, "persistent spur ahead of a wanted signal in one group",
+    Case("spur", 106, 44, "persistent spur ahead of a wanted signal in one group",
          groups=4, signals=[signal(9, 40, 15.0), signal(10, 100)], check=check_spur),
     Case("multitile", 107, 16, "two tiles cross at the same phase",
          signals=[signal(0, 60), signal(3, 60)], check=check_multitile),

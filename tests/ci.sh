@@ -29,8 +29,18 @@ early() {
 }
 
 # FUNCTION AND SPECIFICATION
-step tile-function signoff run signoff/acq_tile.toml --only lock,design,bench,mutants --out build/signoff/ci-tile-function
-step top-function signoff run signoff/acq_top.toml --only lock,design,bench,mutants --out build/signoff/ci-top-function
+# The two levels' function checks run side by side, seven cores each.
+function_checks() {
+    signoff run signoff/acq_tile.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci-tile-function > build/ci/tile-function.out 2>&1 &
+    local tile=$!
+    signoff run signoff/acq_top.toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci-top-function > build/ci/top-function.out 2>&1
+    local top=$?
+    wait $tile
+    local tile_status=$?
+    cat build/ci/tile-function.out build/ci/top-function.out
+    [ $tile_status -eq 0 ] && [ $top -eq 0 ]
+}
+step function function_checks
 
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make tile-global-place
