@@ -1,0 +1,99 @@
+import pathlib
+import sys
+
+CORNERS = ["slow", "fast", "typ"]
+INSERTION_NS = 5.1
+SKEW_NS = 0.7
+
+
+def figures(path):
+    found = {}
+    if not path.exists():
+        return found
+    for line in path.read_text(errors="replace").splitlines():
+        words = line.split()
+        if len(words) >= 3 and words[0] == "figure":
+            found[" ".join(words[1:-1])] = words[-1]
+    return found
+
+
+def number(table, name):
+    try:
+        return float(table[name])
+    except (KeyError, ValueError):
+        return None
+
+
+def show(value):
+    return "none" if value is None else f"{value:+.3f}"
+
+
+def judge(ok, text):
+    print(("PASS " if ok else "FAIL ") + text)
+    return 0 if ok else 1
+
+
+def flat(folder):
+    failures = 0
+    rows = []
+    for corner in CORNERS:
+        own = {level: figures(folder / f"{corner}_{level}.log") for level in ("tile", "top")}
+        both = figures(folder / f"{corner}_flat.log")
+        for side, check in (("max", "setup"), ("min", "hold")):
+            engine = number(both, f"slack_{side}")
+            parts = []
+            for level in ("tile", "top"):
+                mine = number(own[level], f"slack_{side}")
+                seen = number(both, f"slack_{side}_{level}")
+                change = None if mine is None or seen is None else seen - mine
+                rows.append((corner, check, level, mine, seen, change, both.get(f"slack_{side}_{level}_at", "")))
+                parts.append(f"{level} {show(seen)} against its own {show(mine)}")
+                if mine is None or seen is None:
+                    failures += judge(False, f"{corner} {check}: no figure for the {level}, see {folder}/{corner}_*.log")
+            ideal = " (ideal clocks)" if both.get("clock_tree_built") == "0" else ""
+            failures += judge(engine is not None and engine >= 0,
+                              f"{corner} {check} flat {show(engine)} ns{ideal}: " + ", ".join(parts))
+
+    print()
+    print(f"{'corner':7} {'check':6} {'level':5} {'own, ns':>8} {'flat, ns':>9} {'change':>8}  worst flat endpoint")
+    for corner, check, level, mine, seen, change, where in rows:
+        print(f"{corner:7} {check:6} {level:5} {show(mine):>8} {show(seen):>9} {show(change):>8}  {where}")
+    return failures
+
+
+def clock(folder):
+    both = figures(folder / "slow_flat.log")
+    if not both:
+        return judge(False, f"no flat session at the slow corner, see {folder}/slow_flat.log")
+    failures = 0
+    flops = int(number(both, "clock_flops") or 0)
+    srams = int(number(both, "clock_srams") or 0)
+    earliest = number(both, "clock_flop_earliest")
+    latest = number(both, "clock_flop_latest")
+    sram_earliest = number(both, "clock_sram_earliest")
+    sram_latest = number(both, "clock_sram_latest")
+    built = both.get("clock_tree_built") == "1"
+    failures += judge(built, f"clock tree built ({both.get('clock_port_sinks', '?')} sinks on the clk port's net)")
+    failures += judge(flops > 0 and srams > 0, f"{flops} flop and {srams} SRAM clock pins on clk")
+    if None in (earliest, latest, sram_earliest, sram_latest):
+        return failures + judge(False, "no clock arrivals")
+    insertion = max(latest, sram_latest)
+    where = both["clock_flop_latest_at"] if latest >= sram_latest else both["clock_sram_latest_at"]
+    failures += judge(insertion <= INSERTION_NS,
+                      f"insertion {insertion:.3f} ns at {where}, at most {INSERTION_NS} ns")
+    failures += judge(latest - earliest <= SKEW_NS,
+                      f"skew {latest - earliest:.3f} ns over {flops} flops ({earliest:.3f} at "
+                      f"{both['clock_flop_earliest_at']} to {latest:.3f} at {both['clock_flop_latest_at']}), "
+                      f"at most {SKEW_NS} ns")
+    print(f"     SRAM clock pins {sram_earliest:.3f} to {sram_latest:.3f} ns, flops {earliest:.3f} to {latest:.3f} ns")
+    for name, value in sorted(both.items()):
+        if name.startswith("clock_tile_pin "):
+            print(f"     {name.split()[1]} {float(value):.3f} ns")
+    return failures
+
+
+if __name__ == "__main__":
+    folder, check = pathlib.Path(sys.argv[1]), sys.argv[2]
+    failed = flat(folder) if check == "flat" else clock(folder)
+    print(f"{check} timing check: {failed} failed" if failed else f"{check} timing check: all passed")
+    sys.exit(1 if failed else 0)

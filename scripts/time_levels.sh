@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+set -u
+out=$1
+tile_db=$2
+top_db=$3
+corners=(slow fast typ)
+instances="u_tile0 u_tile1 u_tile2 u_tile3"
+
+rm -rf "$out"
+mkdir -p "$out"
+status=0
+
+# NETLISTS
+for level in tile top; do
+    db=$tile_db
+    [ "$level" = top ] && db=$top_db
+    if [ ! -f "$db" ]; then
+        echo "FAIL $level: no database $db"
+        status=1
+        continue
+    fi
+    fault=
+    [ "$level" = tile ] && [ -n "${TILE_FAULT:-}" ] && fault="FAULT=$TILE_FAULT"
+    [ "$level" = top ] && [ -n "${TOP_FAULT:-}" ] && fault="FAULT=$TOP_FAULT"
+    env DB="$db" NETLIST="$out/$level.v" $fault $PNR scripts/level_netlist.tcl > "$out/$level.netlist.log" 2>&1 || status=1
+done
+[ $status -eq 0 ] || exit 1
+
+# PARASITICS
+spef() {
+    local level=$1
+    local corner=$2
+    local variable="${level^^}_SPEF_$corner"
+    local given=${!variable:-}
+    if [ -n "$given" ]; then
+        echo "$given"
+        return
+    fi
+    local db=$tile_db
+    [ "$level" = top ] && db=$top_db
+    local estimate="$out/${level}_estimate.spef"
+    if [ ! -f "$estimate" ]; then
+        LIBERTY="$LIBS_typ" DB="$db" RC="$RC" SPEF="$estimate" $PNR scripts/estimate_parasitics.tcl \
+            > "$out/${level}_estimate.log" 2>&1 || return 1
+    fi
+    echo "$estimate"
+}
+
+# SESSIONS
+# Each corner is timed alone: the tile with its own constraints, the top with the tile's
+# timing view, and both levels flat with the top's constraints.
+for corner in "${corners[@]}"; do
+    libs="LIBS_$corner"
+    tile_spef=$(spef tile "$corner") || { echo "FAIL no parasitics for the tile"; exit 1; }
+    top_spef=$(spef top "$corner") || { echo "FAIL no parasitics for the top"; exit 1; }
+    echo "$corner: tile $tile_spef, top $top_spef"
+
+    LIBERTY="${!libs}" NETLISTS="$out/tile.v" DESIGN=acq_tile PARASITICS="- $tile_spef" \
+        SDC=constraints/acq_tile.sdc $PNR scripts/time_level.tcl > "$out/${corner}_tile.log" 2>&1
+
+    LIBERTY="${!libs} $TILE_VIEWS/acq_tile_$corner.lib" NETLISTS="$out/top.v" DESIGN=acq_top \
+        PARASITICS="- $top_spef" SDC=constraints/acq_top.sdc \
+        $PNR scripts/time_level.tcl > "$out/${corner}_top.log" 2>&1
+
+    parasitics="- $top_spef"
+    for instance in $instances; do
+        parasitics="$parasitics $instance $tile_spef"
+    done
+    LIBERTY="${!libs}" NETLISTS="$out/tile.v $out/top.v" DESIGN=acq_top PARASITICS="$parasitics" \
+        SDC=constraints/acq_top.sdc INSTANCES="$instances" CLOCK_FIGURES=1 \
+        $PNR scripts/time_level.tcl > "$out/${corner}_flat.log" 2>&1
+done
