@@ -32,6 +32,46 @@ proc judge { ok text } {
   }
 }
 
+# TOP OUTLINE AND CHANNELS
+# Two tiles one above the other form a pair, and the gap between their boxes is the channel.
+if { [$block getName] == "acq_top" } {
+  set ratio [expr { [$die dx] / double([$die dy]) }]
+  judge [expr { abs($ratio - 2.0) <= 0.001 }] "die [um [$die dx]] x [um [$die dy]] um, [format %.4f $ratio]:1, 2:1"
+  set tiles {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == "acq_tile" } {
+      lappend tiles $inst
+    }
+  }
+  judge [expr { [llength $tiles] == 4 }] "[llength $tiles] tiles, 4"
+  foreach tile $tiles {
+    set box [$tile getBBox]
+    judge [expr { [$tile isPlaced] && [$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] &&
+                  [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax] }] \
+      "[$tile getName] [$tile getOrient] at ([um [$box xMin]], [um [$box yMin]]) inside the die"
+  }
+  set channels 0
+  foreach upper $tiles {
+    foreach lower $tiles {
+      set high [$upper getBBox]
+      set low [$lower getBBox]
+      if { $upper != $lower && [$high yMin] >= [$low yMax] && [$high xMin] < [$low xMax] && [$low xMin] < [$high xMax] } {
+        set width [expr { [$high yMin] - [$low yMax] }]
+        judge [expr { $width > 0 && $width <= 40 * $dbu }] \
+          "channel of [um $width] um between [$upper getName] and [$lower getName], at most 40 um"
+        incr channels
+      }
+    }
+  }
+  judge [expr { $channels == 2 }] "$channels channels, 2"
+  if { $failures > 0 } {
+    puts "$failures floor-plan checks failed"
+    exit 1
+  }
+  puts "All floor-plan checks passed"
+  exit 0
+}
+
 # OUTLINE
 set ratio [expr { [$die dx] / double([$die dy]) }]
 judge [expr { $ratio >= 1.0 && $ratio <= 1.4 }] "die [um [$die dx]] x [um [$die dy]] um, landscape at [format %.3f $ratio]:1, at most 1.4:1"
