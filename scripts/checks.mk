@@ -1,0 +1,171 @@
+CHECKS = $(BUILD)/checks
+CHECK_THREADS = 2
+CHECK_PNR = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+NETLIST_HOOK = tools/netsim.sh
+SIMULATOR_HOOK ?= tools/simulate.sh
+
+# INPUTS
+# Each level's latest database of the flow, unless one is named on the command line, such as
+# make check-flat-timing CHECK_TILE_DB=... CHECK_TILE_SPEF=... A level without a SPEF of its
+# own is timed on the placement's estimate.
+latest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)) $(1)/3_place.odb)
+CHECK_TILE_DB ?= $(call latest_stage,$(TILE_RESULTS))
+CHECK_TOP_DB ?= $(call latest_stage,$(TOP_RESULTS))
+CHECK_TILE_PLACEMENT ?= $(TILE_RESULTS)/3_3_place_gp.odb
+CHECK_TILE_SPEF ?= $(wildcard $(TILE_RESULTS)/6_final.spef)
+CHECK_TOP_SPEF ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
+CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
+CHECK_RC ?= $(PLATFORM_DIR)/setRC.tcl
+CHECK_TILE_SIGNOFF ?=
+CHECK_TOP_SIGNOFF ?=
+CHECK_BENCH_RUN ?= workload
+
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach sram,$(SRAMS),$(KIT_MODELS)/sg13g2_sram/verilog/$(sram).v)
+
+.PHONY: checks checks-faults check-timing-sessions \
+        check-scan check-scan-fault check-unknowns check-unknowns-fault \
+        check-flat-timing check-flat-timing-fault check-clock-tree check-clock-tree-fault \
+        check-outline check-outline-fault check-hold-buffers check-hold-buffers-fault \
+        check-ir-drop check-ir-drop-fault
+
+CHECK_NAMES = scan unknowns flat-timing clock-tree outline hold-buffers ir-drop
+
+# Every check runs, and the count of failed ones comes last.
+checks:
+	@failed=0; for name in $(CHECK_NAMES); do \
+	  echo "== check-$$name"; $(MAKE) --no-print-directory check-$$name || failed=$$((failed + 1)); \
+	done; echo "$$failed of $(words $(CHECK_NAMES)) checks failed"; [ $$failed -eq 0 ]
+
+checks-faults:
+	@failed=0; for name in $(CHECK_NAMES); do \
+	  echo "== check-$$name-fault"; $(MAKE) --no-print-directory check-$$name-fault || failed=$$((failed + 1)); \
+	done; echo "$$failed of $(words $(CHECK_NAMES)) planted faults went unseen"; [ $$failed -eq 0 ]
+
+# A planted fault must make its check fail with the named line.
+# $(1) log, $(2) the line that the fault must cause.
+define seen_failing
+	@grep "^FAIL" $(1) | head -8
+	@grep -q "$(2)" $(1) && echo "PASS the planted fault fails the check ($(1))" || \
+	  { echo "FAIL the planted fault did not fail the check as expected ($(1))"; exit 1; }
+endef
+
+# SCAN SHIFT ON THE NETLISTS
+SCAN_RUN = PNR="$(CHECK_PNR)" NETSIM=$(NETLIST_HOOK) THREADS=$(CHECK_THREADS) CELL_MODELS="$(CELL_MODELS)" \
+           scripts/check_scan.sh
+
+check-scan:
+	@$(SCAN_RUN) $(CHECKS)/scan $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+
+check-scan-fault:
+	@mkdir -p $(CHECKS)
+	@! FAULT=tests/faults/scan_clock_gate.tcl $(SCAN_RUN) $(CHECKS)/scan_fault $(CHECK_TILE_DB) > $(CHECKS)/scan_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/scan_fault.log,^FAIL tile chain)
+
+# UNKNOWN OUTPUTS OF THE RTL AFTER RESET
+check-unknowns:
+	@SIMULATOR_HOOK=$(SIMULATOR_HOOK) scripts/check_unknowns.sh $(CHECKS)/unknowns rtl $(CHECK_BENCH_RUN)
+
+check-unknowns-fault:
+	@rm -rf $(CHECKS)/unknowns_fault_rtl && mkdir -p $(CHECKS) && cp -r rtl $(CHECKS)/unknowns_fault_rtl
+	@sed -i -f tests/faults/unknowns_queue_reset.sed $(CHECKS)/unknowns_fault_rtl/detection_queue.sv
+	@! cmp -s rtl/detection_queue.sv $(CHECKS)/unknowns_fault_rtl/detection_queue.sv
+	@! SIMULATOR_HOOK=$(SIMULATOR_HOOK) scripts/check_unknowns.sh $(CHECKS)/unknowns_fault \
+	  $(CHECKS)/unknowns_fault_rtl $(CHECK_BENCH_RUN) > $(CHECKS)/unknowns_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/unknowns_fault.log,^FAIL det_valid)
+
+# FLAT TIMING AND CLOCK TREE
+# One session per corner and level, shared by both checks.
+TIMING_RUN = PNR="$(CHECK_PNR)" RC=$(CHECK_RC) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
+             LIBS_slow="$(SLOW_LIBS)" LIBS_fast="$(FAST_LIBS)" LIBS_typ="$(TYP_LIBS)" \
+             TILE_SPEF_slow=$(or $(CHECK_TILE_SPEF_slow),$(CHECK_TILE_SPEF)) \
+             TILE_SPEF_fast=$(or $(CHECK_TILE_SPEF_fast),$(CHECK_TILE_SPEF)) \
+             TILE_SPEF_typ=$(or $(CHECK_TILE_SPEF_typ),$(CHECK_TILE_SPEF)) \
+             TOP_SPEF_slow=$(or $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF)) \
+             TOP_SPEF_fast=$(or $(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SPEF)) \
+             TOP_SPEF_typ=$(or $(CHECK_TOP_SPEF_typ),$(CHECK_TOP_SPEF)) \
+             scripts/time_levels.sh
+
+check-timing-sessions:
+	@echo "tile $(CHECK_TILE_DB)"
+	@echo "top  $(CHECK_TOP_DB)"
+	@$(TIMING_RUN) $(CHECKS)/timing $(CHECK_TILE_DB) $(CHECK_TOP_DB)
+
+check-flat-timing: check-timing-sessions
+	@python3 scripts/judge_timing.py $(CHECKS)/timing flat
+
+check-clock-tree: check-timing-sessions
+	@python3 scripts/judge_timing.py $(CHECKS)/timing clock
+
+check-flat-timing-fault:
+	@mkdir -p $(CHECKS)
+	@TILE_FAULT=tests/faults/flat_timing_weak_cells.tcl $(TIMING_RUN) $(CHECKS)/timing_fault \
+	  $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/timing_fault.log 2>&1
+	@! python3 scripts/judge_timing.py $(CHECKS)/timing_fault flat > $(CHECKS)/flat_timing_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/flat_timing_fault.log,^FAIL slow setup flat)
+
+check-clock-tree-fault:
+	@mkdir -p $(CHECKS)
+	@TOP_FAULT=tests/faults/clock_tree_slow_trunk.tcl $(TIMING_RUN) $(CHECKS)/clock_fault \
+	  $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/clock_fault.log 2>&1
+	@grep "^fault:" $(CHECKS)/clock_fault/top.netlist.log
+	@! python3 scripts/judge_timing.py $(CHECKS)/clock_fault clock > $(CHECKS)/clock_tree_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/clock_tree_fault.log,^FAIL insertion)
+
+# OUTLINES
+# The tile is held to its floor plan at global placement, where its utilization is defined,
+# and the top to its outline and channels on its latest database.
+OUTLINE_RUN = $(CHECK_PNR) scripts/check_floorplan.tcl
+TILE_VARS = $(TILE)/flow/objects/ihp-sg13g2/acq_tile/base/vars.tcl
+TOP_VARS = $(TOP)/flow/objects/ihp-sg13g2/acq_top/base/vars.tcl
+
+check-outline:
+	@$(TILE_FLOW) vars > /dev/null
+	@$(TOP_FLOW) vars > /dev/null
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	DB=$(CHECK_TILE_PLACEMENT) FLOW_VARS=$(TILE_VARS) $(OUTLINE_RUN) > $(CHECKS)/outline_tile.log 2>&1 || failed=1; \
+	grep -E "^(pass|FAIL)  |^      " $(CHECKS)/outline_tile.log | sed 's/^/tile /'; \
+	DB=$(CHECK_TOP_DB) FLOW_VARS=$(TOP_VARS) $(OUTLINE_RUN) > $(CHECKS)/outline_top.log 2>&1 || failed=1; \
+	grep -E "^(pass|FAIL)  " $(CHECKS)/outline_top.log | sed 's/^/top  /'; \
+	grep -q "All floor-plan checks passed" $(CHECKS)/outline_tile.log || failed=1; \
+	grep -q "All floor-plan checks passed" $(CHECKS)/outline_top.log || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "PASS outline of the tile and the top"; \
+	else echo "FAIL outline, see $(CHECKS)/outline_*.log"; exit 1; fi
+
+check-outline-fault:
+	@$(TOP_FLOW) vars > /dev/null
+	@mkdir -p $(CHECKS)
+	@! DB=$(CHECK_TOP_DB) FLOW_VARS=$(TOP_VARS) FAULT=tests/faults/outline_channel.tcl $(OUTLINE_RUN) \
+	  > $(CHECKS)/outline_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/outline_fault.log,^FAIL  channel)
+
+# HOLD BUFFERS
+check-hold-buffers:
+	@mkdir -p $(CHECKS)
+	@failed=0; for level in tile top; do \
+	  if [ $$level = tile ]; then db=$(CHECK_TILE_DB); else db=$(CHECK_TOP_DB); fi; \
+	  echo "     $$db"; DB=$$db $(CHECK_PNR) scripts/check_hold_buffers.tcl > $(CHECKS)/hold_buffers_$$level.log 2>&1 || failed=1; \
+	  grep -E "^(PASS|FAIL|      )|rror" $(CHECKS)/hold_buffers_$$level.log; \
+	  grep -q "^PASS" $(CHECKS)/hold_buffers_$$level.log || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+check-hold-buffers-fault:
+	@mkdir -p $(CHECKS)
+	@! DB=$(CHECK_TILE_DB) FAULT=tests/faults/hold_buffers_padding.tcl $(CHECK_PNR) scripts/check_hold_buffers.tcl \
+	  > $(CHECKS)/hold_buffers_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/hold_buffers_fault.log,^FAIL acq_tile hold buffers)
+
+# IR DROP AGAINST EACH LEVEL'S SHARE
+check-ir-drop:
+	@python3 scripts/check_ir_drop.py $(BUILD)/signoff acq_tile$(if $(CHECK_TILE_SIGNOFF),=$(CHECK_TILE_SIGNOFF)) \
+	  acq_top$(if $(CHECK_TOP_SIGNOFF),=$(CHECK_TOP_SIGNOFF))
+
+check-ir-drop-fault:
+	@rm -rf $(CHECKS)/ir_drop_fault && mkdir -p $(CHECKS)/ir_drop_fault/acq_tile
+	@cp tests/faults/ir_drop_report.json $(CHECKS)/ir_drop_fault/acq_tile/report.json
+	@! python3 scripts/check_ir_drop.py $(CHECKS)/ir_drop_fault acq_tile > $(CHECKS)/ir_drop_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/ir_drop_fault.log,^FAIL acq_tile VDD)
