@@ -1,4 +1,5 @@
 import pathlib
+import re
 import sys
 
 CORNERS = ["slow", "fast", "typ"]
@@ -55,6 +56,14 @@ def flat(folder):
                               f"{corner} {check} flat {show(engine)} ns{ideal}: " + ", ".join(parts))
 
     print()
+    for corner in CORNERS:
+        notes = []
+        for level in ("tile", "top", "flat"):
+            path = folder / f"{corner}_{level}.log"
+            text = path.read_text(errors="replace") if path.exists() else ""
+            match = re.search(r"(\d+) nets have no parasitics", text)
+            notes.append(f"{level} {match.group(1) if match else 0}")
+        print(f"     {corner}: nets without parasitics: " + ", ".join(notes))
     print(f"{'corner':7} {'check':6} {'level':5} {'own, ns':>8} {'flat, ns':>9} {'change':>8}  worst flat endpoint")
     for corner, check, level, mine, seen, change, where in rows:
         print(f"{corner:7} {check:6} {level:5} {show(mine):>8} {show(seen):>9} {show(change):>8}  {where}")
