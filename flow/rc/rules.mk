@@ -1,0 +1,50 @@
+RC = $(BUILD)/rc
+RC_THREADS = 2
+RC_EXTRACT = openroad -exit -no_init -no_splash -threads $(RC_THREADS)
+RC_SOURCE ?= $(TILE_RESULTS)
+RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# Sign-off times its slow and fast corners on the nominal extraction with the capacitance 12%
+# up and down, and so do the table and the comparison.
+RC_SLOW_SCALE = 1.12
+RC_FAST_SCALE = 0.88
+
+.PHONY: rc-extract rc-table
+
+# EXTRACTION OF THE ROUTED TILE
+rc-extract: $(RC)/tile/slow.spef
+
+$(RC)/tile.sha256: FORCE
+	$(call stamp,$(RC_SOURCE)/6_final.def $(RC_SOURCE)/6_final.odb flow/rc/extract.tcl $(PLATFORM_DIR)/SHA256SUMS,true)
+
+$(RC)/tile/nominal.spef: $(RC)/tile.sha256
+	mkdir -p $(@D)
+	LEF_FILES="$(RC_LEFS)" DEF=$(RC_SOURCE)/6_final.def RCX_RULES=$(RC_RULES) SPEF=$@ \
+	  $(RC_EXTRACT) flow/rc/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+
+$(RC)/tile/slow.spef: $(RC)/tile/nominal.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $< > $@
+	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $@
+
+# TEST ROUTE ON METAL1 AND TOPMETAL1
+# The tile routes no signal on either layer, so wires are drawn on their free tracks over the
+# tile's own cells and wiring, as densely as the routed layer of the same direction, and
+# extracted with the rest.
+$(RC)/tile/probe.spef: $(RC)/tile/nominal.spef flow/rc/probe_route.py
+	python3 flow/rc/probe_route.py --def $(RC_SOURCE)/6_final.def --lef $(RC_LEFS) \
+	  --layer TopMetal1 --like Metal4 --out $(RC)/tile/probe_top.def > $(RC)/tile/probe.log
+	python3 flow/rc/probe_route.py --def $(RC)/tile/probe_top.def --lef $(RC_LEFS) \
+	  --layer Metal1 --like Metal3 --out $(RC)/tile/probe.def >> $(RC)/tile/probe.log
+	LEF_FILES="$(RC_LEFS)" DEF=$(RC)/tile/probe.def RCX_RULES=$(RC_RULES) SPEF=$@ \
+	  $(RC_EXTRACT) flow/rc/extract.tcl >> $(RC)/tile/probe.log 2>&1 || (tail -20 $(RC)/tile/probe.log; exit 1)
+
+# LAYER TABLE
+# Written into the repository on demand only, since the tile it comes from is built with it.
+rc-table: $(RC)/tile/nominal.spef $(RC)/tile/probe.spef
+	python3 flow/rc/fit_layer_rc.py --def $(RC_SOURCE)/6_final.def --spef $(RC)/tile/nominal.spef \
+	  --lef $(RC_LEFS) --probe-def $(RC)/tile/probe.def --probe-spef $(RC)/tile/probe.spef \
+	  --slow-scale $(RC_SLOW_SCALE) --fast-scale $(RC_FAST_SCALE) \
+	  --source "the routed acq_tile (DEF sha256 $$(sha256sum $(RC_SOURCE)/6_final.def | cut -c1-12))" \
+	  --out flow/rc/layer_rc.tcl --summary $(RC)/tile/fit.txt
+	cat $(RC)/tile/fit.txt
