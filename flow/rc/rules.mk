@@ -1,16 +1,23 @@
 RC = $(BUILD)/rc
 RC_THREADS = 2
+RC_PNR = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(RC_THREADS)
 RC_EXTRACT = openroad -exit -no_init -no_splash -threads $(RC_THREADS)
 RC_SOURCE ?= $(TILE_RESULTS)
 RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+RC_TABLE ?= flow/rc/layer_rc.tcl
+RC_FAULT = tests/faults/rc_table.tcl
 
 # Sign-off times its slow and fast corners on the nominal extraction with the capacitance 12%
 # up and down, and so do the table and the comparison.
 RC_SLOW_SCALE = 1.12
 RC_FAST_SCALE = 0.88
 
-.PHONY: rc-extract rc-table
+# The tile is timed at the slow corner in func mode, on its own routing layers.
+RC_TIMING = PNR="$(RC_PNR)" LIB_FILES="$(SLOW_LIBS)" SDC=$(TILE_SDC) \
+  ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+
+.PHONY: rc-extract rc-table rc-compare rc-compare-fault
 
 # EXTRACTION OF THE ROUTED TILE
 rc-extract: $(RC)/tile/slow.spef
@@ -48,3 +55,14 @@ rc-table: $(RC)/tile/nominal.spef $(RC)/tile/probe.spef
 	  --source "the routed acq_tile (DEF sha256 $$(sha256sum $(RC_SOURCE)/6_final.def | cut -c1-12))" \
 	  --out flow/rc/layer_rc.tcl --summary $(RC)/tile/fit.txt
 	cat $(RC)/tile/fit.txt
+
+# GLOBAL ROUTE AGAINST EXTRACTION
+rc-compare: $(RC)/tile/slow.spef
+	$(RC_TIMING) DB=$(RC_SOURCE)/6_final.odb SPEF=$< RC_TABLE=$(RC_TABLE) \
+	  python3 scripts/compare_rc.py --out $(RC)/compare --paths 500
+
+rc-compare-fault: $(RC)/tile/slow.spef
+	$(RC_TIMING) DB=$(RC_SOURCE)/6_final.odb SPEF=$< RC_TABLE=$(RC_FAULT) \
+	  python3 scripts/compare_rc.py --out $(RC)/compare_fault --paths 500 > $(RC)/compare_fault.log 2>&1 || true
+	cat $(RC)/compare_fault.log
+	grep -q "^FAIL: global-route delay not within" $(RC)/compare_fault.log
