@@ -13,11 +13,11 @@ export SDC_FILE ?= $(ROOT)/constraints/acq_top.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # MACROS
-# The tile comes as its abstract and one timing view a corner, written from the placed tile.
-# It has no typical view, which the flow does not need with both corners named.
+# The tile comes as its abstract, one timing view a corner and its GDS, from the tile's own
+# flow. The flow needs no typical view with both corners named.
 SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_ABSTRACT)/acq_tile.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(BUILD)/acq_tile/final/acq_tile.gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_ABSTRACT)/acq_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_ABSTRACT)/acq_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -50,6 +50,6 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
 export TNS_END_PERCENT = 100
 
-# CTS
-export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.1
+# CLOCK TREE, ROUTING AND FINISH
+# Their settings have a file of their own, so that a change there redoes only those stages.
+include $(ROOT)/flow/acq_top/backend.mk

@@ -11,12 +11,12 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) SDC_FILE=$(abspath $(T
 TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
-TOP_SCRIPTS = $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl \
-              flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl
+TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch,flow/scripts/top_$(step).tcl) \
+              flow/scripts/scan_swap.tcl flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
 TILE_LEF = $(TILE_VIEWS)/acq_tile.lef
 
-.PHONY: top-synth top-floorplan top-global-place top-place
+.PHONY: top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-signoff
 
 # TOP SYNTHESIS
 # The tile is a hardened macro here: its slow view names the cell, so its RTL is not built.
@@ -54,3 +54,61 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) place
+
+# TOP CLOCK TREE
+# Each later stage has a content stamp of its own, so that a change to its settings or scripts
+# redoes that stage and those after it, never the placement.
+TOP_BACKEND = flow/acq_top/backend.mk
+SIGNOFF_RUN ?= 1
+TOP_LOGS = $(TOP)/flow/logs/ihp-sg13g2/acq_top/base
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl,true)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-cts
+	cat $(TOP)/flow/reports/ihp-sg13g2/acq_top/base/4_clock.rpt
+
+# TOP ROUTING
+# Diodes at the tiles, global route with its repairs, antenna repair, detailed route and fill
+# cells.
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP)/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl,true)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP)/route.sha256
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-route
+
+# TOP ECO, FINAL DATABASE AND GDS
+# The ECO stage takes the place of the flow's metal fill step and writes 6_1_fill.odb. The
+# flow runs it without passing on its status, hence the test for its database. It
+# reads parasitics that a session of their own extracted, because extraction drops the
+# router's patches from the database in hand. The GDS takes the tiles from the tile's GDS.
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP)/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/final/acq_tile.gds,true)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP)/final.sha256
+	DB=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(PNR) flow/scripts/top_extract.tcl > $(TOP_LOGS)/5_4_extract.log 2>&1
+	rm -f $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ROUTED_SPEF=$(abspath $(TOP_RESULTS)/5_route.spef) > /dev/null
+	grep -E 'FLW-096|Error' $(TOP_LOGS)/6_1_eco.log
+	test -f $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-6_final.sdc do-6_report do-gds
+
+# TOP SIGN-OFF
+# A whole run into a folder of its own: make top-signoff SIGNOFF_RUN=N.
+top-signoff: $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json
+
+$(TOP)/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP)/synth/acq_top.v $(TILE_VIEWS)/acq_tile*.lib \
+	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
+
+$(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/signoff.sha256
+	signoff run signoff/acq_top.toml --out $(@D)
