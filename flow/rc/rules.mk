@@ -17,7 +17,7 @@ RC_FAST_SCALE = 0.88
 RC_TIMING = PNR="$(RC_PNR)" LIB_FILES="$(SLOW_LIBS)" SDC=$(TILE_SDC) \
   ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
 
-.PHONY: rc-extract rc-table rc-compare rc-compare-fault
+.PHONY: rc-extract rc-table rc-compare rc-compare-fault rc-margins
 
 # EXTRACTION OF THE ROUTED TILE
 rc-extract: $(RC)/tile/slow.spef
@@ -66,3 +66,17 @@ rc-compare-fault: $(RC)/tile/slow.spef
 	  python3 scripts/compare_rc.py --out $(RC)/compare_fault --paths 500 > $(RC)/compare_fault.log 2>&1 || true
 	cat $(RC)/compare_fault.log
 	grep -q "^FAIL: global-route delay not within" $(RC)/compare_fault.log
+
+# STAGE MARGINS
+# Each stage's database of the tile is timed with its own parasitics and the table, and
+# compared endpoint by endpoint with the extracted timing of the routed tile.
+RC_STAGES = placement:3_place.odb cts:4_cts.odb global_route:5_1_grt.odb
+
+rc-margins: $(RC)/tile/slow.spef
+	mkdir -p $(RC)/margins
+	for entry in $(RC_STAGES) extracted:6_final.odb; do \
+	  $(RC_TIMING) STAGE=$${entry%%:*} DB=$(RC_SOURCE)/$${entry#*:} SPEF=$< RC_TABLE=$(RC_TABLE) \
+	    OUT=$(RC)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC)/margins/$${entry%%:*}.log 2>&1 \
+	    || { tail -20 $(RC)/margins/$${entry%%:*}.log; exit 1; }; \
+	done
+	python3 flow/rc/derive_margins.py --folder $(RC)/margins | tee $(RC)/margins/summary.txt

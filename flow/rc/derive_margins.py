@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+STAGES = ["placement", "cts", "global_route"]
+
+
+def slacks(path):
+    found = {}
+    for endpoint, slack in re.findall(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", open(path).read(), re.M):
+        found[endpoint] = min(float(slack), found.get(endpoint, math.inf))
+    if not found:
+        sys.exit(f"derive_margins: no endpoint in {path}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--worst", type=int, default=500)
+    parser.add_argument("--step", type=float, default=0.05, help="margins are rounded up to this, in ns")
+    args = parser.parse_args()
+
+    extracted = slacks(f"{args.folder}/extracted.rpt")
+    critical = sorted(extracted, key=extracted.get)[:args.worst]
+    lines = [f"extracted: {len(extracted)} endpoints, WNS {min(extracted.values()):+.3f} ns"]
+    for stage in STAGES:
+        timed = slacks(f"{args.folder}/{stage}.rpt")
+        missing = [endpoint for endpoint in critical if endpoint not in timed]
+        if missing:
+            sys.exit(f"derive_margins: {len(missing)} endpoints, such as {missing[0]}, not timed at {stage}")
+        loss = sorted(timed[endpoint] - extracted[endpoint] for endpoint in critical)
+        every = sorted(timed[endpoint] - extracted[endpoint] for endpoint in extracted if endpoint in timed)
+        worst = min(timed.values()) - min(extracted.values())
+        margin = math.ceil(max(loss[-1], worst) / args.step - 1e-9) * args.step
+        lines.append(f"{stage}: WNS {min(timed.values()):+.3f} ns, WNS loss to extracted {worst:+.3f} ns, "
+                     f"loss at the {args.worst} worst endpoints {loss[0]:+.3f} to {loss[-1]:+.3f} ns "
+                     f"(median {loss[len(loss) // 2]:+.3f}), at all {len(every)} endpoints up to {every[-1]:+.3f} ns, "
+                     f"margin {margin:.2f} ns")
+    print("\n".join(lines))
+
+
+if __name__ == "__main__":
+    main()
