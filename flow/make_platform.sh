@@ -21,6 +21,12 @@ for macro in $macros; do
   done
 done
 
+# WIRE PARASITICS
+# Estimates take the table fitted to the routed tile's extraction. The stock one is a
+# correlation from other designs, with no TopMetal1, no Metal1 capacitance and 2 ohm vias
+# where the kit and its extraction have 20.
+cp "$(dirname "$0")/rc/layer_rc.tcl" "$staging/setRC.tcl"
+
 # TRACKS
 # Metal1 to Metal5 on the cells' own grid (0.48 um sites, 0.42 um in a 3.78 um row).
 # The stock Metal5 pitch of 3.48 um and 0.48 um in y on Metal1 miss the pins.

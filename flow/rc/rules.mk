@@ -79,4 +79,5 @@ rc-margins: $(RC)/tile/slow.spef
 	    OUT=$(RC)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC)/margins/$${entry%%:*}.log 2>&1 \
 	    || { tail -20 $(RC)/margins/$${entry%%:*}.log; exit 1; }; \
 	done
-	python3 flow/rc/derive_margins.py --folder $(RC)/margins | tee $(RC)/margins/summary.txt
+	python3 flow/rc/derive_margins.py --folder $(RC)/margins > $(RC)/margins/summary.txt
+	cat $(RC)/margins/summary.txt
