@@ -1,0 +1,84 @@
+Wire table and margins 1
+========================
+
+The first routed tile (DEF ``731802eced50``, built with the platform's stock wire estimate)
+was extracted at the slow corner, and the per-layer table, the comparison of global-route
+and extracted delay, and the three stage margins were derived from it. The method is in
+Wire parasitics and setup margins. The table replaces the stock estimate in the
+technology set-up from commit ``7044c30`` on, so the next runs of both levels are the
+first to be built with it.
+
+Table
+-----
+
+``make rc-table`` fitted 22,125 signal nets (931,021 um of wire, 152,466 vias). The
+resistance fit leaves 0.7% rms per net and gives 20.0 to 20.1 ohm per via on Via1 to
+Via4, the LEF's 20. The capacitance fit leaves 18% rms per net. Metal1 and TopMetal1 carry
+no signal wire in the tile and were measured on a test route of 1,821 and 265 wires of
+100 um. Slow-corner values in fF/um: Metal1 0.118, Metal2 0.144, Metal3 0.171, Metal4
+0.136, Metal5 0.132, TopMetal1 0.126. The stock table had 0.169 to 0.183 on Metal2 to
+Metal4, 0.086 on Metal5, nothing on TopMetal1, and 2 ohm vias.
+
+Global route against extraction
+-------------------------------
+
+``make rc-compare`` on the 500 worst setup endpoints (extracted slack +0.440 to
++1.118 ns), with the derived table, the stock table and the fault case:
+
+=================================== ========== ========== ============= =============
+Item                                Table      Stock      Fault case    Limit
+=================================== ========== ========== ============= =============
+data delay, sum of 500 paths        -0.15%     -0.10%     -3.57%        5%
+data delay per path, mean           -0.29%     -0.42%     -3.82%
+data delay per path, range          -16.1% to  -30.0% to  -25.7% to
+                                    +2.3%      +3.8%      -1.4%
+paths beyond 5%                     9          11         39            0
+slack, global route minus extracted -0.141 to  -0.240 to  +0.066 to
+                                    +0.269 ns  +0.538 ns  +0.587 ns
+verdict                             FAIL       FAIL       FAIL
+=================================== ========== ========== ============= =============
+
+Every path held its pins in both sessions. The clock arrivals moved by less than 31 ps.
+
+The nine paths beyond 5% all end at output ports (``cell_valid``, ``cell_noise[2,3,7,9,10,12]``,
+``cell_stat[14,18]``), and each holds one net of 706 to 1,048 um that runs west from the
+statistics SRAMs or the noise floor to the pin edge, mostly on Metal5. These nets lie side by
+side and extract at 0.133 to 0.166 fF/um, against 0.118 for Metal5 and 0.153 for Metal3 in
+the table. ``cell_valid`` runs 491 um on Metal5 with a neighbour on the next track over its
+whole length. A per-layer value cannot follow such a bundle, and the extraction rules' own
+forecast (``set_extraction_rules_file`` in place of the table) missed the same paths by up to
+15.4%. The tile's other 491 paths lie within -5% and +2.3%. Routed with double spacing (a
+non-default rule on the nets longer than about 400 um, given before global routing), these
+nets would lose most of their coupling and come near the table's values. The comparison is
+to be run again on the next tile.
+
+Stage margins
+-------------
+
+``make rc-margins`` timed each stage's database with the table:
+
+============= ========== ============= ============================== ==========
+Stage         WNS, ns    WNS loss, ns  Loss at 500 worst endpoints    Margin, ns
+============= ========== ============= ============================== ==========
+placement     +0.728     0.288         -0.174 to +0.521 ns            0.55
+clock tree    +0.589     0.148         -0.216 to +0.413 ns            0.45
+global route  +0.689     0.249         -0.269 to +0.311 ns            0.35
+extracted     +0.440
+============= ========== ============= ============================== ==========
+
+The placement loss at the clock gates' enables reaches 2.08 ns, which is the gated
+branches' insertion delay, and leaves them more than 3.8 ns of extracted slack. The
+global-route margin is set by the output paths above, whose slack global route reads
+0.27 ns high.
+
+Open
+----
+
+- The nine output paths fail the 5% comparison until the tile routes its long westward nets
+  apart.
+- The stages were built with the stock estimate and timed here with the table. The next
+  tile and top runs, built with the table, are to show their figures against the margins
+  and to be compared again.
+- The top is not routed. Its Metal5 and TopMetal1 values and its own margins are not
+  measured, and it takes the tile's.
+- Hold and the fast corner's values were not compared with extraction.
