@@ -47,10 +47,29 @@ side and extract at 0.133 to 0.166 fF/um, against 0.118 for Metal5 and 0.153 for
 the table. ``cell_valid`` runs 491 um on Metal5 with a neighbour on the next track over its
 whole length. A per-layer value cannot follow such a bundle, and the extraction rules' own
 forecast (``set_extraction_rules_file`` in place of the table) missed the same paths by up to
-15.4%. The tile's other 491 paths lie within -5% and +2.3%. Routed with double spacing (a
-non-default rule on the nets longer than about 400 um, given before global routing), these
-nets would lose most of their coupling and come near the table's values. The comparison is
-to be run again on the next tile.
+15.4%. The tile's other 491 paths lie within -5% and +2.3%.
+
+Two trials on copies, outside the flow, show how far the table and the layout each go:
+
+========================================= ====== ============= ==============
+Trial                                     Paths  Worst paths   Extracted WNS
+                                          beyond
+                                          5%
+========================================= ====== ============= ==============
+table as committed                        9      -16.1%        +0.440 ns
+fitted on the 500 worst paths' nets       3      -7.3%, +5.4%  +0.440 ns
+long nets rerouted with double spacing    2      -11.5%, +6.4% +0.231 ns
+========================================= ====== ============= ==============
+
+The second trial fits the capacitance on the 2,978 nets of the 500 worst paths alone
+(Metal4 0.097 and Metal5 0.144 fF/um nominal). It is judged on the paths it was fitted to
+and is far from the block's other nets, so the table keeps the fit over all nets. The third
+reroutes the 271 nets longer than 400 um with double spacing. Those nets then extract at
+0.099 to 0.113 fF/um, below the table, and ``cell_noise[5]``'s net detours from 1,017 to
+1,135 um, which costs 0.21 ns of worst slack. Spacing alone is therefore no cure. The
+westward nets are long because the registers that drive ``cell_noise``, ``cell_stat`` and
+``cell_valid`` stand 700 to 1,050 um from their pins. The comparison is to be run again on
+the next tile.
 
 Stage margins
 -------------
