@@ -1,0 +1,23 @@
+Runs
+====
+
+One line per run that decided something. Slack is at the slow corner (1.08 V, 125 C) with
+5% derates and 0.2 ns setup uncertainty on ``clk`` at 7.14 ns, from the flow's own timer
+with placement parasitics and ideal clocks unless the record says otherwise. Hold before
+the clock tree is read with ideal clocks and is not a sign-off figure.
+
+=============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
+Run             Level   Commit   Stage reached         WNS, ns   TNS, ns  Hold, ns  Overflow   DRC   Cell area, um2
+=============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
+tile-place-1    tile    109475c  detailed placement    +0.692    0        -0.35     not routed  \-   421,659
+top-place-1     top     109475c  detailed placement    +0.644    0        -0.174    not routed  \-   320,485
+function-1      both    4230a6c  bench                 \-        \-       \-        \-          \-   \-
+mutants-1       top     f768994  mutants               \-        \-       \-        \-          \-   \-
+=============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
+
+Records
+-------
+
+- `Tile placement 1 <tile-place-1.rst>`_
+- `Top placement 1 <top-place-1.rst>`_
+- `Function 1 and mutants 1 <function-1.rst>`_
