@@ -10,9 +10,9 @@ is listed below with its failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 
 Covers are named as the bench runs them (``workload``, ``nnc1``, ``late``,
-``fraction_strong``, ``spur_multitile``, ``verify_dismiss``,
-``backpressure``, ``control``, ``resets``) or as the flow runs them. No
-cover has been run yet, so every one is marked planned.
+``fraction``, ``spur``, ``verify``, ``backpressure``, ``fast``, ``resets``,
+``control``) or as the flow runs them. A cover that has run names its run
+(see the run records), and the others are marked planned.
 
 Review of the plan
 ------------------
@@ -40,7 +40,9 @@ Review of the plan
        only from the last pass of a completed search dwell.
      - ``late`` and ``nnc1`` (crossings at phases 224 to 255 with ``N_nc``
        of 4 and 1, exactly one record, unchanged noise entries for the
-       abandoned group, search order against the model). Planned.
+       abandoned group, search order against the model). Passes in run
+       function-1. No record falls in the abandoned group yet, so its
+       unchanged noise entries are not seen.
    * - R2
      - A signal between phases 100 and 101 crossed in both cells. Cell 100
        was accepted, cell 101 of a verification pass then found the Tong
@@ -48,8 +50,8 @@ Review of the plan
      - major
      - The pass mode travels in the cell stream, and verification cells
        never raise a candidate.
-     - ``fraction_strong`` (a signal at a fractional code phase gives one
-       record). Planned.
+     - ``fraction`` (a signal at a fractional code phase gives one
+       record). Passes in run function-1.
    * - R3
      - The banks swapped while the last slot's 32 cells were still in their
        read-modify-write. Phases 224 to 255 were written as a first pass and
@@ -60,7 +62,7 @@ Review of the plan
      - ``late`` (every statistic of phases 224 to 255 against the model with
        ``N_nc`` of 2 or more), and an RTL assertion that no bank gets a noise
        read and a read-modify-write in one cycle, active in every run.
-       Planned.
+       Passes in run function-1.
    * - R4
      - The throughput figure counted completed statistics, so at
        ``N_nc = 4`` the workload would print 256 although 1,024 cells are
@@ -69,7 +71,7 @@ Review of the plan
      - ``cells_per_block`` counts statistic updates per block period, as the
        specification defines it in section Throughput.
      - ``workload`` at ``N_nc = 4`` and ``nnc1`` both print 1,024.
-       Planned.
+       Passes in run function-1.
    * - R5
      - Bin, phase, a 32-bit statistic and a 16-bit noise entry took 63 of
        the record's 64 bits, so two records lost in a row went unseen.
@@ -77,7 +79,7 @@ Review of the plan
      - An 8-bit sequence number, with the statistic narrowed to
        ``stat >> 7`` (Interface and behaviour, section Detections).
      - ``backpressure`` (lost records, the gap in sequence numbers and the
-       LOST counter). Planned.
+       LOST counter). Passes in run function-1.
    * - R6
      - Writing STOP did not stop a running engine, because control came only
        with a configuration set, which the engine takes only while stopped.
@@ -88,7 +90,7 @@ Review of the plan
        finish. The level crossing first proposed for control was replaced by
        this in the second review (S5).
      - ``control`` (stop during a search and a verification dwell,
-       reconfigure, restart, and CLEAR while running). Planned.
+       reconfigure, restart, and CLEAR while running). Passes in run function-1.
    * - R7
      - A synchronizer on ``hresetn`` kept the slave in reset for two more
        edges, so a transfer in the first cycle after release got OKAY and
@@ -97,7 +99,7 @@ Review of the plan
      - The slave uses ``hresetn`` directly, because the fabric releases it
        synchronously. Recovery and removal are timed.
      - ``resets`` (a write and a read in the first cycle after ``hresetn``
-       rises). Planned.
+       rises). Passes in run function-1.
    * - R8
      - After ``rst_n`` alone the configuration depended on the parity of
        earlier commits, and a write right after a commit could be captured
@@ -108,7 +110,7 @@ Review of the plan
        reload requested by the engine after ``rst_n`` (S6).
      - ``resets`` (``rst_n`` alone after one and after two commits,
        ``hresetn`` alone while running) and ``control`` (a commit followed
-       at once by a write). Planned.
+       at once by a write). Passes in run function-1.
    * - R9
      - Registers at the tile edge on ``scan_en``, ``test_mode`` and the
        reset raised the tile's shift enable a cycle late and put the reset
@@ -124,9 +126,9 @@ Review of the plan
      - minor
      - After every START the top shifts a whole code period into the delay
        lines, so every tap holds a defined chip at any correlator count.
-     - ``workload`` (the first pass after START against the model),
-       repeated by sign-off's gate-level runs from random and all-ones
-       starts. Planned.
+     - ``workload`` (the first pass after START against the model), passes
+       in run function-1. Sign-off's gate-level runs from random and
+       all-ones starts are planned.
    * - R11
      - All correlators dump at the slot's end into one energy pipeline that
        takes a cell every two cycles, so correlator 31 entered 62 cycles late
@@ -140,8 +142,8 @@ Review of the plan
        the code taps. The specification states this reading in section Dwell
        decision loop.
      - An RTL assertion that the loop takes at most 14 cycles, active in
-       every run. ``late`` reads LATENCY and checks 79 cycles at 32
-       correlators. Planned.
+       every run. ``workload`` reads LATENCY and checks 79 cycles at 32
+       correlators. Passes in run function-1.
    * - R12
      - The sample SRAMs' supplies are vertical Metal4 shapes under a Metal1
        to Metal4 blockage, and the top's grid of TopMetal2, TopMetal1 and
@@ -149,8 +151,8 @@ Review of the plan
      - major
      - Horizontal Metal5 stripes over both sample SRAMs, joined to
        TopMetal1, and no SRAM turned 90 degrees.
-     - CI floorplan check (no unconnected supply at the top), sign-off grid
-       and macros checks. Planned.
+     - The placement check finds no unconnected supply at the top (run
+       top-place-1). Sign-off's grid and macros checks are planned.
    * - R13
      - At 52% the tile's 330,000 um2 of cells and 127,104 um2 of SRAM left
        88,000 um2 for halos, against 133,000 um2 for 40 um halos on every
@@ -159,7 +161,8 @@ Review of the plan
      - Halos of 20 um on sides that face logic, SRAMs flush with the core
        edge, a 5 um core margin, and a stated definition of the measured
        utilization (specification, section Partitions and floorplan).
-     - CI floorplan check of the tile at 52% at global placement. Planned.
+     - CI floorplan check of the tile at global placement, 52.1% in run
+       tile-place-1.
 
 Second review
 -------------
@@ -181,7 +184,7 @@ Second review
      - major
      - A separate factor, ALPHA.verify, chosen by the pass mode that travels
        with the cell stream (Interface and behaviour, section Threshold).
-     - ``verify_dismiss``, ``fraction_strong``. Planned.
+     - ``verify``, ``fraction``. Passes in run function-1.
    * - S2
      - A persistent crossing early in a group became the candidate at every
        sweep and was dismissed each time, and the search then moved to the
@@ -190,7 +193,7 @@ Second review
      - After a decision the group is searched again with every cell at or
        before the decided one barred. The search moves on when a dwell of
        that group raises no candidate.
-     - ``spur_multitile``, ``verify_dismiss``. Planned.
+     - ``spur``, ``verify``. Passes in run function-1.
    * - S3
      - The energy of two 18-bit sums takes up to 36 bits, so a strong
        signal wrapped the 32-bit statistic to a small value and was missed. The noise entry had
@@ -200,7 +203,7 @@ Second review
      - Energy shifted right by 6, a saturating 32-bit statistic, a noise
        entry in units of 16 statistic LSBs and an unsigned 4.4 factor, whose
        product is exact in statistic units.
-     - ``fraction_strong``. Planned.
+     - ``fraction``. Passes in run function-1.
    * - S4
      - The port budgets had no clock reference. Counted from the clock pin,
        with about 4.3 ns of insertion, the earliest sample change came about
@@ -220,7 +223,7 @@ Second review
        STOP are commands carried by the acknowledged transfer, so a slave in
        reset sends none.
      - ``resets`` (``hresetn`` alone while running) and ``control``.
-       Planned.
+       Passes in run function-1.
    * - S6
      - The reload after ``rst_n`` could capture the held set while a COMMIT
        on ``hclk`` was changing it.
@@ -229,4 +232,4 @@ Second review
        until it ends. The payload register is loaded at transfer start and
        has no reset.
      - ``resets`` (a COMMIT in the first cycle after ``rst_n`` is
-       released). Planned.
+       released). Passes in run function-1.
