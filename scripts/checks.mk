@@ -102,7 +102,7 @@ check-clock-tree: check-timing-sessions
 
 check-flat-timing-fault:
 	@mkdir -p $(CHECKS)
-	@TILE_FAULT=tests/faults/flat_timing_weak_cells.tcl $(TIMING_RUN) $(CHECKS)/timing_fault \
+	@TILE_FAULT=tests/faults/flat_timing_slow_buffers.tcl $(TIMING_RUN) $(CHECKS)/timing_fault \
 	  $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/timing_fault.log 2>&1
 	@! python3 scripts/judge_timing.py $(CHECKS)/timing_fault flat > $(CHECKS)/flat_timing_fault.log 2>&1
 	$(call seen_failing,$(CHECKS)/flat_timing_fault.log,^FAIL slow setup flat)
