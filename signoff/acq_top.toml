@@ -1,5 +1,11 @@
 include = "signoff/acq_top.limits.toml"
 design = "designs/acq_top.json"
+patience = 3
+
+[files]
+synth = "build/acq_top/synth/acq_top.v"
+def = "build/acq_top/flow/results/ihp-sg13g2/acq_top/base/6_final.def"
+gds = "build/acq_top/flow/results/ihp-sg13g2/acq_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -51,3 +57,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+# The engine reset is released through reset_sync on clk, and bypassed by test_mode, which only
+# the shift mode sets.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.u_sync.first_stage", "u_rst_sync.u_sync.data_out"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two flops of reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_config_sender.request", "u_ctrl.u_config_receiver.request_seen", "u_ctrl.u_config_receiver.wanted", "u_ctrl.u_status_sender.request", "u_ctrl.u_status_receiver.request_seen"]
+reason = "requests and acknowledges of the configuration and status transfers, each through a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_config_receiver.ready"]
+reason = "the engine's reset state reaches hclk as a level through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_config_sender.payload"]
+to = ["u_ctrl.u_config_receiver.*"]
+reason = "the held set and the commands, loaded when a transfer starts and held until it is acknowledged; clk captures them one cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_status_sender.payload"]
+to = ["u_ctrl.u_status_receiver.data_out"]
+reason = "status and counters, loaded when a transfer starts and held until it is acknowledged; hclk copies them on the synchronized request"

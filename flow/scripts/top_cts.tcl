@@ -167,3 +167,5 @@ estimate_parasitics -placement
 report_checks -path_delay min_max -group_path_count 5 -format end -digits 3 > $::env(REPORTS_DIR)/4_timing.rpt
 report_wns -digits 3 >> $::env(REPORTS_DIR)/4_timing.rpt
 report_tns -digits 3 >> $::env(REPORTS_DIR)/4_timing.rpt
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+report_stage_margin cts $::env(REPORTS_DIR)/4_timing.rpt

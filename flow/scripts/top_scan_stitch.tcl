@@ -171,16 +171,25 @@ dict for { clock chains } $chains_of {
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
     # SCAN INPUT AND SHIFT PATH
-    # A port buffer that the unused input got before is dropped.
+    # A port buffer that the unused input got before is dropped, and a new one beside the pin
+    # drives the chain's first flop.
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$scan_in getNet]
-    if { $previous == "NULL" } {
-      set previous [odb::dbNet_create $block "scan_in_$chain"]
-      $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if { $port_net == "NULL" } {
+      set port_net [odb::dbNet_create $block "scan_in_$chain"]
+      $scan_in connect $port_net
     }
-    foreach iterm [$previous getITerms] {
+    foreach iterm [$port_net getITerms] {
       drop_unloaded [$iterm getInst]
     }
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect $port_net
+    [$in_buffer findITerm X] connect $previous
+    set core [$block getCoreArea]
+    lassign [centre $scan_in] x y
+    $in_buffer setLocation [expr { max([$core xMin], min($x, [$core xMax])) }] [expr { max([$core yMin], min($y, [$core yMax])) }]
+    $in_buffer setPlacementStatus PLACED
     foreach item $order {
       set inst [lindex $item 0]
       [$inst findITerm SCD] connect $previous
