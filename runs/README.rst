@@ -12,7 +12,9 @@ Run             Level   Commit   Stage reached         WNS, ns   TNS, ns  Hold, 
 tile-place-1    tile    109475c  detailed placement    +0.692    0        -0.35     not routed  \-   421,659
 top-place-1     top     109475c  detailed placement    +0.644    0        -0.174    not routed  \-   320,485
 function-1      both    4230a6c  bench                 \-        \-       \-        \-          \-   \-
-mutants-1       top     f768994  mutants               \-        \-       \-        \-          \-   \-
+mutants-1       top     f768994  mutants, 24 of 30     \-        \-       \-        \-          \-   \-
+mutants-3       top     f850049  mutants, 26 of 30     \-        \-       \-        \-          \-   \-
+mutants-tile-2  tile    f850049  mutants, 24 of 30     \-        \-       \-        \-          \-   \-
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records

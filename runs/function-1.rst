@@ -37,7 +37,7 @@ Run                               Top, all     Top, control Change
 mutants-1 (f768994)               24 of 30     14 of 20
 mutants-2 (0da9476)               25 of 30     14 of 20     strong signal moved to tile 0,
                                                             spur case to group 2
-mutants-3 (commit of this record) 26 of 30     14 of 20     spur case runs until the sweep
+mutants-3 (f850049)               26 of 30     14 of 20     spur case runs until the sweep
                                                             wraps and finds the spur again
 ================================= ============ ============ =================================
 
@@ -54,7 +54,8 @@ data is held, the low bit of the configured start frequency (a phase error of 2 
 a counter bit above bit 24, an idle read of a statistics SRAM, and a drain count that ends
 the stop a few hundred cycles later.
 
-The tile's first run caught 24 of 30 and 13 of 20 (control), below both bars. Its
+The tile's runs (mutants-tile-1 at f768994 and mutants-tile-2 at f850049) caught 24 of 30 and 13 of 20
+(control), below both bars, with the same survivors. Its
 survivors are low bits of the NCO's phase products (errors of 2^7 and 2^13 in 2^32), one
 bit of the censored sum, input and pulse registers without reset that the next clock
 clears, and SRAM reads and idle outputs that the top ignores while ``cell_valid`` is low.
