@@ -12,6 +12,7 @@ set cell_area 0
 set hold_area 0
 set by_master 0
 set by_name 0
+set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] in { CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL } } {
@@ -25,12 +26,13 @@ foreach inst [$block getInsts] {
     set hold_area [expr { $hold_area + $area }]
     incr by_master $delay
     incr by_name $named
+    incr cells
   }
 }
 
 set share [expr { $cell_area > 0 ? 100 * $hold_area / $cell_area : 100 }]
-puts [format "      %s: %d delay cells, %d cells named hold<N>, %.0f um2 of %.0f um2" \
-  [$block getName] $by_master $by_name $hold_area $cell_area]
+puts [format "      %s: %d hold buffers (%d delay cells, %d named hold<N>), %.0f um2 of %.0f um2" \
+  [$block getName] $cells $by_master $by_name $hold_area $cell_area]
 if { $cell_area > 0 && $share < 10 } {
   puts [format "PASS %s hold buffers %.2f%% of cell area, under 10%%" [$block getName] $share]
 } else {
