@@ -38,11 +38,11 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # MACROS
-# The tile's views come from its own flow.
+# The tile's views come from its own flow, and its GDS is the one that its own sign-off reads.
 [[macro]]
 name = "acq_tile"
 lef = "build/acq_tile/abstract/acq_tile.lef"
-gds = "build/acq_tile/final/acq_tile.gds"
+gds = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds"
 lib = { slow = "build/acq_tile/abstract/acq_tile_slow.lib", typical = "build/acq_tile/abstract/acq_tile_typ.lib", fast = "build/acq_tile/abstract/acq_tile_fast.lib" }
 
 [[macro]]
@@ -89,3 +89,19 @@ scheme = "qualified"
 from = ["u_ctrl.u_status_sender.payload"]
 to = ["u_ctrl.u_status_receiver.data_out"]
 reason = "status and counters, loaded when a transfer starts and held until it is acknowledged; hclk copies them on the synchronized request"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "the slave never answers with an error, so HRESP is always OKAY (0)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]"]
+reason = "all registers are 32 bits at word addresses, so the byte lanes of the address are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY, which is all the slave needs"

@@ -11,6 +11,9 @@ export CLOCK_SRAM_LEAD = 0.6
 # Tile clock pin to the tile's registers at the slow corner: their mean in the routed tile,
 # whose registers see the clock 1.209 to 1.334 ns after its pin.
 export TILE_CLOCK_INSERTION = 1.27
+# Hold in shift mode is repaired with a smaller margin, since every link of a chain is a
+# register to register path with little skew.
+export SHIFT_HOLD_MARGIN = 0.05
 
 # ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/top_global_route.tcl

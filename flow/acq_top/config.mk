@@ -17,7 +17,7 @@ export FLOW_SDC = $(SDC_FILE)
 # flow. The flow needs no typical view with both corners named.
 SRAM = RM_IHPSG13_1P_256x16_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(TILE_ABSTRACT)/acq_tile.lef
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(BUILD)/acq_tile/final/acq_tile.gds
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(BUILD)/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(TILE_ABSTRACT)/acq_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(TILE_ABSTRACT)/acq_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib

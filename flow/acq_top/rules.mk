@@ -65,10 +65,14 @@ TOP_LOGS = $(TOP)/flow/logs/ihp-sg13g2/acq_top/base
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl,true)
+	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl,true)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-cts
+	rm -f $@
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
+	grep -E 'FLW-097|Error' $(TOP_LOGS)/4_2_shift_hold.log
+	test -f $@
 	cat $(TOP)/flow/reports/ihp-sg13g2/acq_top/base/4_clock.rpt
 
 # TOP ROUTING
@@ -90,7 +94,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP)/route.sha256
 top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP)/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/final/acq_tile.gds,true)
+	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds,true)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/final.sha256
 	DB=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \

@@ -172,7 +172,8 @@ dict for { clock chains } $chains_of {
 
     # SCAN INPUT AND SHIFT PATH
     # A port buffer that the unused input got before is dropped, and a new one beside the pin
-    # drives the chain's first flop.
+    # drives the chain's first flop. Repairs keep it, since sign-off wants a buffer at every port
+    # that switches.
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set port_net [$scan_in getNet]
     if { $port_net == "NULL" } {
@@ -190,6 +191,7 @@ dict for { clock chains } $chains_of {
     lassign [centre $scan_in] x y
     $in_buffer setLocation [expr { max([$core xMin], min($x, [$core xMax])) }] [expr { max([$core yMin], min($y, [$core yMax])) }]
     $in_buffer setPlacementStatus PLACED
+    $in_buffer setDoNotTouch 1
     foreach item $order {
       set inst [lindex $item 0]
       [$inst findITerm SCD] connect $previous
