@@ -57,17 +57,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 
 # TOP CLOCK TREE
 # Each later stage has a content stamp of its own, so that a change to its settings or scripts
-# redoes that stage and those after it, never the placement.
+# redoes that stage and those after it, never the placement. The stamps lie in the flow's
+# folder, which a new floor plan empties, so that every stage is then redone.
 TOP_BACKEND = flow/acq_top/backend.mk
 SIGNOFF_RUN ?= 1
 TOP_LOGS = $(TOP)/flow/logs/ihp-sg13g2/acq_top/base
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP)/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
+$(TOP)/flow/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl,true)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/flow/cts.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-cts
 	rm -f $@
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/scripts/top_shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
@@ -80,10 +81,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/cts.sha256
 # cells.
 top-route: $(TOP_RESULTS)/5_route.odb
 
-$(TOP)/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
+$(TOP)/flow/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl,true)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP)/route.sha256
+$(TOP_RESULTS)/5_route.odb: $(TOP)/flow/route.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-route
 
 # TOP ECO, FINAL DATABASE AND GDS
@@ -93,10 +94,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP)/route.sha256
 # router's patches from the database in hand. The GDS takes the tiles from the tile's GDS.
 top-final: $(TOP_RESULTS)/6_final.gds
 
-$(TOP)/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
+$(TOP)/flow/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds,true)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP)/final.sha256
+$(TOP_RESULTS)/6_final.gds: $(TOP)/flow/final.sha256
 	DB=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PNR) flow/scripts/top_extract.tcl > $(TOP_LOGS)/5_4_extract.log 2>&1
 	rm -f $(TOP_RESULTS)/6_1_fill.odb
@@ -110,9 +111,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP)/final.sha256
 # A whole run into a folder of its own: make top-signoff SIGNOFF_RUN=N.
 top-signoff: $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json
 
-$(TOP)/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
+$(TOP)/flow/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP)/synth/acq_top.v $(TILE_VIEWS)/acq_tile*.lib \
 	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
 
-$(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/signoff.sha256
+$(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/flow/signoff.sha256
 	signoff run signoff/acq_top.toml --out $(@D)
