@@ -79,11 +79,12 @@
   "model": "model/acq_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x16_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "acq_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": null,
+    "config": "flow/acq_top/config.mk",
     "sdc": [
       "constraints/acq_top.sdc"
     ]
