@@ -6,7 +6,7 @@ resistance and capacitance, ``flow/rc/layer_rc.tcl``, which is fitted to the
 extraction of the routed tile. ``flow/make_platform.sh`` puts the table in
 place of the platform's ``setRC.tcl``, so that every stage of both levels,
 and the tile's timing views, take it. Each stage then has to keep a setup
-margin, the slack that the tile lost between that stage and its extracted
+margin, the slack that the level lost between that stage and its extracted
 layout, so that a stage which keeps its margin ends with non-negative
 extracted slack.
 
@@ -77,10 +77,14 @@ Via4         3,028    20.1         tile
 TopVia1      0        4.0          technology LEF
 ============ ======== ============ ===============
 
+The routed top confirms the test route. Fitted over its 16,252 signal nets, it
+gives TopMetal1 0.109 fF/um and 0.0095 ohm/um nominal on 12,040 um of wire, and
+TopVia1 3.9 ohm, against 0.112 fF/um and 0.0112 ohm/um from the test route.
+Its Metal5 is more crowded than the tile's (0.143 fF/um against 0.118).
+
 ``make rc-table`` extracts the routed tile and writes the table again. It is
 not a prerequisite of any stage, because the tile it comes from is built with
-it. Once the top is routed, its Metal5 and TopMetal1 wires can be fitted the
-same way, in place of the test route.
+it.
 
 Global route against extraction
 -------------------------------
@@ -92,7 +96,8 @@ tile's layer adjustments, estimates with the table and times each of these
 paths again, held to its pins. The delay compared is the data delay, from the
 launching register's clock pin (or the input port) to the endpoint, so that
 the clock tree's share is shown apart. Every path and the sum over all paths
-must agree within 5%. ``make rc-compare-fault`` runs it with
+must agree within 5%. ``RC_LEVEL=top`` runs the same on the top.
+``make rc-compare-fault`` runs it with
 ``tests/faults/rc_table.tcl``, a table that gives the fast corner's
 capacitance for the slow one, and passes only if the comparison fails.
 
@@ -104,32 +109,54 @@ Setup margins
 -------------
 
 Each stage's worst setup slack, with the table's parasitics, must be at least
-its margin:
+its margin on that level:
 
-=================== ============================== ========== ======== ========== =========
-Stage               Parasitics and clocks          Tile WNS,  WNS loss Worst loss Margin,
-                                                   ns         ns       ns         ns
-=================== ============================== ========== ======== ========== =========
-placement           placement estimate, ideal      +0.728     0.288    0.521      0.55
-clock tree          placement estimate, propagated +0.589     0.148    0.413      0.45
-global route        global-route estimate          +0.689     0.249    0.311      0.35
-extracted (routed)  extraction, slow corner        +0.440
-=================== ============================== ========== ======== ========== =========
+============= ============================== ======== ======== ======== ========
+Stage         Parasitics and clocks          Tile WNS Tile     Top WNS  Top
+                                             ns       margin   ns       margin
+============= ============================== ======== ======== ======== ========
+placement     placement estimate, ideal      +0.752   0.55     +0.771   1.20
+clock tree    placement estimate, propagated +0.655   0.45     +1.168   0.75
+global route  global-route estimate          +0.734   0.35     +0.775   0.65
+routed        extraction, slow corner        +0.440            +0.855
+============= ============================== ======== ======== ======== ========
 
-Each stage's database of the tile (``3_place``, ``4_cts``, ``5_1_grt``) is
-timed with the table and its own parasitics, and compared endpoint by endpoint
-with the extracted routed tile (``make rc-margins``). The loss of an endpoint
-is its slack at the stage less its extracted slack, so it takes in the
-parasitics, the clock tree and all repairs between the stage and the routed
-layout. The margin is the largest loss among the 500 worst extracted
-endpoints, and no less than the loss of the worst slack, rounded up to 50 ps.
+Each stage's database (``3_place``, ``4_cts``, ``5_1_grt``) is timed with the
+table and its own parasitics, and compared endpoint by endpoint with the
+extracted routed level (``make rc-margins``, with ``RC_LEVEL=top`` for the
+top). The loss of an endpoint is its setup slack at the stage less its
+extracted setup slack, so it takes in the parasitics, the clock tree and all
+repairs between the stage and the routed layout. The margin is the largest
+loss among the 500 worst extracted endpoints, and no less than the loss of the
+worst slack, rounded up to 50 ps:
 
-The clock gates' enable checks lose the gated branch's insertion delay once
-the tree is built (up to 2.08 ns at placement), because at placement the gate
-and its registers share the ideal edge. They keep more than 3.8 ns of
-extracted slack and set no margin.
+============= ================= ================= ================= =================
+Stage         Tile WNS loss, ns Tile worst loss,  Top WNS loss, ns  Top worst loss,
+                                ns                                  ns
+============= ================= ================= ================= =================
+placement     0.312             0.521             -0.084            1.199
+clock tree    0.215             0.413             0.313             0.711
+global route  0.294             0.311             -0.079            0.642
+============= ================= ================= ================= =================
+
+On the tile, the placement margin is set by the correlator bank's sums and
+holds (``u_bank.sum_q``, ``u_bank.hold_q``), which lose about 0.5 ns between
+placement and the routed tile, and the other two by the westward output nets
+(``cell_noise[3]``), whose global-route delay is low (see the comparison
+above). The top's placement margin is set by the reset into the tiles
+(``u_tile0/rst_n``, 1.199 ns). Most of that loss is skew that ideal clocks do
+not show: the reset synchronizer's clock arrives at 2.79 ns and the tile's
+clock pin at 1.40 ns. Next come ``u_engine.cnt_replays`` (up to 0.96 ns) and
+``u_tong.record_stat`` (up to 0.66 ns).
+
+Recovery and removal checks are left out. The reset's buffer tree is rebuilt
+by the repairs after placement (on the top, a path of 8 buffers at placement
+has 13 once routed), and on the top the recovery slack at placement is up to
+3.1 ns higher than extracted. The clock gates' enable checks lose the
+gated branch's insertion delay once the tree is built (up to 2.08 ns on the
+tile at placement), because at placement the gate and its registers share the
+ideal edge. They keep more than 3.8 ns of extracted slack and set no margin.
 
 ``flow/rc/stage_margin.tcl`` holds the margins. Its ``report_stage_margin``
-prints a stage's worst setup slack against its margin in the log and in the
-stage's report. The top takes the tile's margins until its own stages can be
-measured in the same way.
+prints a stage's worst setup slack against the margin of its level in the log
+and in the stage's report.

@@ -2,11 +2,11 @@ Wire table and margins 1
 ========================
 
 The first routed tile (DEF ``731802eced50``, built with the platform's stock wire estimate)
-was extracted at the slow corner, and the per-layer table, the comparison of global-route
-and extracted delay, and the three stage margins were derived from it. The method is in
-Wire parasitics and setup margins. The table replaces the stock estimate in the
-technology set-up from commit ``7044c30`` on, so the next runs of both levels are the
-first to be built with it.
+was extracted at the slow corner, and the per-layer table and the comparison of
+global-route and extracted delay were derived from it. The table replaces the stock estimate
+in the technology set-up from commit ``7044c30`` on. The top's first run with it (DEF
+``2d7fac87820f``) then checked the test route, and each level's stage margins were measured
+on its own stages. The method is in Wire parasitics and setup margins.
 
 Table
 -----
@@ -71,33 +71,51 @@ westward nets are long because the registers that drive ``cell_noise``, ``cell_s
 ``cell_valid`` stand 700 to 1,050 um from their pins. The comparison is to be run again on
 the next tile.
 
+Top
+---
+
+The routed top (DEF ``2d7fac87820f``, built with the table) was extracted and fitted the
+same way (``make rc-extract rc-compare rc-margins RC_LEVEL=top``; the fit by hand). Over 16,252 signal nets it gives
+TopMetal1 0.109 fF/um and 0.0095 ohm/um nominal on 12,040 um of wire (78 nets), within 3% of
+the test route's capacitance, and TopVia1 3.9 ohm. Its Metal5 reads 0.143 fF/um against the
+tile's 0.118, and Metal4 0.112 against 0.122. Compared in the same way, the top's 500 worst
+paths agree within +0.07% in sum, but 45 lie beyond 5% (down to -20.6%): 24 ``det_data``
+and 4 ``ahb_hrdata`` outputs, ``det_valid`` and 16 ``u_tong.record_stat`` registers.
+Global-route slack there reads -0.176 to +0.659 ns against extracted slack. The 5% goal is
+set for the tile. The top's own margins, below, take this spread in.
+
 Stage margins
 -------------
 
-``make rc-margins`` timed each stage's database with the table:
+``make rc-margins`` timed each stage's database with the table, setup checks only (the
+tile's stages were built with the stock estimate, the top's with the table):
 
-============= ========== ============= ============================== ==========
-Stage         WNS, ns    WNS loss, ns  Loss at 500 worst endpoints    Margin, ns
-============= ========== ============= ============================== ==========
-placement     +0.728     0.288         -0.174 to +0.521 ns            0.55
-clock tree    +0.589     0.148         -0.216 to +0.413 ns            0.45
-global route  +0.689     0.249         -0.269 to +0.311 ns            0.35
-extracted     +0.440
-============= ========== ============= ============================== ==========
+============= ======== ========= ============= ======== ========= =============
+Stage         Tile WNS Tile loss Tile margin   Top WNS  Top loss  Top margin
+============= ======== ========= ============= ======== ========= =============
+placement     +0.752   0.521     0.55, met     +0.771   1.199     1.20, missed
+clock tree    +0.655   0.413     0.45, met     +1.168   0.711     0.75, met
+global route  +0.734   0.311     0.35, met     +0.775   0.642     0.65, met
+extracted     +0.440                           +0.855
+============= ======== ========= ============= ======== ========= =============
 
-The placement loss at the clock gates' enables reaches 2.08 ns, which is the gated
-branches' insertion delay, and leaves them more than 3.8 ns of extracted slack. The
-global-route margin is set by the output paths above, whose slack global route reads
-0.27 ns high.
+The loss is the largest among the 500 worst extracted endpoints, in ns. The tile's
+clock-tree figure was first read as +0.589 ns, which is a recovery check on
+``u_noise.init_busy``. Recovery is now left out of the margins, since the top's reset tree
+grows from 8 to 13 buffers on one path after placement and its recovery slack falls by up
+to 3.1 ns. The placement loss at the clock gates' enables reaches 2.08 ns on the tile, which
+is the gated branches' insertion delay, and leaves them more than 3.8 ns of extracted
+slack. The tile's global-route margin is set by the output paths above, whose slack global
+route reads 0.27 ns high.
 
 Open
 ----
 
-- The nine output paths fail the 5% comparison until the tile routes its long westward nets
-  apart.
-- The stages were built with the stock estimate and timed here with the table. The next
-  tile and top runs, built with the table, are to show their figures against the margins
-  and to be compared again.
-- The top is not routed. Its Metal5 and TopMetal1 values and its own margins are not
-  measured, and it takes the tile's.
+- The nine output paths fail the 5% comparison until the registers that drive the long
+  westward nets stand nearer their pins, or the nets are kept apart without detours.
+- The tile's stages were built with the stock estimate and timed here with the table. Its
+  next run, built with the table, is to show its figures against the margins and to be
+  compared again.
+- The top misses its placement margin (+0.771 ns against 1.20 ns), which is set by the
+  skew between the reset synchronizer (2.79 ns) and the tiles' clock pins (1.40 ns).
 - Hold and the fast corner's values were not compared with extraction.

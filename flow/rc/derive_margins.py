@@ -7,10 +7,16 @@ import sys
 STAGES = ["placement", "cts", "global_route"]
 
 
-def slacks(path):
+# ENDPOINT SLACKS
+# Recovery and removal checks form the group asynchronous. They are kept apart from setup.
+def slacks(path, recovery=False):
     found = {}
-    for endpoint, slack in re.findall(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", open(path).read(), re.M):
-        found[endpoint] = min(float(slack), found.get(endpoint, math.inf))
+    for group, body in re.findall(r"^max_delay/setup group (\S+)\n(.*?)(?=^max_delay/setup group|\Z)",
+                                  open(path).read(), re.M | re.S):
+        if (group == "asynchronous") != recovery:
+            continue
+        for endpoint, slack in re.findall(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", body, re.M):
+            found[endpoint] = min(float(slack), found.get(endpoint, math.inf))
     if not found:
         sys.exit(f"derive_margins: no endpoint in {path}")
     return found
@@ -24,8 +30,10 @@ def main():
     args = parser.parse_args()
 
     extracted = slacks(f"{args.folder}/extracted.rpt")
+    extracted_recovery = slacks(f"{args.folder}/extracted.rpt", recovery=True)
     critical = sorted(extracted, key=extracted.get)[:args.worst]
-    lines = [f"extracted: {len(extracted)} endpoints, WNS {min(extracted.values()):+.3f} ns"]
+    lines = [f"extracted: {len(extracted)} setup endpoints, WNS {min(extracted.values()):+.3f} ns, "
+             f"recovery {min(extracted_recovery.values()):+.3f} ns"]
     for stage in STAGES:
         timed = slacks(f"{args.folder}/{stage}.rpt")
         missing = [endpoint for endpoint in critical if endpoint not in timed]
@@ -35,10 +43,14 @@ def main():
         every = sorted(timed[endpoint] - extracted[endpoint] for endpoint in extracted if endpoint in timed)
         worst = min(timed.values()) - min(extracted.values())
         margin = math.ceil(max(loss[-1], worst) / args.step - 1e-9) * args.step
+        recovery = slacks(f"{args.folder}/{stage}.rpt", recovery=True)
+        recovery_loss = max(recovery[endpoint] - extracted_recovery[endpoint]
+                            for endpoint in extracted_recovery if endpoint in recovery)
         lines.append(f"{stage}: WNS {min(timed.values()):+.3f} ns, WNS loss to extracted {worst:+.3f} ns, "
                      f"loss at the {args.worst} worst endpoints {loss[0]:+.3f} to {loss[-1]:+.3f} ns "
                      f"(median {loss[len(loss) // 2]:+.3f}), at all {len(every)} endpoints up to {every[-1]:+.3f} ns, "
-                     f"margin {margin:.2f} ns")
+                     f"margin {margin:.2f} ns; recovery WNS {min(recovery.values()):+.3f} ns, "
+                     f"loss up to {recovery_loss:+.3f} ns")
     print("\n".join(lines))
 
 

@@ -2,8 +2,6 @@ RC = $(BUILD)/rc
 RC_THREADS = 2
 RC_PNR = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(RC_THREADS)
 RC_EXTRACT = openroad -exit -no_init -no_splash -threads $(RC_THREADS)
-RC_SOURCE ?= $(TILE_RESULTS)
-RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 RC_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 RC_TABLE ?= flow/rc/layer_rc.tcl
 RC_FAULT = tests/faults/rc_table.tcl
@@ -13,27 +11,46 @@ RC_FAULT = tests/faults/rc_table.tcl
 RC_SLOW_SCALE = 1.12
 RC_FAST_SCALE = 0.88
 
-# The tile is timed at the slow corner in func mode, on its own routing layers.
-RC_TIMING = PNR="$(RC_PNR)" LIB_FILES="$(SLOW_LIBS)" SDC=$(TILE_SDC) \
-  ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5
+# LEVEL
+# The table is fitted on the tile. Comparison and margins serve either level (RC_LEVEL=top).
+RC_LEVEL ?= tile
+ifeq ($(RC_LEVEL),top)
+RC_SOURCE ?= $(TOP_RESULTS)
+RC_SDC = $(TOP_SDC)
+RC_LIBS = $(SLOW_LIBS) $(TILE_VIEWS)/acq_tile_slow.lib
+RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(TILE_LEF)
+RC_TOP_LAYER = TopMetal1
+else
+RC_SOURCE ?= $(TILE_RESULTS)
+RC_SDC = $(TILE_SDC)
+RC_LIBS = $(SLOW_LIBS)
+RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+RC_TOP_LAYER = Metal5
+endif
+RC_OUT = $(RC)/$(RC_LEVEL)
+
+# The level is timed at the slow corner in func mode, on its own routing layers.
+RC_TIMING = PNR="$(RC_PNR)" LIB_FILES="$(RC_LIBS)" SDC=$(RC_SDC) \
+  ROUTE_LAYERS_TCL=$(PLATFORM_DIR)/route_layers.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=$(RC_TOP_LAYER)
 
 .PHONY: rc-extract rc-table rc-compare rc-compare-fault rc-margins
 
-# EXTRACTION OF THE ROUTED TILE
-rc-extract: $(RC)/tile/slow.spef
+# EXTRACTION OF THE ROUTED LEVEL
+rc-extract: $(RC_OUT)/slow.spef
 
-$(RC)/tile.sha256: FORCE
+$(RC_OUT).sha256: FORCE
 	$(call stamp,$(RC_SOURCE)/6_final.def $(RC_SOURCE)/6_final.odb flow/rc/extract.tcl $(PLATFORM_DIR)/SHA256SUMS,true)
 
-$(RC)/tile/nominal.spef: $(RC)/tile.sha256
+$(RC_OUT)/nominal.spef: $(RC_OUT).sha256
 	mkdir -p $(@D)
 	LEF_FILES="$(RC_LEFS)" DEF=$(RC_SOURCE)/6_final.def RCX_RULES=$(RC_RULES) SPEF=$@ \
 	  $(RC_EXTRACT) flow/rc/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
 
-$(RC)/tile/slow.spef: $(RC)/tile/nominal.spef
+$(RC_OUT)/slow.spef: $(RC_OUT)/nominal.spef
 	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $< > $@
 	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $@
 
+ifeq ($(RC_LEVEL),tile)
 # TEST ROUTE ON METAL1 AND TOPMETAL1
 # The tile routes no signal on either layer, so wires are drawn on their free tracks over the
 # tile's own cells and wiring, as densely as the routed layer of the same direction, and
@@ -55,29 +72,30 @@ rc-table: $(RC)/tile/nominal.spef $(RC)/tile/probe.spef
 	  --source "the routed acq_tile (DEF sha256 $$(sha256sum $(RC_SOURCE)/6_final.def | cut -c1-12))" \
 	  --out flow/rc/layer_rc.tcl --summary $(RC)/tile/fit.txt
 	cat $(RC)/tile/fit.txt
+endif
 
 # GLOBAL ROUTE AGAINST EXTRACTION
-rc-compare: $(RC)/tile/slow.spef
+rc-compare: $(RC_OUT)/slow.spef
 	$(RC_TIMING) DB=$(RC_SOURCE)/6_final.odb SPEF=$< RC_TABLE=$(RC_TABLE) \
-	  python3 scripts/compare_rc.py --out $(RC)/compare --paths 500
+	  python3 scripts/compare_rc.py --out $(RC_OUT)/compare --paths 500
 
-rc-compare-fault: $(RC)/tile/slow.spef
+rc-compare-fault: $(RC_OUT)/slow.spef
 	$(RC_TIMING) DB=$(RC_SOURCE)/6_final.odb SPEF=$< RC_TABLE=$(RC_FAULT) \
-	  python3 scripts/compare_rc.py --out $(RC)/compare_fault --paths 500 > $(RC)/compare_fault.log 2>&1 || true
-	cat $(RC)/compare_fault.log
-	grep -q "^FAIL: global-route delay not within" $(RC)/compare_fault.log
+	  python3 scripts/compare_rc.py --out $(RC_OUT)/compare_fault --paths 500 > $(RC_OUT)/compare_fault.log 2>&1 || true
+	cat $(RC_OUT)/compare_fault.log
+	grep -q "^FAIL: global-route delay not within" $(RC_OUT)/compare_fault.log
 
 # STAGE MARGINS
-# Each stage's database of the tile is timed with its own parasitics and the table, and
-# compared endpoint by endpoint with the extracted timing of the routed tile.
+# Each stage's database is timed with its own parasitics and the table, and compared
+# endpoint by endpoint with the extracted timing of the routed level.
 RC_STAGES = placement:3_place.odb cts:4_cts.odb global_route:5_1_grt.odb
 
-rc-margins: $(RC)/tile/slow.spef
-	mkdir -p $(RC)/margins
+rc-margins: $(RC_OUT)/slow.spef
+	mkdir -p $(RC_OUT)/margins
 	for entry in $(RC_STAGES) extracted:6_final.odb; do \
 	  $(RC_TIMING) STAGE=$${entry%%:*} DB=$(RC_SOURCE)/$${entry#*:} SPEF=$< RC_TABLE=$(RC_TABLE) \
-	    OUT=$(RC)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC)/margins/$${entry%%:*}.log 2>&1 \
-	    || { tail -20 $(RC)/margins/$${entry%%:*}.log; exit 1; }; \
+	    OUT=$(RC_OUT)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC_OUT)/margins/$${entry%%:*}.log 2>&1 \
+	    || { tail -20 $(RC_OUT)/margins/$${entry%%:*}.log; exit 1; }; \
 	done
-	python3 flow/rc/derive_margins.py --folder $(RC)/margins > $(RC)/margins/summary.txt
-	cat $(RC)/margins/summary.txt
+	python3 flow/rc/derive_margins.py --folder $(RC_OUT)/margins > $(RC_OUT)/margins/summary.txt
+	cat $(RC_OUT)/margins/summary.txt
