@@ -62,7 +62,7 @@ TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/sc
                        $(wildcard flow/scripts/*.tcl))
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
-	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
 	rm -rf $(TILE)/flow

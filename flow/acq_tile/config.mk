@@ -10,6 +10,8 @@ export SYNTH_NETLIST_FILES = $(BUILD)/acq_tile/synth/acq_tile.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(ROOT)/constraints/acq_tile.sdc
 export FLOW_SDC = $(SDC_FILE)
+# Wire estimates from every stage take the per-layer values fitted to this tile's extraction.
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/rc/layer_rc.tcl
 
 # MACROS
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
