@@ -109,16 +109,17 @@ Setup margins
 -------------
 
 Each stage's worst setup slack, with the table's parasitics, must be at least
-its margin on that level:
+its margin on that level. The figures are those of the first run of each level
+built with the table:
 
 ============= ============================== ======== ======== ======== ========
 Stage         Parasitics and clocks          Tile WNS Tile     Top WNS  Top
                                              ns       margin   ns       margin
 ============= ============================== ======== ======== ======== ========
-placement     placement estimate, ideal      +0.752   0.55     +0.771   1.20
-clock tree    placement estimate, propagated +0.655   0.45     +1.168   0.75
-global route  global-route estimate          +0.734   0.35     +0.775   0.65
-routed        extraction, slow corner        +0.440            +0.855
+placement     placement estimate, ideal      +0.696   0.55     +0.771   1.20
+clock tree    placement estimate, propagated +0.704   0.45     +1.168   0.75
+global route  global-route estimate          +0.576   0.40     +0.775   0.65
+routed        extraction, slow corner        +0.627            +0.855
 ============= ============================== ======== ======== ======== ========
 
 Each stage's database (``3_place``, ``4_cts``, ``5_1_grt``) is timed with the
@@ -128,22 +129,26 @@ top). The loss of an endpoint is its setup slack at the stage less its
 extracted setup slack, so it takes in the parasitics, the clock tree and all
 repairs between the stage and the routed layout. The margin is the largest
 loss among the 500 worst extracted endpoints, and no less than the loss of the
-worst slack, rounded up to 50 ps:
+worst slack, over every run measured, rounded up to 50 ps. The tile was
+measured twice, on the run built with the stock estimate (1) and on the first
+built with the table (2):
 
-============= ================= ================= ================= =================
-Stage         Tile WNS loss, ns Tile worst loss,  Top WNS loss, ns  Top worst loss,
-                                ns                                  ns
-============= ================= ================= ================= =================
-placement     0.312             0.521             -0.084            1.199
-clock tree    0.215             0.413             0.313             0.711
-global route  0.294             0.311             -0.079            0.642
-============= ================= ================= ================= =================
+============= ============== ============== ============== ==============
+Stage         Tile 1 loss,   Tile 2 loss,   Top loss,      Margin, ns
+              WNS and worst  WNS and worst  WNS and worst  tile, top
+============= ============== ============== ============== ==============
+placement     0.312, 0.521   0.069, 0.470   -0.084, 1.199  0.55, 1.20
+clock tree    0.215, 0.413   0.077, 0.297   0.313, 0.711   0.45, 0.75
+global route  0.294, 0.311   -0.051, 0.363  -0.079, 0.642  0.40, 0.65
+============= ============== ============== ============== ==============
 
-On the tile, the placement margin is set by the correlator bank's sums and
-holds (``u_bank.sum_q``, ``u_bank.hold_q``), which lose about 0.5 ns between
-placement and the routed tile, and the other two by the westward output nets
-(``cell_noise[3]``), whose global-route delay is low (see the comparison
-above). The top's placement margin is set by the reset into the tiles
+On the tile, the largest losses fall on different registers in the two runs:
+the correlator bank's sums and holds (``u_bank.sum_q``, ``u_bank.hold_q``) and
+the westward output nets (``cell_noise[3]``, whose global-route delay is low,
+see the comparison above) in run 1, and the noise floor's scaled sums
+(``u_noise.scaled_high``) and the NCO's outputs (``u_nco.q_cos``) in run 2.
+
+The top's placement margin is set by the reset into the tiles
 (``u_tile0/rst_n``, 1.199 ns). Most of that loss is skew that ideal clocks do
 not show: the reset synchronizer's clock arrives at 2.79 ns and the tile's
 clock pin at 1.40 ns. Next come ``u_engine.cnt_replays`` (up to 0.96 ns) and
