@@ -51,5 +51,8 @@ printed no margin line yet.
 Open
 ----
 
-- The output paths fail the 5% comparison (30 of them here), as in run 1.
+- The output paths fail the 5% comparison (30 of them here), as in run 1. Their data delay
+  is about 1.2 ns, and most of it is the one long net, so its low global-route estimate
+  is a large share. Placed beside their pins on the west edge, the registers that drive
+  ``cell_*`` would carry the long nets inside register paths of the full period instead.
 - The tile's flow hooks do not yet print the stage figures against the margins.
