@@ -16,7 +16,7 @@ flat timing      ``make check-flat-timing``   PASS, setup +0.441 ns slow, hold +
 clock tree       ``make check-clock-tree``    PASS, insertion 2.821 ns, skew 0.135 ns
 outline          ``make check-outline``       PASS, tile 52.1% at 1.383:1, top 2:1, channels 39.90 um
 hold buffers     ``make check-hold-buffers``  PASS, tile 0.43%, top 0.00% of cell area
-IR drop          ``make check-ir-drop``       FAIL, no whole sign-off run of either level yet
+IR drop          ``make check-ir-drop``       FAIL, tile 0.076% on VDD, no whole run of the top
 ================ ============================ =====================================================
 
 The inputs are make variables. By default each level's latest database of the flow is taken
@@ -125,8 +125,18 @@ named ``hold<N>``. In the tile all 90 delay cells carry such names, and 155 cell
 IR drop
 -------
 
-No whole sign-off run of either level had finished, so the check fails as it must. The
-tile's first whole run had written its drop files but not yet its report.
+The check reads the drop of each rail from the newest whole sign-off run of each level, one
+that is not early and left no check out. For the tile that is ``acq_tile-full-1``, on the
+same routed tile:
+
+====== ========== ========== ============================================
+Rail   Drop       Share      Worst cell
+====== ========== ========== ============================================
+VDD    0.076%     1.5%       ``clkbuf_leaf_12_clk``, 0.912 mV
+VSS    0.0675%    1.5%       ``clkbuf_5_4__f__00088_``, 0.81 mV
+====== ========== ========== ============================================
+
+The top had no whole run yet, so the check fails as it must.
 
 Planted faults
 --------------
@@ -159,5 +169,5 @@ Not checked
 -----------
 
 Flat timing covers ``func`` mode only, and one extracted SPEF per level serves all three
-corners. Skew is the spread of late arrivals, without the early derate. The IR drop waits for
-the whole sign-off runs.
+corners. Skew is the spread of late arrivals, without the early derate. The top's IR drop
+waits for its whole sign-off run.
