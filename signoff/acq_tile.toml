@@ -1,8 +1,11 @@
 include = "signoff/acq_tile.limits.toml"
 design = "designs/acq_tile.json"
+patience = 2
 
 [files]
 synth = "build/acq_tile/synth/acq_tile.v"
+def = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.def"
+gds = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +70,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer to bypass and its clock gates take the test enable from scan_en, so test_mode only completes the tile's test ports"

@@ -123,7 +123,11 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # HOLD REPAIR
-# The delay cells are freed for this step alone.
+# The delay cells are freed for this step alone. The scan inputs are false paths in func mode,
+# the only one that the flow times, and keep their hold check in shift mode. Their hold is
+# opened here, setup left out, and the written SDC carries that on to the later stages.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing_helper -hold
 set_dont_use $::env(HOLD_CELLS)

@@ -3,6 +3,10 @@ load_design 5_route.odb 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# Hold from the scan inputs, which only shift mode times, is judged here too.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
 # EXTRACTED WIRES
 # The SPEF comes from a session of its own, because extraction drops the router's patches
 # from the database that this stage writes.
