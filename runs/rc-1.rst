@@ -16,50 +16,53 @@ resistance fit leaves 0.7% rms per net and gives 20.0 to 20.1 ohm per via on Via
 Via4, the LEF's 20. The capacitance fit leaves 18% rms per net. Metal1 and TopMetal1 carry
 no signal wire in the tile and were measured on a test route of 1,821 and 265 wires of
 100 um. Slow-corner values in fF/um: Metal1 0.118, Metal2 0.144, Metal3 0.171, Metal4
-0.136, Metal5 0.132, TopMetal1 0.126. The stock table had 0.169 to 0.183 on Metal2 to
+0.136, Metal5 0.132, TopMetal1 0.126. The stock table had 0.166 to 0.183 on Metal2 to
 Metal4, 0.086 on Metal5, nothing on TopMetal1, and 2 ohm vias.
 
 Global route against extraction
 -------------------------------
 
 ``make rc-compare`` on the 500 worst setup endpoints (extracted slack +0.440 to
-+1.118 ns), with the derived table, the stock table and the fault case:
++1.175 ns), with the derived table, the stock table and the fault case:
 
 =================================== ========== ========== ============= =============
 Item                                Table      Stock      Fault case    Limit
 =================================== ========== ========== ============= =============
-data delay, sum of 500 paths        -0.15%     -0.10%     -3.57%        5%
-data delay per path, mean           -0.29%     -0.42%     -3.82%
-data delay per path, range          -16.1% to  -30.0% to  -25.7% to
-                                    +2.3%      +3.8%      -1.4%
-paths beyond 5%                     9          11         39            0
-slack, global route minus extracted -0.141 to  -0.240 to  +0.066 to
+data delay, sum of 500 paths        -0.25%     +0.19%     -3.96%        5%
+data delay per path, mean           -0.45%     -0.30%     -4.33%
+data delay per path, range          -18.3% to  -31.3% to  -27.5% to
+                                    +3.9%      +5.6%      -1.4%
+register and SRAM paths, range      -2.6% to   -4.2% to   31 beyond 5%
+                                    +2.3%      +3.8%
+paths beyond 5%                     13         17         49            0
+slack, global route minus extracted -0.141 to  -0.240 to  +0.070 to
                                     +0.269 ns  +0.538 ns  +0.587 ns
 verdict                             FAIL       FAIL       FAIL
 =================================== ========== ========== ============= =============
 
 Every path held its pins in both sessions. The clock arrivals moved by less than 31 ps.
 
-The nine paths beyond 5% all end at output ports (``cell_valid``, ``cell_noise[2,3,7,9,10,12]``,
-``cell_stat[14,18]``), and each holds one net of 706 to 1,048 um that runs west from the
-statistics SRAMs or the noise floor to the pin edge, mostly on Metal5. These nets lie side by
-side and extract at 0.133 to 0.166 fF/um, against 0.118 for Metal5 and 0.153 for Metal3 in
-the table. ``cell_valid`` runs 491 um on Metal5 with a neighbour on the next track over its
-whole length. A per-layer value cannot follow such a bundle, and the extraction rules' own
-forecast (``set_extraction_rules_file`` in place of the table) missed the same paths by up to
-15.4%. The tile's other 491 paths lie within -5% and +2.3%.
+The 13 paths beyond 5% all end at output ports (``cell_stat[13,14,18,19,26]``,
+``cell_valid``, ``cell_noise[2,3,7,9,10,11,12]``), and each holds one net of 706 to
+1,059 um that runs west from the statistics SRAMs or the noise floor to the pin edge,
+mostly on Metal5. These nets lie side by side and extract at 0.133 to 0.173 fF/um, against
+0.118 for Metal5 and 0.153 for Metal3 in the table. ``cell_valid`` runs 491 um on Metal5
+with a neighbour on the next track over its whole length. A per-layer value cannot follow
+such a bundle, and the extraction rules' own forecast (``set_extraction_rules_file`` in
+place of the table) missed 11 of the same paths, by up to 15.4%. The other 487 paths, all
+ending at registers or SRAMs, lie within -2.6% and +2.3%.
 
 Two trials on copies, outside the flow, show how far the table and the layout each go:
 
-========================================= ====== ============= ==============
-Trial                                     Paths  Worst paths   Extracted WNS
+========================================= ====== ============== ==============
+Trial                                     Paths  Worst paths    Extracted WNS
                                           beyond
                                           5%
-========================================= ====== ============= ==============
-table as committed                        9      -16.1%        +0.440 ns
-fitted on the 500 worst paths' nets       3      -7.3%, +5.4%  +0.440 ns
-long nets rerouted with double spacing    2      -11.5%, +6.4% +0.231 ns
-========================================= ====== ============= ==============
+========================================= ====== ============== ==============
+table as committed                        13     -18.3%         +0.440 ns
+fitted on the 500 worst paths' nets       8      -10.1%, +8.4%  +0.440 ns
+long nets rerouted with double spacing    5      -13.2%, +6.4%  +0.231 ns
+========================================= ====== ============== ==============
 
 The second trial fits the capacitance on the 2,978 nets of the 500 worst paths alone
 (Metal4 0.097 and Metal5 0.144 fF/um nominal). It is judged on the paths it was fitted to
@@ -79,8 +82,8 @@ same way (``make rc-extract rc-compare rc-margins RC_LEVEL=top``; the fit by han
 TopMetal1 0.109 fF/um and 0.0095 ohm/um nominal on 12,040 um of wire (78 nets), within 3% of
 the test route's capacitance, and TopVia1 3.9 ohm. Its Metal5 reads 0.143 fF/um against the
 tile's 0.118, and Metal4 0.112 against 0.122. Compared in the same way, the top's 500 worst
-paths agree within +0.07% in sum, but 45 lie beyond 5% (down to -20.6%): 24 ``det_data``
-and 4 ``ahb_hrdata`` outputs, ``det_valid`` and 16 ``u_tong.record_stat`` registers.
+paths agree within -0.05% in sum, but 58 lie beyond 5% (down to -20.6%): 34 ``det_data``
+and 5 ``ahb_hrdata`` outputs, ``det_valid`` and 18 ``u_tong.record_stat`` registers.
 Global-route slack there reads -0.176 to +0.659 ns against extracted slack. The 5% goal is
 set for the tile. The top's own margins, below, take this spread in.
 
@@ -111,7 +114,7 @@ route reads 0.27 ns high.
 Open
 ----
 
-- The nine output paths fail the 5% comparison until the registers that drive the long
+- The 13 output paths fail the 5% comparison until the registers that drive the long
   westward nets stand nearer their pins, or the nets are kept apart without detours.
 - The tile's stages were built with the stock estimate and timed here with the table. Its
   next run, built with the table, is to show its figures against the margins and to be

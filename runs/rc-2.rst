@@ -9,24 +9,24 @@ the tile's output ports alone.
 Global route against extraction
 -------------------------------
 
-``make rc-compare`` on the 500 worst setup endpoints (extracted slack +0.627 to +1.296 ns):
+``make rc-compare`` on the 500 worst setup endpoints (extracted slack +0.627 to +1.344 ns):
 
 =================================== ============== ==============
 Item                                Run 1          Run 2
 =================================== ============== ==============
-data delay, sum of 500 paths        -0.15%         -0.53%
-data delay per path, mean           -0.29%         -0.97%
+data delay, sum of 500 paths        -0.25%         -0.68%
+data delay per path, mean           -0.45%         -1.09%
 register and SRAM paths, range      -2.6% to +2.3% -3.3% to +2.7%
-output paths among the 500          9 of 9 fail    30 of 52 fail
-worst path                          -16.1%         -20.7%
+output paths among the 500          13 of 18 fail  34 of 61 fail
+worst path                          -18.3%         -20.7%
 slack, global route minus extracted -0.141 to      -0.153 to
                                     +0.269 ns      +0.262 ns
 verdict                             FAIL           FAIL
 =================================== ============== ==============
 
 With the internal paths faster (worst extracted slack +0.627 ns against +0.440), more of
-the output paths fall among the 500 worst. All 30 that fail end at ``cell_stat`` (17),
-``cell_noise`` (5), ``cell_phase`` (4), ``cell_group``, ``cell_last``, ``cell_update`` and
+the output paths fall among the 500 worst. The 34 that fail end at ``cell_stat``,
+``cell_noise``, ``cell_phase``, ``cell_group``, ``cell_last``, ``cell_update`` and
 ``cell_valid``, whose long westward nets lie side by side as in run 1. Every register and
 SRAM path agrees within 3.3%.
 
@@ -51,7 +51,7 @@ printed no margin line yet.
 Open
 ----
 
-- The output paths fail the 5% comparison (30 of them here), as in run 1. Their data delay
+- The output paths fail the 5% comparison (34 of them here), as in run 1. Their data delay
   is about 1.2 ns, and most of it is the one long net, so its low global-route estimate
   is a large share. Placed beside their pins on the west edge, the registers that drive
   ``cell_*`` would carry the long nets inside register paths of the full period instead.

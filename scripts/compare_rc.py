@@ -54,8 +54,10 @@ def main():
 
     # EXTRACTED TIMING
     session(out / "extracted", "extracted", {"PATH_COUNT": str(args.paths)})
-    # The report gives up to that many paths in each group, so the worst are taken over all groups.
-    timed = [figures(check) for check in checks(out / "extracted" / "paths.json")]
+    # The report gives up to that many paths in each group, so the worst are taken over all
+    # groups. Recovery and removal checks (group asynchronous) are no setup paths.
+    timed = [figures(check) for check in checks(out / "extracted" / "paths.json")
+             if check["path_group"] != "asynchronous"]
     extracted = sorted(timed, key=lambda path: path["slack"])[:args.paths]
     if len(extracted) < args.paths:
         sys.exit(f"compare_rc: {len(extracted)} paths timed, {args.paths} asked for")
