@@ -48,6 +48,11 @@ The global-route loss of 0.363 ns, on ``u_noise.scaled_high[44:47]``, is more th
 0.311, so the tile's global-route margin is now 0.40 ns. The stage reports of this run
 printed no margin line yet.
 
+The next tile (DEF ``01552f537efe``, a hold change) gave the same picture: register and SRAM
+paths within -2.2% and +3.8%, 36 of 62 output paths beyond 5%, stage losses of 0.460,
+0.264 and 0.382 ns, and stage figures of +0.696, +0.704 and +0.753 ns, each above its
+margin.
+
 Open
 ----
 
