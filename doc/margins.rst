@@ -46,8 +46,8 @@ n makes them as dense as the routed layer of the same direction: Metal3
 (14% of its tracks, every 7th Metal1 track) and Metal4 (10%, every 10th
 TopMetal1 track). Each wire's extracted capacitance and resistance over its
 length give the layer's values. The extractor warns that these wires start
-from no pin, which does not change their values. TopVia1, which the tile does
-not use, takes the LEF's 4 ohm, as the extractor does for each cut.
+from no pin, and extracts them all the same. TopVia1, which the tile does not
+use, takes the LEF's 4 ohm, as the extractor does for each cut.
 
 Placement estimates have no layers or vias. Their values (``set_wire_rc``)
 are the layer values weighted by the tile's routed length on each layer, with
