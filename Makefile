@@ -137,3 +137,31 @@ doc/acq_top_place.png: $(TOP_RESULTS)/3_place.odb $(TILE_LEF)
 -include flow/acq_tile/backend.mk
 -include scripts/checks.mk
 -include flow/rc/rules.mk
+
+# SIGN-OFF OF EVERY LEVEL
+# The tile is judged first, because the top's levels check reads the tile's whole run.
+.PHONY: signoff handoff
+
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) top-signoff
+	$(MAKE) checks
+
+# HAND-OFF VIEWS
+# GDS, abstract, Liberty, netlist, parasitics and constraints of each level, from the routed
+# databases, and the generated technology set-up with its cell lists, wire table and margins.
+HANDOFF = $(BUILD)/handoff
+
+handoff: tile-views top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/acq_tile/
+	cp $(TILE)/abstract/acq_tile.lef $(TILE)/abstract/acq_tile_*.lib $(TILE_SDC) $(HANDOFF)/acq_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(HANDOFF)/acq_top/
+	cd $(HANDOFF) && for level in acq_tile acq_top; do \
+	  for kind in gds v spef; do mv $$level/6_final.$$kind $$level/$$level.$$kind; done; \
+	done
+	mkdir -p $(HANDOFF)/flow
+	cp $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/dont_use.txt $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/fastroute.tcl \
+	  $(PLATFORM_DIR)/route_layers.tcl $(PLATFORM_DIR)/make_tracks.tcl $(HANDOFF)/flow/
+	cp flow/rc/layer_rc.tcl doc/margins.rst $(HANDOFF)/flow/
+	cd $(HANDOFF) && find . -type f | sort > MANIFEST
