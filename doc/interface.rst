@@ -430,6 +430,14 @@ Port                Dir   Width  Function
 - A ``cfg_init`` during a noise update ends that update, and a dwell that
   completes during the initialisation sweep does not update the noise
   entries.
+- The tile keeps the ``asg_*`` values of each pass itself, so the top may
+  change ``asg_*`` at any time between pass starts.
+- While ``rst_n`` is low, and in the cycle it falls, the tile takes nothing
+  from its inputs, and ``cell_valid`` and ``cell_update`` are 0. The noise
+  entries are SRAM and keep their values through a reset. Only ``cfg_init``
+  and the noise updates write them.
+- ``cell_update`` pulses once for every unmasked correlator of every slot,
+  within 90 cycles of the slot's last sample.
 - With the slot's last sample at the tile's ports in cycle ``t``, the cell of
   correlator ``j`` is at the ``cell_*`` ports in cycle ``t + 10 + 2 j``.
 - The noise entries are written within 300 cycles of ``cfg_init``. The top
