@@ -15,6 +15,16 @@ function-1      both    4230a6c  bench                 \-        \-       \-    
 mutants-1       top     f768994  mutants, 24 of 30     \-        \-       \-        \-          \-   \-
 mutants-3       top     f850049  mutants, 26 of 30     \-        \-       \-        \-          \-   \-
 mutants-tile-2  tile    f850049  mutants, 24 of 30     \-        \-       \-        \-          \-   \-
+rc-1            tile    4fd7dc5  routed, extracted     +0.440    0        \-        \-          \-   \-
+tile-route-1    tile    97c4b88  sign-off (full-1)     +0.474    0        +0.0005   0           0     414,202
+rc-2            tile    3233871  routed, extracted     +0.627    0        \-        \-          \-   \-
+tile-route-2    tile    45ea8e0  sign-off (full-2)     +0.722    0        +0.073    0           0     414,536
+top-route-1     top     e89d31f  routed, partial       +0.864    0        +0.056    0           0     326,931
+                                 sign-off
+checks-1        both    4ef4b3c  routed, own checks    +0.441    0        +0.083    \-          \-   \-
+                                                       flat      \-       flat
+mutants-tile-3  tile    524171f  mutants with the      \-        \-       \-        \-          \-   \-
+                                 tile bench, 28 of 30
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -23,3 +33,9 @@ Records
 - `Tile placement 1 <tile-place-1.rst>`_
 - `Top placement 1 <top-place-1.rst>`_
 - `Function 1 and mutants 1 <function-1.rst>`_
+- `Wire table and margins 1 <rc-1.rst>`_
+- `Wire table and margins 2 <rc-2.rst>`_
+- `Tile route 1 <tile-route-1.rst>`_
+- `Tile route 2 <tile-route-2.rst>`_
+- `Top route 1 <top-route-1.rst>`_
+- `Project checks 1 <checks-1.rst>`_

@@ -60,3 +60,11 @@ survivors are low bits of the NCO's phase products (errors of 2^7 and 2^13 in 2^
 bit of the censored sum, input and pulse registers without reset that the next clock
 clears, and SRAM reads and idle outputs that the top ignores while ``cell_valid`` is low.
 That item stays open in signoff/pending.
+
+A tile bench of its own (``tb/tile_tb.sv``, three runs) now drives the tile's ports directly,
+holds inputs active through reset, changes ``asg_*`` between pass starts and puts carrier
+phases beside the table's steps. With it as an extra bench the tile's mutant check caught 28
+of 30 and 15 of 20 (run mutants-tile-3, commit 524171f), above both bars. The survivors left
+are two registers without reset whose every use is gated by reset state, an idle noise-SRAM
+read that changes ``cell_noise`` only while ``cell_valid`` is low, a bank select inverted on
+both sides of the swap, idle statistics reads, and a clock-gate enable held open.
