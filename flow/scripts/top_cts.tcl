@@ -154,6 +154,9 @@ report_clock_latency >> $report
 report_clock_skew >> $report
 
 # SETUP REPAIR
+# Repair aims at the stage's written setup margin, so that the extracted layout keeps its slack.
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set ::env(SETUP_SLACK_MARGIN) [dict get $::stage_margins acq_top cts]
 repair_timing_helper -setup
 
 # HOLD REPAIR
@@ -167,5 +170,4 @@ estimate_parasitics -placement
 report_checks -path_delay min_max -group_path_count 5 -format end -digits 3 > $::env(REPORTS_DIR)/4_timing.rpt
 report_wns -digits 3 >> $::env(REPORTS_DIR)/4_timing.rpt
 report_tns -digits 3 >> $::env(REPORTS_DIR)/4_timing.rpt
-source [file join [file dirname [info script]] .. rc stage_margin.tcl]
 report_stage_margin cts $::env(REPORTS_DIR)/4_timing.rpt

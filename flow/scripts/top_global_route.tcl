@@ -2,6 +2,11 @@
 # The placer saw a uniform 0.3. Routing takes Metal2 crowding under the pins into account.
 source $::env(ROUTE_LAYERS_TCL)
 
+# REPAIR AIM
+# The repairs after global routing aim at the stage's written setup margin.
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set ::env(SETUP_SLACK_MARGIN) [dict get $::stage_margins acq_top global_route]
+
 # ANTENNA DIODES AT THE TILES
 # The tile's abstract states no antenna area, so the router cannot see the tile's gates behind
 # an input, nor its drivers behind an output. A diode goes beside every tile input, and beside
