@@ -116,4 +116,4 @@ $(TOP)/flow/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
 	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
 
 $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/flow/signoff.sha256
-	signoff run signoff/acq_top.toml --out $(@D)
+	signoff run signoff/acq_top.toml -j $(NUM_CORES) --out $(@D)
