@@ -510,11 +510,20 @@ the tile's ports and five more to reach dump 0. The decision on correlator
 32 correlators and 95 at 40. An assertion in the RTL checks the loop depth
 in every run, and the bench reads the worst case from the LATENCY register.
 
-RTL freeze status
------------------
+RTL freeze
+----------
 
-The RTL is not frozen. The correlator count stands at the planned 32, and the
-sizes, areas and clock budgets above are estimates until trial synthesis
-replaces them. The outline is fixed at RTL freeze, when the tile is sized to
-place at 52%. The setup margins of placement, clock tree synthesis and global
-routing are set from the first runs of the flow and recorded with them.
+The RTL is frozen at commit f768994, with ``CORRELATORS`` at 32. Both levels were routed
+and judged from it, and the outlines below, sized from trial synthesis for 52% tile
+utilization and the 2:1 top, are fixed. From here an RTL change needs a reason from a
+report, a review finding or a failing test, and the commit that makes it names that reason.
+
+======== =============================== ==================================================
+Level    Die, um                         Core, um
+======== =============================== ==================================================
+tile     0, 0 to 1,173.12, 847.94        5.28, 7.56 to 1,167.84, 842.94
+top      0, 0 to 3,552.00, 1,776.00      2.88, 11.34 to 3,549.12, 1,765.26
+======== =============================== ==================================================
+
+The setup margins of placement, clock tree synthesis and global routing are derived in
+the margins note (Wire parasitics and setup margins) and recorded with each run.
