@@ -25,6 +25,8 @@ checks-1        both    4ef4b3c  routed, own checks    +0.441    0        +0.083
                                                        flat      \-       flat
 mutants-tile-3  tile    524171f  mutants with the      \-        \-       \-        \-          \-   \-
                                  tile bench, 28 of 30
+top-route-2     top     bcab58f  routed, extracted     +1.214    0        +0.085    0           0     335,185
+tile-signoff-3  tile    92fefee  SIGNOFF PASS          +0.722    0        +0.073    0           0     414,536
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -38,4 +40,6 @@ Records
 - `Tile route 1 <tile-route-1.rst>`_
 - `Tile route 2 <tile-route-2.rst>`_
 - `Top route 1 <top-route-1.rst>`_
+- `Top route 2 <top-route-2.rst>`_
+- `Tile sign-off 3 <tile-signoff-3.rst>`_
 - `Project checks 1 <checks-1.rst>`_
