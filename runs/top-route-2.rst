@@ -31,3 +31,38 @@ The clock tree is unchanged from route 1. On these views the tap sees the clock 
 the tile pins at 1.586 ns and the top's registers at 2.862 to 2.952 ns, against 2.859 ns for
 the tile's registers. The sample SRAMs are clocked at 2.227 to 2.230 ns, 0.68 ns ahead of the
 registers' mean.
+
+Sign-off
+--------
+
+``make top-signoff SIGNOFF_RUN=1`` ran ``signoff run signoff/acq_top.toml -j 8 --out
+build/signoff/acq_top-full-1`` on this layout in 25 minutes, after the tile's run had passed.
+29 checks passed and two failed.
+
+- ``rtl``, item ``sync/hresetn``: the design's JSON calls ``hresetn`` synchronous, while the
+  slave's registers take it as an asynchronous reset whose release is timed, as the
+  specification describes. The JSON's entry is not the layout's to change.
+- ``record``: ``runs/signoff.csv`` has no row for ``acq_top`` until a run with ``--record``.
+
+=================== ============ ===================
+Figure              Value        Limit
+=================== ============ ===================
+setup slack         +1.047 ns    0
+hold slack          +0.048 ns    0 (shift, fast)
+clock latency       2.769 ns     5.1 ns
+clock skew          0.105 ns     0.7 ns
+clock slew          55.5 ps      150 ps
+static drop         0.081%       1.5%
+power               119.2 mW     \-
+router violations   0            0
+=================== ============ ===================
+
+The top's drc ran on the main rules, with the tile as a black box by its own passed run. In
+an earlier run of drc alone, before the tile's run had passed, the checker looked inside the
+tile and found 5,120 ``metal1_pin_Offgrid`` markers, every one of them inside the kit's SRAMs
+that the tile holds, which sign-off takes as black boxes at the level that places them.
+
+Flat timing of both levels (``make check-flat-timing check-clock-tree``) passes at every
+corner: setup +0.250 ns and hold +0.085 ns, the clock reaches 16,944 flops between 2.820 and
+2.978 ns, a skew of 0.158 ns, and the top holds no hold buffer. The kit's antenna deck, made
+stricter as the closing notes describe, finds no violation in the top's GDS, tiles included.
