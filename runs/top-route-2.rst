@@ -65,4 +65,6 @@ that the tile holds, which sign-off takes as black boxes at the level that place
 Flat timing of both levels (``make check-flat-timing check-clock-tree``) passes at every
 corner: setup +0.250 ns and hold +0.085 ns, the clock reaches 16,944 flops between 2.820 and
 2.978 ns, a skew of 0.158 ns, and the top holds no hold buffer. The kit's antenna deck, made
-stricter as the closing notes describe, finds no violation in the top's GDS, tiles included.
+stricter so that a diode reached only through a higher metal does not count, found no
+violation in the GDS of route 1 (the run of 18:35), tiles included. It took 37 minutes on one
+core and was not repeated on route 2, whose diodes are the same but for two.
