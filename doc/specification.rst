@@ -360,20 +360,27 @@ channel to a tap at the centre of the column. From the tap four matched
 branches reach the tile clock pins, and a local tree feeds the top's flops
 and sample SRAMs.
 
-======================================= ===================================
-Segment                                 Budget at the slow corner
-======================================= ===================================
-corner pin to centre tap                2.0 ns
-centre tap to the four tile clock pins  0.5 ns
-tile clock pin to tile flops            1.8 ns
-corner pin to any flop                  4.3 ns, against a cap of 5.1 ns
-======================================= ===================================
+======================================= =========== ==============================
+Segment, slow corner                    Budget      Routed (top-route-2, checks)
+======================================= =========== ==============================
+corner pin to centre tap                2.0 ns      1.30 ns
+centre tap to the four tile clock pins  0.5 ns      0.29 ns (pins at 1.59 ns)
+tile clock pin to tile flops            1.8 ns      1.21 to 1.33 ns
+corner pin to any flop                  4.3 ns      at most 2.98 ns, cap 5.1 ns
+skew over every flop                    0.7 ns      0.16 ns (flat timing)
+======================================= =========== ==============================
+
+The trunk is built by script from ten ``sg13g2_buf_16`` at steps of about 265 um.
+Two ``sg13g2_buf_16`` at the tap and one ``sg13g2_buf_8`` at each channel mouth drive
+the tile clock pins. The tree builder makes only the local trees, and four
+``sg13g2_buf_4`` ahead of the local root bring the top's flops to the tile flops'
+mean arrival, which the routed tile gives as its pin arrival plus 1.27 ns.
 
 - The top's flops are balanced to the arrival at the tile flops, and the
   skew over every flop of the engine is at most 0.7 ns. Flat timing across
   the two levels shows it.
 - The port budgets count from the mean clock arrival at the engine's port
-  registers, planned at about 4.3 ns after the corner pin. The outside
+  registers, about 2.9 ns after the corner pin as routed. The outside
   registers are balanced to the same insertion, and the Integration notes
   give the window they must keep.
 - SRAM clock pins are fed about 0.6 ns ahead of their flops, and skew is
