@@ -67,8 +67,10 @@ Clocking
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block.
-We plan about 4.3 ns to the flops, with a skew of at most 0.7 ns over every
-flop of the block. SRAM clock pins are fed about 0.6 ns ahead of their flops.
+The routed block reaches its flops at 2.82 to 2.98 ns, a skew of 0.16 ns
+against the limit of 0.7 ns over every flop of the block (flat timing of both
+levels, run top-route-2). SRAM clock pins are fed about 0.6 ns ahead of their
+flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
 ``clk``. Its tree is local to the AHB slave.
@@ -82,7 +84,7 @@ Port budgets and the arrival window
 
 The port budgets count from the mean clock arrival at the block's own port
 registers, not from the clock pin. A budget counted from the pin would put
-the earliest sample change about 4.3 ns ahead of our capturing edge. Write
+the earliest sample change about 2.9 ns ahead of our capturing edge. Write
 ``M`` for that mean arrival of the port's clock.
 
 The outside registers of the down-converter, the tracking loops and the
