@@ -27,6 +27,7 @@ mutants-tile-3  tile    524171f  mutants with the      \-        \-       \-    
                                  tile bench, 28 of 30
 top-route-2     top     bcab58f  routed, extracted     +1.214    0        +0.085    0           0     335,185
 tile-signoff-3  tile    92fefee  SIGNOFF PASS          +0.722    0        +0.073    0           0     414,536
+top-signoff-2   top     b248dac  SIGNOFF PASS          +1.047    0        +0.048    0           0     335,185
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -42,4 +43,5 @@ Records
 - `Top route 1 <top-route-1.rst>`_
 - `Top route 2 <top-route-2.rst>`_
 - `Tile sign-off 3 <tile-signoff-3.rst>`_
+- `Top sign-off 2 <top-signoff-2.rst>`_
 - `Project checks 1 <checks-1.rst>`_

@@ -15,3 +15,20 @@ acq_tile,setup_slack_ns,0.722164
 acq_tile,synth_cells,19080
 acq_tile,timed_endpoints,15137
 acq_tile,wire_length_um,1.03519e+06
+acq_top,bench_cells_per_block,1024
+acq_top,bench_cells_per_block_nnc1,1024
+acq_top,bench_latency_cycles,79
+acq_top,bench_replays_per_block,8
+acq_top,cell_area_um2,335185
+acq_top,core_area_um2,6.21982e+06
+acq_top,die_area_um2,6.30835e+06
+acq_top,excepted_endpoints,5963
+acq_top,exceptions,11
+acq_top,hold_slack_ns,0.048202
+acq_top,max_delays_ns,47.14
+acq_top,period_ns,7.14
+acq_top,power_mw,119.216
+acq_top,setup_slack_ns,1.04721
+acq_top,synth_cells,13657
+acq_top,timed_endpoints,17862
+acq_top,wire_length_um,1.3137e+06
