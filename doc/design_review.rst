@@ -118,7 +118,8 @@ Review of the plan
      - major
      - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports are
        not registered at the tile edge.
-     - Scan shift simulation through all 20 top chains. Planned.
+     - Scan shift simulation through all 20 top chains on the routed
+       netlists, passes in run checks-1.
    * - R10
      - A preload of 31 chips left taps 32 to 39 undefined at 40 correlators,
        so phases 32 to 39 differed from the model and between gate-level
@@ -128,7 +129,7 @@ Review of the plan
        lines, so every tap holds a defined chip at any correlator count.
      - ``workload`` (the first pass after START against the model), passes
        in run function-1. Sign-off's gate-level runs from random and
-       all-ones starts are planned.
+       all-ones starts pass in runs tile-signoff-3 and top-signoff-2.
    * - R11
      - All correlators dump at the slot's end into one energy pipeline that
        takes a cell every two cycles, so correlator 31 entered 62 cycles late
@@ -152,7 +153,8 @@ Review of the plan
      - Horizontal Metal5 stripes over both sample SRAMs, joined to
        TopMetal1, and no SRAM turned 90 degrees.
      - The placement check finds no unconnected supply at the top (run
-       top-place-1). Sign-off's grid and macros checks are planned.
+       top-place-1). Sign-off's grid and macros checks pass in
+       run top-signoff-2.
    * - R13
      - At 52% the tile's 330,000 um2 of cells and 127,104 um2 of SRAM left
        88,000 um2 for halos, against 133,000 um2 for 40 um halos on every
@@ -214,7 +216,8 @@ Second review
        registers (sign-off's ``at_mean_arrival`` in the constraints). The
        outside registers are balanced to the same insertion, and the
        Integration notes state their window.
-     - Sign-off timing, sdc and clocks checks. Planned.
+     - Sign-off timing, sdc and clocks checks pass at both levels (runs
+       tile-signoff-3 and top-signoff-2).
    * - S5
      - The run level crossed from the ``hclk`` register file, so a fabric
        reset alone stopped the engine.
