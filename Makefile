@@ -59,10 +59,10 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 
 # The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
 TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
-                       $(wildcard flow/scripts/*.tcl))
+                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
-	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
 	rm -rf $(TILE)/flow

@@ -108,7 +108,13 @@ foreach inst [$block getInsts] {
   }
 }
 judge [expr { [llength $macros] == 3 }] "[llength $macros] SRAMs, 3"
+set region [$block findRegion cell_stream]
+set pin_strip_edge [$core xMin]
+if { $region != "NULL" } {
+  set pin_strip_edge [[lindex [$region getBoundaries] 0] xMax]
+}
 set edges {}
+set statistics_edges {}
 foreach inst $macros {
   set box [$inst getBBox]
   set orient [$inst getOrient]
@@ -119,7 +125,7 @@ foreach inst $macros {
   if { [$box xMax] == [$core xMax] } { lappend touches east }
   if { [$box xMin] == [$core xMin] } { lappend touches west }
   judge [expr { $orient in { R0 MX MY R180 } }] "$name $orient, unrotated or mirrored"
-  judge [expr { "west" ni $touches && [$box xMin] > [$core xMin] + [$core dx] / 3 }] "$name off the west pin edge"
+  judge [expr { "west" ni $touches && [$box xMin] >= $pin_strip_edge + $halo }] "$name off the west pin edge and its strip"
   judge [expr { [llength $touches] > 0 }] "$name flush with the core edge on [join $touches { and }]"
   if { "north" in $touches } {
     judge [expr { $orient in { R0 MY } }] "$name on the north edge with its pins facing south"
@@ -130,8 +136,51 @@ foreach inst $macros {
   } elseif { "east" in $touches } {
     lappend edges east
   }
+  if { [string match *_256x32_* [[$inst getMaster] getName]] } {
+    lappend statistics_edges [lindex $edges end]
+  }
 }
-judge [expr { [lsort $edges] == {east north south} }] "SRAMs on the [lsort $edges] edges, one each on north, south and east"
+judge [expr { [lsort $statistics_edges] == {north south} }] "statistics SRAMs on the [lsort $statistics_edges] edges, one each on north and south"
+
+# CELL STREAM STRIP
+# The registers that drive only a cell_* port lie in a strip along the west core edge.
+judge [expr { $region != "NULL" }] "cell_stream region along the west edge"
+if { $region != "NULL" } {
+  set strip [lindex [$region getBoundaries] 0]
+  judge [expr { [$strip xMin] == [$core xMin] && [$strip yMin] == [$core yMin] && [$strip yMax] == [$core yMax] }] \
+    "cell_stream strip [um [$strip dx]] um wide along the whole west core edge"
+  set outside {}
+  set held 0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      incr held
+      lassign [$inst getLocation] x y
+      if { $x < [$strip xMin] || $x + [[$inst getMaster] getWidth] > [$strip xMax] } {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+  # The port buffers of global placement stand between a register and its pin, and the scan
+  # chain's next flop reads the register too.
+  set port_registers 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match cell_* [$bterm getName]] } {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    set driver [[lindex $iterms 0] getInst]
+    if { [llength $iterms] == 1 && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      set iterms [lsearch -all -inline -not [lmap iterm [[[$driver findITerm A] getNet] getITerms] {
+        expr { [[$iterm getMTerm] getName] == "SCD" ? "" : $iterm } }] ""]
+      set driver [[lindex [lsearch -all -inline -not [lmap iterm $iterms { expr { [$iterm isOutputSignal] ? $iterm : "" } }] ""] 0] getInst]
+    }
+    if { [llength $iterms] <= 2 && [[$driver getMaster] isSequential] } {
+      incr port_registers
+    }
+  }
+  judge [expr { $held > 0 && $held == $port_registers && [llength $outside] == 0 }] \
+    "$held registers held in the strip, $port_registers drive only a cell_* port, [llength $outside] outside it"
+}
 
 # HALOS
 # Each SRAM's box grown by the halo and cut to the core. No cell and no row may enter it.

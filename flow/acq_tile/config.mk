@@ -31,7 +31,7 @@ export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(SCRIPTS)/rows.tcl
 export PDN_TCL = $(SCRIPTS)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/tile_floorplan.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

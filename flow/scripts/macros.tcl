@@ -29,10 +29,10 @@ set height [[$north getMaster] getHeight]
 place_sram $north [expr { [$core xMax] - $width }] [expr { [$core yMax] - $height }] R0
 place_sram $south [expr { [$core xMax] - $width }] [$core yMin] MX
 
-# NOISE SRAM ON THE EAST EDGE
-# Mid-height, on a row boundary so that the rows cut cleanly around it.
+# NOISE SRAM ON THE SOUTH EDGE
+# Its output registers drive cell_noise as well as the noise pass, so it sits near the west
+# end, pins up (MX), clear of the pin edge by the cell stream strip and a halo.
 set noise [lindex [masters_like $block *_256x16_*] 0]
-set width [[$noise getMaster] getWidth]
-set height [[$noise getMaster] getHeight]
-set rows [expr { int((([$core dy] - $height) / 2) / $row_height) }]
-place_sram $noise [expr { [$core xMax] - $width }] [expr { [$core yMin] + $rows * $row_height }] R0
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set offset [expr { 60 * $dbu / $site * $site }]
+place_sram $noise [expr { [$core xMin] + $offset }] [$core yMin] MX

@@ -32,3 +32,8 @@ foreach iterm [[[$first findITerm X] getNet] getITerms] {
     }
   }
 }
+
+# CELL STREAM REGISTER OUT OF ITS STRIP
+set held [lindex [[lindex [[$block findRegion cell_stream] getGroups] 0] getInsts] 0]
+set core [$block getCoreArea]
+$held setLocation [expr { ([$core xMin] + [$core xMax]) / 2 }] [expr { ([$core yMin] + [$core yMax]) / 2 }]
