@@ -8,7 +8,7 @@ SIGNOFF_RUN ?= 1
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE)/cts.sha256: $(TILE_RESULTS)/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/tile_pre_cts.tcl flow/scripts/cts.tcl,true)
+	$(call stamp,$< flow/scripts/tile_pre_cts.tcl flow/scripts/cts.tcl flow/rc/stage_margin.tcl,true)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE)/cts.sha256
 	$(TILE_FLOW) do-cts
@@ -18,7 +18,7 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE)/cts.sha256
 tile-route: $(TILE_RESULTS)/5_route.odb
 
 $(TILE)/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl,true)
+	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/rc/stage_margin.tcl,true)
 
 $(TILE_RESULTS)/5_route.odb: $(TILE)/route.sha256
 	$(TILE_FLOW) do-route
@@ -40,19 +40,26 @@ $(TILE_RESULTS)/6_final.gds: $(TILE)/final.sha256
 	$(TILE_FLOW) do-6_final.sdc do-6_report do-gds
 
 # TILE VIEWS
-# One session for each corner, from the routed database with its extracted parasitics.
+# One session for each corner, from the routed database. Each corner reads the parasitics that
+# sign-off times it with: the kit's extraction is nominal, and the slow and fast corners take
+# its capacitance scaled by RC_SLOW_SCALE and RC_FAST_SCALE (flow/rc/rules.mk).
 tile-views: $(TILE_VIEW_DIR)/acq_tile.lef
 
 $(TILE)/views.sha256: $(TILE_RESULTS)/6_final.gds FORCE
-	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/scripts/abstract.tcl,true)
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_SDC) flow/scripts/abstract.tcl,echo $(RC_SLOW_SCALE) $(RC_FAST_SCALE))
 
 $(TILE_VIEW_DIR)/acq_tile.lef: $(TILE)/views.sha256
 	mkdir -p $(@D)
-	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(FAST_LIBS)" \
+	cp $(TILE_RESULTS)/6_final.spef $(@D)/typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $(TILE_RESULTS)/6_final.spef > $(@D)/slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_FAST_SCALE) PF/' $(TILE_RESULTS)/6_final.spef > $(@D)/fast.spef
+	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $(@D)/slow.spef
+	grep -q '^\*C_UNIT $(RC_FAST_SCALE) PF' $(@D)/fast.spef
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/fast.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(FAST_LIBS)" \
 	  VIEW=$(@D)/acq_tile_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
-	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(TYP_LIBS)" \
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/typ.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(TYP_LIBS)" \
 	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
-	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_RESULTS)/6_final.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(SLOW_LIBS)" \
+	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/slow.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(SLOW_LIBS)" \
 	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
 
 # TILE SIGN-OFF

@@ -12,3 +12,5 @@ report_tns -digits 3 >> $report
 report_checks -corner slow -path_delay max -group_path_count 1 -format end -digits 3 >> $report
 report_checks -corner slow -path_group clk -group_path_count 20 -endpoint_path_count 1 -format end -digits 3 >> $report
 report_checks -corner slow -path_group clk -group_path_count 3 -fields { fanout capacitance slew } -digits 3 >> $report
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+report_stage_margin placement $report

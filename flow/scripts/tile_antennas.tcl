@@ -4,3 +4,12 @@
 repair_antennas sg13g2_antennanp -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
+# TIMING AT GLOBAL ROUTE
+set report $::env(REPORTS_DIR)/5_timing.rpt
+report_wns -digits 3 > $report
+report_tns -digits 3 >> $report
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+report_stage_margin global_route $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay min_max -group_path_count 5 -format end -digits 3 >> $report
