@@ -47,7 +47,11 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
+# Placement is timed with the clock tree's arrivals as routed, the tile clock pins at 1.59 ns
+# (Clock tree in the specification), and the top's registers and SRAMs after the tile's
+# insertion and SRAM lead of the clock-tree settings.
+export CLOCK_PLAN_TILE_PIN = 1.59
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE, ROUTING AND FINISH

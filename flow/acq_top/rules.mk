@@ -11,8 +11,9 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) SDC_FILE=$(abspath $(T
 TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
-TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch,flow/scripts/top_$(step).tcl) \
-              flow/scripts/scan_swap.tcl flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl
+TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
+              flow/scripts/scan_swap.tcl flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl \
+              flow/rc/stage_margin.tcl
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
 TILE_LEF = $(TILE_VIEWS)/acq_tile.lef
 
@@ -66,7 +67,8 @@ TOP_LOGS = $(TOP)/flow/logs/ihp-sg13g2/acq_top/base
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP)/flow/cts.sha256: $(TOP_RESULTS)/3_place.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl,true)
+	$(call stamp,$< $(TOP_BACKEND) flow/scripts/top_clock_trunk.tcl flow/scripts/top_cts.tcl flow/scripts/top_shift_hold.tcl \
+	  flow/rc/stage_margin.tcl,true)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/flow/cts.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-cts
@@ -82,7 +84,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/flow/cts.sha256
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/flow/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl,true)
+	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl flow/rc/stage_margin.tcl,true)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/flow/route.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-route
@@ -117,3 +119,17 @@ $(TOP)/flow/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
 
 $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/flow/signoff.sha256
 	signoff run signoff/acq_top.toml -j $(NUM_CORES) --out $(@D)
+
+# TOP DRC WITH THE EXTRA RULES
+# The top's sign-off reads the main rules only (signoff/acq_top.toml). This run takes the same
+# layout through the kit's extra rules as well, with five times the patience.
+TOP_DRC_EXTRA = $(BUILD)/signoff/acq_top-drc-extra
+.PHONY: top-drc-extra
+
+top-drc-extra: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(TOP_DRC_EXTRA)-config
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = \([0-9]*\)$$/patience = 15/' \
+	  signoff/acq_top.toml > $(TOP_DRC_EXTRA)-config/acq_top.toml
+	grep -q '^extra_rules = true' $(TOP_DRC_EXTRA)-config/acq_top.toml
+	grep -q '^patience = 15' $(TOP_DRC_EXTRA)-config/acq_top.toml
+	signoff run $(TOP_DRC_EXTRA)-config/acq_top.toml --only drc -j $(NUM_CORES) --out $(TOP_DRC_EXTRA)

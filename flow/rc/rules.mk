@@ -20,6 +20,8 @@ RC_SDC = $(TOP_SDC)
 RC_LIBS = $(SLOW_LIBS) $(TILE_VIEWS)/acq_tile_slow.lib
 RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(TILE_LEF)
 RC_TOP_LAYER = TopMetal1
+RC_FLOW_VARS = $(TOP)/flow/objects/ihp-sg13g2/acq_top/base/vars.tcl
+RC_CLOCK_PLAN = FLOW_VARS=$(RC_FLOW_VARS) CLOCK_PLAN_TCL=flow/scripts/top_clock_plan.tcl
 else
 RC_SOURCE ?= $(TILE_RESULTS)
 RC_SDC = $(TILE_SDC)
@@ -92,8 +94,9 @@ RC_STAGES = placement:3_place.odb cts:4_cts.odb global_route:5_1_grt.odb
 
 rc-margins: $(RC_OUT)/slow.spef
 	mkdir -p $(RC_OUT)/margins
+	$(if $(RC_FLOW_VARS),$(TOP_FLOW) vars > /dev/null)
 	for entry in $(RC_STAGES) extracted:6_final.odb; do \
-	  $(RC_TIMING) STAGE=$${entry%%:*} DB=$(RC_SOURCE)/$${entry#*:} SPEF=$< RC_TABLE=$(RC_TABLE) \
+	  $(RC_TIMING) $(RC_CLOCK_PLAN) STAGE=$${entry%%:*} DB=$(RC_SOURCE)/$${entry#*:} SPEF=$< RC_TABLE=$(RC_TABLE) \
 	    OUT=$(RC_OUT)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC_OUT)/margins/$${entry%%:*}.log 2>&1 \
 	    || { tail -20 $(RC_OUT)/margins/$${entry%%:*}.log; exit 1; }; \
 	done

@@ -6,6 +6,20 @@ set ::clock_tree_built [expr { $::env(STAGE) ne "placement" }]
 read_sdc $::env(SDC)
 source $::env(RC_TABLE)
 
+# CLOCK PLAN AT PLACEMENT
+# A level whose placement is timed with the clock plan's arrivals is judged with them too. The
+# flow's settings are read as text, because some platform values cannot be sourced.
+if { $::env(STAGE) eq "placement" && [info exists ::env(CLOCK_PLAN_TCL)] } {
+  set stream [open $::env(FLOW_VARS)]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^set env\((CLOCK_\w+|TILE_CLOCK_INSERTION)\) "(.*)"$} $line -> name value] } {
+      set ::env($name) $value
+    }
+  }
+  close $stream
+  source $::env(CLOCK_PLAN_TCL)
+}
+
 # PARASITICS OF THE STAGE
 switch $::env(STAGE) {
   placement -

@@ -1,0 +1,13 @@
+source [file join [file dirname [info script]] top_clock_plan.tcl]
+
+# SETUP REPAIR AT PLACEMENT
+# Repair aims at the stage's written setup margin, timed with the clock plan's arrivals.
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin [dict get $::stage_margins acq_top placement] \
+  -repair_tns $::env(TNS_END_PERCENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] place_reports.tcl]
