@@ -274,14 +274,23 @@ the north and south tiles of each pair.
 Tile
 ^^^^
 
-The SRAMs lie along the tile's north, south and east edges, away from the pin
-edge, with their signal pins facing the logic. The statistics SRAMs sit in
-the north-east corner (R0) and the south-east corner (MX, so that its pins
-face north). The noise SRAM sits at mid-height on the east edge (R0). No SRAM
-is turned 90 degrees, so their vertical Metal4 supply pins cross horizontal
-Metal5 stripes. The correlator bank sits near the pin edge, the energy and
-statistics logic between the statistics SRAMs, and the noise-floor logic
-beside the noise SRAM.
+The SRAMs lie along the tile's north and south edges, clear of the pin edge,
+with their signal pins facing the logic. The statistics SRAMs sit in the
+north-east corner (R0) and the south-east corner (MX, so that its pins face
+north). The noise SRAM sits on the south edge 60 um from the west core edge
+(MX). No SRAM is turned 90 degrees, so their vertical Metal4 supply pins
+cross horizontal Metal5 stripes. The correlator bank sits near the pin edge,
+and the energy and statistics logic between the statistics SRAMs.
+
+The cell stream leaves from the west edge, but its statistic is formed next
+to the statistics SRAMs in the east. The registers that drive only a
+``cell_*`` port are therefore held in a 40 um strip along the west core edge,
+beside their pins, so that the long westward nets lie inside register paths
+of a whole period rather than in the output budget. The noise SRAM's output
+registers drive ``cell_noise`` and the noise update both, so the noise SRAM
+itself sits near the pin edge. Run rc-3 gives the reason: with every output
+register in the east, the 0.7 to 1.06 mm output nets ran bundled on Metal5,
+and their global-route delay read up to 21% low.
 
 Each SRAM is flush with the core edge on its outer side and has a 20 um halo
 on each side that faces logic. The core margin is 5 um. Utilization is the
@@ -305,6 +314,8 @@ tile at 1.4:1 with a 5 um margin        about 1,068 x 763 um
 
 The halo figures are 20 um bands along the sides that face logic and their
 corners. The noise SRAM faces logic on three sides, the corner SRAMs on two.
+The estimate was made with the noise SRAM on the east edge, and its halos
+take the same area on the south edge.
 
 Trial synthesis replaced the estimate (run tile-place-1). Scan flops and the
 tie cell that each flop without a reset needs bring the placed cell area to
