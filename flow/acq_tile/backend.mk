@@ -4,23 +4,26 @@ SIGNOFF_RUN ?= 1
 
 .PHONY: tile-cts tile-route tile-final tile-views tile-signoff
 
+# The stamps of the stages after placement lie in the flow's folder, which a new placement
+# empties, so that each of those stages is then redone even where its inputs read the same.
+
 # TILE CLOCK TREE
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 
-$(TILE)/cts.sha256: $(TILE_RESULTS)/3_place.odb FORCE
+$(TILE)/flow/cts.sha256: $(TILE_RESULTS)/3_place.odb FORCE
 	$(call stamp,$< flow/scripts/tile_pre_cts.tcl flow/scripts/cts.tcl flow/rc/stage_margin.tcl,true)
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE)/cts.sha256
+$(TILE_RESULTS)/4_cts.odb: $(TILE)/flow/cts.sha256
 	$(TILE_FLOW) do-cts
 
 # TILE ROUTING
 # Global route, antenna repair, detailed route and fill cells.
 tile-route: $(TILE_RESULTS)/5_route.odb
 
-$(TILE)/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
+$(TILE)/flow/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/rc/stage_margin.tcl,true)
 
-$(TILE_RESULTS)/5_route.odb: $(TILE)/route.sha256
+$(TILE_RESULTS)/5_route.odb: $(TILE)/flow/route.sha256
 	$(TILE_FLOW) do-route
 
 # TILE ECO, FINAL DATABASE AND GDS
@@ -28,10 +31,10 @@ $(TILE_RESULTS)/5_route.odb: $(TILE)/route.sha256
 # parasitics extracted in a session of their own, since extraction drops the router's patches.
 tile-final: $(TILE_RESULTS)/6_final.gds
 
-$(TILE)/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
+$(TILE)/flow/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
 	$(call stamp,$< flow/scripts/tile_extract.tcl flow/scripts/tile_eco.tcl,true)
 
-$(TILE_RESULTS)/6_final.gds: $(TILE)/final.sha256
+$(TILE_RESULTS)/6_final.gds: $(TILE)/flow/final.sha256
 	DB=$(TILE_RESULTS)/5_route.odb SPEF=$(TILE_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PNR) flow/scripts/tile_extract.tcl > $(TILE_LOGS)/5_4_extract.log 2>&1
 	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/tile_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
