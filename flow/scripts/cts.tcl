@@ -120,6 +120,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR
+# Repair aims at the stage's written setup margin.
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set ::env(SETUP_SLACK_MARGIN) [dict get $::stage_margins acq_tile cts]
 repair_timing_helper -setup
 
 # HOLD REPAIR
@@ -149,5 +152,4 @@ report_worst_slack -min -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_checks -path_delay min_max -group_path_count 5 -format end -digits 3 >> $report
 report_checks -corner slow -path_group clk -group_path_count 3 -digits 3 >> $report
-source [file join [file dirname [info script]] .. rc stage_margin.tcl]
 report_stage_margin cts $report

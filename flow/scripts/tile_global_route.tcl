@@ -2,6 +2,11 @@
 # The placer saw a uniform 0.3. Routing takes Metal2 crowding under the pins into account.
 source $::env(ROUTE_LAYERS_TCL)
 
+# REPAIR AIM
+# The repairs after global routing aim at the stage's written setup margin.
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set ::env(SETUP_SLACK_MARGIN) [dict get $::stage_margins acq_tile global_route]
+
 # ANTENNA DIODES AT THE INPUTS
 # The tile's abstract states no antenna area, so the top's wires into an input would count
 # against the tile's gates in the merged layout. Each input gets a diode beside its pin.

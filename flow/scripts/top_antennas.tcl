@@ -6,6 +6,9 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # TIMING AT GLOBAL ROUTE
+# Parasitics are estimated again from the routes as they now stand, after the diodes and the
+# legalization that followed them.
+estimate_parasitics -global_routing
 set report $::env(REPORTS_DIR)/5_timing.rpt
 report_wns -digits 3 > $report
 report_tns -digits 3 >> $report
