@@ -105,22 +105,29 @@ The comparison also reports the change of slack from global route to
 extraction on the same paths, which is one part of the global-route margin
 below.
 
+The comparison still fails on a few of the tile's output paths (Wire table and
+margins 3). With the strip of output registers at the pin edge, the register
+and SRAM paths agree within 3% and the 500 paths within 0.2% in total, but the
+``cell_noise`` paths, whose data delay is under 1.2 ns, miss by up to 7.7%
+(5 paths, run rc-5). Their register is the noise SRAM's output register, which
+also feeds the noise update, and a weak register and port buffer on short
+nets make a few tens of picoseconds of capacitance error a large share of such
+a short path. A per-layer table cannot hold that, and it stays open.
+
 Setup margins
 -------------
 
 Each stage's worst setup slack, with the table's parasitics, must be at least
-its margin on that level. The figures are those of the first run of each level
-built with the table:
+its margin on that level. The stage hooks print it against the margin in the
+stage's report (``setup margin ...`` lines). The repairs after placement (top
+only), after the clock tree and after global route aim at the margin itself.
 
-============= ============================== ======== ======== ======== ========
-Stage         Parasitics and clocks          Tile WNS Tile     Top WNS  Top
-                                             ns       margin   ns       margin
-============= ============================== ======== ======== ======== ========
-placement     placement estimate, ideal      +0.696   0.55     +0.771   1.20
-clock tree    placement estimate, propagated +0.704   0.45     +1.168   0.75
-global route  global-route estimate          +0.576   0.40     +0.775   0.65
-routed        extraction, slow corner        +0.627            +0.855
-============= ============================== ======== ======== ======== ========
+Before the tree the top is timed with the clock plan's arrivals rather than
+on one ideal edge (``flow/scripts/top_clock_plan.tcl``): the tile clock pins
+at 1.59 ns, the top's registers at 1.59 + 1.27 = 2.86 ns (the tile's
+registers, which its timing view places 1.27 ns behind its pin), and the
+sample SRAMs 0.6 ns ahead of them. The tile's placement keeps ideal clocks,
+since its own tree is balanced and its margin covers the rest.
 
 Each stage's database (``3_place``, ``4_cts``, ``5_1_grt``) is timed with the
 table and its own parasitics, and compared endpoint by endpoint with the
@@ -129,35 +136,46 @@ top). The loss of an endpoint is its setup slack at the stage less its
 extracted setup slack, so it takes in the parasitics, the clock tree and all
 repairs between the stage and the routed layout. The margin is the largest
 loss among the 500 worst extracted endpoints, and no less than the loss of the
-worst slack, over every run measured, rounded up to 50 ps. The tile was
-measured twice, on the run built with the stock estimate (1) and on the first
-built with the table (2):
+worst slack, over every run measured with the same stage timing, rounded up
+to 50 ps.
 
-============= ============== ============== ============== ==============
-Stage         Tile 1 loss,   Tile 2 loss,   Top loss,      Margin, ns
-              WNS and worst  WNS and worst  WNS and worst  tile, top
-============= ============== ============== ============== ==============
-placement     0.312, 0.521   0.069, 0.470   -0.084, 1.199  0.55, 1.20
-clock tree    0.215, 0.413   0.077, 0.297   0.313, 0.711   0.45, 0.75
-global route  0.294, 0.311   -0.051, 0.363  -0.079, 0.642  0.40, 0.65
-============= ============== ============== ============== ==============
+============= ============== ============== ============== ============== ==============
+Stage         Tile, runs 1   Tile, runs     Top, ideal     Top, clock     Margin, ns
+              and 2          rc-3 to rc-5   clocks         plan           tile, top
+============= ============== ============== ============== ============== ==============
+placement     0.521, 0.470   0.504, 0.470   1.199          0.597, 0.815,  0.55, 0.85
+                                                           0.798
+clock tree    0.413, 0.297   0.368, 0.141   0.711          0.537, 0.736,  0.45, 0.75
+                                                           0.690
+global route  0.311, 0.363   0.127, 0.108   0.642          0.583, 0.525,  0.40, 0.65
+                                                           0.563
+============= ============== ============== ============== ============== ==============
 
-On the tile, the largest losses fall on different registers in the two runs:
-the correlator bank's sums and holds (``u_bank.sum_q``, ``u_bank.hold_q``) and
-the westward output nets (``cell_noise[3]``, whose global-route delay is low,
-see the comparison above) in run 1, and the noise floor's scaled sums
-(``u_noise.scaled_high``) and the NCO's outputs (``u_nco.q_cos``) in run 2.
+Each figure is the largest loss among the 500 worst endpoints of one run
+(Wire table and margins 3 gives the runs). On the tile the largest losses of
+the runs before the strip of output registers fell on the correlator bank's
+sums, the westward output nets and the noise floor's scaled sums. The top's
+ideal-clock placement loss of 1.199 ns was the reset into the tiles, whose
+capture clock arrives 1.27 ns before the top's registers once the tree is
+built. Timed with the clock plan, that path shows its skew at placement, and
+the largest losses at every stage fall on the detection outputs
+(``det_data[38]``, 0.798 ns at placement in run rc-5), whose nets run about
+1.2 mm through the east channel to the east edge.
 
-The top's placement margin is set by the reset into the tiles
-(``u_tile0/rst_n``, 1.199 ns). Most of that loss is skew that ideal clocks do
-not show: the reset synchronizer's clock arrives at 2.79 ns and the tile's
-clock pin at 1.40 ns. Next come ``u_engine.cnt_replays`` (up to 0.96 ns) and
-``u_tong.record_stat`` (up to 0.66 ns).
+Run rc-5 (commit 9fcfc34) gives these figures against the margins:
+
+============= ============ ========== ============ ==========
+Stage         Tile, ns     Margin     Top, ns      Margin
+============= ============ ========== ============ ==========
+placement     +0.638       0.55, met  +1.275       0.85, met
+clock tree    +0.791       0.45, met  +1.266       0.75, met
+global route  +0.655       0.40, met  +0.955       0.65, met
+extracted     +1.061                  +1.224
+============= ============ ========== ============ ==========
 
 Recovery and removal checks are left out. The reset's buffer tree is rebuilt
-by the repairs after placement (on the top, a path of 8 buffers at placement
-has 13 once routed), and on the top the recovery slack at placement is up to
-3.1 ns higher than extracted. The clock gates' enable checks lose the
+by the repairs after placement, and on the top the recovery slack at placement
+is up to 0.5 ns higher than extracted. The clock gates' enable checks lose the
 gated branch's insertion delay once the tree is built (up to 2.08 ns on the
 tile at placement), because at placement the gate and its registers share the
 ideal edge. They keep more than 3.8 ns of extracted slack and set no margin.
