@@ -122,14 +122,23 @@ ci:
 	tests/ci.sh
 
 # PICTURES
-pictures: doc/acq_top_place.png
+# The routed layouts from their DEF, with the tile's own drawn into the top. The supply grid
+# is drawn faint, so that cells, clock trunks and signal routes show.
+# The viewer's Python module comes with the machine's Python.
+PYTHON_EXE ?= python3
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
-doc/acq_top_place.png: $(TOP_RESULTS)/3_place.odb $(TILE_LEF)
-	mkdir -p $(TOP)/picture
-	DB=$< DEF=$(TOP)/picture/placed.def $(PNR) flow/scripts/write_def.tcl > $(TOP)/picture/write.log
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(TILE_LEF)" \
-	  DEF=$(TOP)/picture/placed.def WIDTH=900 IMAGE=$(abspath $@) \
-	  openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(TOP)/picture/picture.log 2>&1
+pictures: doc/acq_top_route.png doc/acq_tile_route.png
+
+doc/acq_top_route.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture.py
+	LEF_FILES="$(PICTURE_LEFS)" DEF=$(TOP_RESULTS)/6_final.def BLOCK_LEFS=$(TILE_LEF) \
+	  BLOCK_DEFS=$(TILE_RESULTS)/6_final.def IMAGE=$@ WIDTH=1000 $(PYTHON_EXE) flow/scripts/picture.py 2> $(TOP)/picture.log
+	tail -1 $(TOP)/picture.log
+
+doc/acq_tile_route.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
+	LEF_FILES="$(PICTURE_LEFS)" DEF=$(TILE_RESULTS)/6_final.def IMAGE=$@ WIDTH=900 \
+	  $(PYTHON_EXE) flow/scripts/picture.py 2> $(TILE)/picture.log
+	tail -1 $(TILE)/picture.log
 
 .PHONY: pictures
 
