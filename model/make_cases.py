@@ -15,6 +15,9 @@ CASES_DIR = ROOT / "tests" / "cases"
 
 FREQ_START = 0xF8432157
 FREQ_STEP = 0x01002C41
+# Bin 6 at 63 * 2^26 - 1 puts the carrier phase of address a exactly a LSBs below a step of
+# the sine table, so an error of +2 in FREQ_START moves every address but 0 to the next entry.
+STEP_EDGE_START = ((63 << 26) - 1 - 6 * FREQ_STEP) % 2**32
 SIGMA = 20.0
 FIRST_GAP = 16
 GUARD = (-4, 8)  # release offsets that must not change which samples are dropped
@@ -63,10 +66,11 @@ class Case:
     extra: int = 0  # blocks after the cut
     check: object = None
     contrast: dict = None  # changed fields under which the intent must fail
+    freq_start: int = FREQ_START
 
     def config(self):
         return model.Config(
-            freq_start=FREQ_START,
+            freq_start=self.freq_start,
             freq_step=FREQ_STEP,
             dwell=model.Config.dwell_word(self.n_nc, self.n_v, self.groups, self.accept_level,
                                           self.start_level),
@@ -215,6 +219,16 @@ def check_fast(case, result):
     return result.counters["OVERRUNS"] > 0 and len(found(result)) >= 1
 
 
+def check_step_edge(case, result):
+    """Records of bin 6 that change when the engine takes FREQ_START with bit 1 set."""
+    if case.freq_start & 2 or set(found(result)) != {(6, 100)}:
+        return False
+    config, cycles, words, _ = build(case, case.blocks)
+    config.freq_start |= 2
+    shifted = model.run(config, cycles, words)
+    return [r.word for r in shifted.records] != [r.word for r in result.records]
+
+
 def signal(bin_index, phase, ratio=10.0, **fields):
     return Signal(bin_index, phase, ratio, **fields)
 
@@ -249,6 +263,9 @@ CASES = [
          signals=[signal(6, 100, blocks=(4, 8))], check=check_dismiss),
     Case("fast", 112, 20, "samples every 6 cycles for ten blocks",
          signals=[signal(6, 100)], fast=(3, 13), check=check_fast),
+    Case("step_edge", 113, 8, "carrier phases of bin 6 just below the sine table's steps",
+         n_nc=1, n_v=1, alpha_search=0xFF, alpha_verify=0xFF, signals=[signal(6, 100, 25.0)],
+         freq_start=STEP_EDGE_START, check=check_step_edge),
 ]
 
 
