@@ -136,6 +136,12 @@ released in either order.
 - An engine reset alone leaves the register file as it was. On release the
   engine is stopped and requests the held set. Writes to COMMAND and to the
   configuration registers get wait states until that reload ends.
+- ``rst_n`` must stay low for at least 3 ``hclk`` cycles less 2 ``clk``
+  cycles, 15.7 ns with both clocks at speed, so that the slave drops a
+  transfer in flight before the engine can take it. A reset generator that
+  holds ``rst_n`` for 2 ``hclk`` cycles (20 ns) keeps the rule with room for
+  the flops' own delays. ``hresetn`` must stay low for at least one ``hclk``
+  cycle.
 
 No SRAM is cleared by reset, and none needs to be. Samples are ignored and
 ``det_valid`` is low while ``rst_n`` is asserted.

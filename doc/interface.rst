@@ -98,6 +98,16 @@ Reset behaviour
   A transfer request that falls because of this reset is not a new request.
 - A transfer in the first cycle after either reset ends is served normally.
 
+In ``func`` mode ``rst_n`` must stay low for at least 3 ``hclk`` cycles less
+2 ``clk`` cycles, which is 15.7 ns at 100 and 140 MHz. The slave needs up to
+3 ``hclk`` cycles to see the engine reset and drop a request in flight, and
+the engine first samples the request on the third ``clk`` edge after
+``rst_n`` rises. A shorter pulse during a transfer can let the engine
+capture that transfer, command included, before the reload. ``hresetn``
+must stay low for at least one ``hclk`` cycle. No transfer starts in the 3
+``hclk`` cycles after its release, which outlasts the acknowledge of a
+request that it cut short. That acknowledge falls within 3 ``clk`` cycles.
+
 Samples
 -------
 
@@ -348,9 +358,6 @@ write) and the START, STOP and CLEAR bits.
 - No transfer starts in the first 3 ``hclk`` cycles after ``hresetn`` or after
   the engine is seen leaving reset, and writes to COMMAND or configuration
   registers wait during that time.
-- Known limit: an ``rst_n`` pulse shorter than about two ``hclk`` cycles during
-  a transfer can let the engine capture that transfer, command included,
-  before the reload. The reload then sends the held set again.
 - Status and counters reach ``hclk`` by the same kind of handshake, running
   continuously. Every crossing has a ``sync_2ff`` on its request or level,
   and its data paths are bounded to one ``clk`` period.
