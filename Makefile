@@ -157,20 +157,123 @@ signoff:
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty, netlist, parasitics and constraints of each level, from the routed
-# databases, and the generated technology set-up with its cell lists, wire table and margins.
+# GDS, abstract, Liberty, netlist, parasitics and constraints of each level, from the signed-off
+# layouts, and the generated technology set-up with its cell lists, wire table and margins.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(BUILD)/handoff_logs
+HANDOFF_SETUP = config.mk dont_use.txt setRC.tcl make_tracks.tcl fastroute.tcl route_layers.tcl SHA256SUMS
+
+# Libraries of each corner. $(1) stem of the timing views of a macro that the level holds, if any.
+handoff_libs = LIBS_slow="$(SLOW_LIBS) $(if $(1),$(1)_slow.lib)" LIBS_typ="$(TYP_LIBS) $(if $(1),$(1)_typ.lib)" \
+               LIBS_fast="$(FAST_LIBS) $(if $(1),$(1)_fast.lib)"
+
+# Each mode's constraints, resolved on the routed database in a session of its own. A written
+# SDC without propagated clocks or a reference pin would count the port budgets from the ideal
+# edge, about 2.9 ns early at the top. $(1) level, $(2) database, $(3) SDC, $(4) macro views.
+define mode_sdcs
+	set -e; for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode DB=$(2) FLOW_SDC=$(3) SDC=$(HANDOFF)/$(1)/$(1)_$$mode.sdc $(call handoff_libs,$(4)) \
+	  SPEF_slow=$(HANDOFF)/$(1)/$(1)_slow.spef SPEF_typ=$(HANDOFF)/$(1)/$(1)_typ.spef SPEF_fast=$(HANDOFF)/$(1)/$(1)_fast.spef \
+	    $(PNR) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF_LOGS)/$(1)_$$mode.log; exit 1; }; \
+	  grep -q '^set_propagated_clock' $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	  grep -q -- '-reference_pin' $(HANDOFF)/$(1)/$(1)_$$mode.sdc; \
+	  if grep -q -- '-library' $(HANDOFF)/$(1)/$(1)_$$mode.sdc; then echo "$(1) $$mode: a library named"; exit 1; fi; \
+	  sed -n "s/^mean arrival/$(1) $$mode:/p" $(HANDOFF_LOGS)/$(1)_$$mode.log; \
+	done
+endef
+
+# Each mode at each corner, timed from the hand-off's own netlist, SPEF and SDC in a session of
+# its own, as the chip will read them. $(1) level, $(2) macro views.
+define view_timing
+	set -e; for mode in func shift; do for corner in slow typ fast; do \
+	  MODE=$$mode CORNER=$$corner DESIGN=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v $(call handoff_libs,$(2)) \
+	  SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef SDC=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	    $(PNR) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^$(1) $$mode $$corner:" $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log >> $(HANDOFF)/timing.txt; \
+	done; done
+endef
+
+.PHONY: handoff-fault
 
 handoff: tile-views top-final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef $(HANDOFF)/acq_tile/
-	cp $(TILE)/abstract/acq_tile.lef $(TILE)/abstract/acq_tile_*.lib $(TILE_SDC) $(HANDOFF)/acq_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_SDC) $(HANDOFF)/acq_top/
-	cd $(HANDOFF) && for level in acq_tile acq_top; do \
-	  for kind in gds v spef; do mv $$level/6_final.$$kind $$level/$$level.$$kind; done; \
-	done
-	mkdir -p $(HANDOFF)/flow
-	cp $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/dont_use.txt $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/fastroute.tcl \
-	  $(PLATFORM_DIR)/route_layers.tcl $(PLATFORM_DIR)/make_tracks.tcl $(HANDOFF)/flow/
-	cp flow/rc/layer_rc.tcl doc/margins.rst $(HANDOFF)/flow/
-	cd $(HANDOFF) && find . -type f | sort > MANIFEST
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top $(HANDOFF)/flow/platform $(HANDOFF_LOGS)
+
+# SIGN-OFF
+# Every file that the newest whole run of each level judged must be as it was judged.
+	python3 scripts/check_signed_off.py $(BUILD)/signoff acq_tile acq_top > $(HANDOFF)/signoff.txt \
+	  || { cat $(HANDOFF)/signoff.txt; exit 1; }
+	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with changes to tracked files')" \
+	  >> $(HANDOFF)/signoff.txt
+	cat $(HANDOFF)/signoff.txt
+
+# LAYOUTS, ABSTRACT, TIMING VIEWS AND NETLISTS
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/acq_tile/acq_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/acq_tile/acq_tile.v
+	cp $(TILE_LEF) $(TILE_VIEWS)/acq_tile_slow.lib $(TILE_VIEWS)/acq_tile_typ.lib $(TILE_VIEWS)/acq_tile_fast.lib \
+	  $(HANDOFF)/acq_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/acq_top/acq_top.v
+
+# PARASITICS
+# The kit's extraction rules are nominal, and sign-off times the slow and fast corners with the
+# nominal capacitance scaled by RC_SLOW_SCALE and RC_FAST_SCALE. The tile's views were written
+# from such copies, which are taken as they are, and the top's are made the same way.
+	cp $(TILE_VIEWS)/slow.spef $(HANDOFF)/acq_tile/acq_tile_slow.spef
+	cp $(TILE_VIEWS)/typ.spef $(HANDOFF)/acq_tile/acq_tile_typ.spef
+	cp $(TILE_VIEWS)/fast.spef $(HANDOFF)/acq_tile/acq_tile_fast.spef
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/acq_top/acq_top_typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $(TOP_RESULTS)/6_final.spef > $(HANDOFF)/acq_top/acq_top_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_FAST_SCALE) PF/' $(TOP_RESULTS)/6_final.spef > $(HANDOFF)/acq_top/acq_top_fast.spef
+	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $(HANDOFF)/acq_top/acq_top_slow.spef
+	grep -q '^\*C_UNIT $(RC_FAST_SCALE) PF' $(HANDOFF)/acq_top/acq_top_fast.spef
+
+# CONSTRAINTS
+	$(call mode_sdcs,acq_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC))
+	$(call mode_sdcs,acq_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/acq_tile)
+
+# TIMING FROM THE VIEWS
+	$(call view_timing,acq_tile)
+	$(call view_timing,acq_top,$(TILE_VIEWS)/acq_tile)
+	cat $(HANDOFF)/timing.txt
+
+# FLOW
+	cp $(addprefix $(PLATFORM_DIR)/,$(HANDOFF_SETUP)) $(HANDOFF)/flow/platform/
+	flow/cell_lists.sh $(PLATFORM_DIR) > $(HANDOFF)/flow/cells.txt
+	cp flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl doc/margins.rst $(HANDOFF)/flow/
+
+# MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
+	@echo "$(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST) files, listed in MANIFEST"
+
+# PLANTED FAULTS
+# A layout that sign-off did not judge, a set-up whose lists name a cell the kit lacks, and
+# constraints that only the slow corner can read must each stop the hand-off. The last one
+# needs the views of a hand-off that was built.
+HANDOFF_FAULT = $(BUILD)/handoff_fault
+
+handoff-fault:
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/setup/lef
+	printf '{"top": "acq_top", "verdict": "PASS", "inputs": {"%s": "%064d"}}\n' $(TOP_RESULTS)/6_final.gds 0 \
+	  > $(HANDOFF_FAULT)/report.json
+	! python3 scripts/check_signed_off.py $(BUILD)/signoff acq_top=$(HANDOFF_FAULT)/report.json \
+	  > $(HANDOFF_FAULT)/signoff.log
+	cat $(HANDOFF_FAULT)/signoff.log
+	grep -q '^FAIL acq_top: .*6_final.gds has changed since sign-off' $(HANDOFF_FAULT)/signoff.log
+
+	sed 's/sg13g2_dlygate4sd3_1/sg13g2_dlygate4sd9_1/' $(PLATFORM_DIR)/config.mk > $(HANDOFF_FAULT)/setup/config.mk
+	ln -s $(abspath $(PLATFORM_DIR))/lef/sg13g2_stdcell.lef $(HANDOFF_FAULT)/setup/lef/
+	! flow/cell_lists.sh $(HANDOFF_FAULT)/setup > /dev/null 2> $(HANDOFF_FAULT)/cells.log
+	cat $(HANDOFF_FAULT)/cells.log
+	grep -q 'sg13g2_dlygate4sd9_1 is not a cell' $(HANDOFF_FAULT)/cells.log
+
+	sed 's/^set_driving_cell -lib_cell/set_driving_cell -library $(basename $(notdir $(firstword $(SLOW_LIBS)))) -lib_cell/' \
+	  $(HANDOFF)/acq_tile/acq_tile_func.sdc > $(HANDOFF_FAULT)/acq_tile_func.sdc
+	grep -q -- '-library' $(HANDOFF_FAULT)/acq_tile_func.sdc
+	! MODE=func CORNER=fast DESIGN=acq_tile NETLIST=$(HANDOFF)/acq_tile/acq_tile.v $(call handoff_libs) \
+	  SPEF=$(HANDOFF)/acq_tile/acq_tile_fast.spef SDC=$(HANDOFF_FAULT)/acq_tile_func.sdc \
+	  $(PNR) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/timing.log 2>&1
+	grep -E '^Error' $(HANDOFF_FAULT)/timing.log
+	@echo "PASS the three planted faults stop the hand-off"
