@@ -12,20 +12,64 @@ The block
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             2:1 rectangle, about 3,210 by 1,605 um until RTL freeze
-signal layers       Metal1 to TopMetal1
-supply              TopMetal2 straps over the whole block
-clock pin           ``clk`` at the south-west corner
-west edge           ``smp_valid``, ``smp_data``, at mid-height
-east edge           ``det_valid``, ``det_data``, ``det_ready``, at mid-height
-north edge          ``hclk``, ``hresetn`` and the ``ahb_*`` ports
-south edge          ``rst_n`` at the west end, ``scan_en``, ``test_mode``,
-                    ``scan_in``, ``scan_out``
+outline             3,552.00 by 1,776.00 um (2:1), fixed at RTL freeze
+signal routing      Metal1 to TopMetal1
+supply              ``VDD`` and ``VSS`` straps on TopMetal2 over the whole
+                    block (see Power)
+keep-out            the whole outline, on every layer up to TopMetal2
 =================== ========================================================
 
-The outline is an estimate that trial synthesis replaces, and it is fixed at
-RTL freeze. The ports, their functions and budgets are listed in Interface
-and behaviour, section Ports.
+The block's own wiring spreads over the whole outline on every signal layer,
+and its supply straps cover it on TopMetal2, so the chip routes nothing across
+it. The ports, their functions and budgets are listed in Interface and
+behaviour, section Ports.
+
+Every signal pin is a 0.2 by 0.72 um shape on the die edge, its long side
+across the edge. On the west and east edges the bits of a bus alternate
+between Metal3 and Metal5.
+
+=========== ================================== =============== ====================
+Edge        Ports                              Layer           Place along the edge
+=========== ================================== =============== ====================
+south       ``clk``                            Metal2          x = 4.8 um, the
+                                                               south-west corner
+west        ``smp_valid``, ``smp_data``        Metal3, Metal5  y = 884.9 to
+                                                               891.7 um
+east        ``det_valid``, ``det_data``,       Metal3, Metal5  y = 874.4 to
+            ``det_ready``                                      901.7 um
+north       ``hclk``, ``hresetn``, ``ahb_*``   Metal2          x = 1,203.4 to
+                                                               1,815.8 um
+south       ``rst_n``, ``scan_en``,            Metal2          x = 1,198.1 to
+            ``test_mode``, ``scan_in``,                        2,348.6 um, ``rst_n``
+            ``scan_out``                                       the westmost
+=========== ================================== =============== ====================
+
+Power
+-----
+
+``VDD`` and ``VSS`` are horizontal TopMetal2 straps, 6 um wide, across the
+whole width of the block. Each net has 23 straps at a pitch of 75.6 um, and
+the two nets alternate 37.8 um apart. Every strap must be joined to the
+chip's grid, because the block's drop figures take each strap as a feed at
+the full supply.
+
+The static drop limit of 3% per rail is shared between the levels. The top's
+share runs from its straps to the tile supply pins and its own cells, and the
+tile's from its supply pins to its cells.
+
+============ ===================================== =============== ===============
+Level        Drop measured                         Limit per rail  Worst rail
+============ ===================================== =============== ===============
+top          top straps to tile pins and top cells 1.5% (18 mV)    0.081% (VSS)
+tile         tile supply pins to tile cells        1.5% (18 mV)    0.086% (VDD)
+engine       sum of both                           3%              0.16% (VDD)
+============ ===================================== =============== ===============
+
+The measured drops are estimates (runs tile-signoff-3 and top-signoff-2).
+They are taken at the power of the typical corner on the bench's workload,
+and at the top each tile draws its own run's power at the supply pins of its
+abstract. The drop in the chip's grid up to the block's straps is outside
+these shares.
 
 Tile abstract
 -------------
@@ -38,13 +82,19 @@ timing read.
 Item                Value
 =================== ========================================================
 outline             1,173.12 by 847.94 um (1.383:1), fixed at RTL freeze
-signal pins         all on the master's west edge
+signal pins         201, all on the master's west edge, on Metal3
 clock pin           ``clk`` at the master's south-west corner
-supply pins         TopMetal1 straps, ``VDD`` and ``VSS``
-obstruction         Metal1 to Metal5 over the whole tile
+supply pins         upright TopMetal1 straps across the tile, 2.2 um wide,
+                    15 of ``VDD`` and 16 of ``VSS``
+obstruction         Metal1 to TopMetal1 over the whole tile
 placements          NE (R0), NW (MY), SW (R180), SE (MX)
 tie-offs            ``tile_id``, a different value for each instance
 =================== ========================================================
+
+The obstruction leaves the tiles to the top's TopMetal2 straps alone, which
+reach the tile's straps through TopVia2. The top keeps its cells 2 um off each
+tile, and the plain channels between the north and south tiles are 39.90 um
+wide.
 
 Every functional pin of the tile is registered inside it, so each timing arc
 of its Liberty view runs from the clock pin to an output or from an input to
@@ -52,10 +102,13 @@ a register. ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan pins
 are not registered at the tile edge. ``rst_n`` at the tile is the top's
 synchronized reset.
 
-The abstract has no antenna figures. The top therefore places an antenna
-diode beside each tile input and beside each gate that a tile output drives.
-The block's own LEF is built the same way and has none either, so the chip
-needs the same diodes at the block's pins.
+The abstract gives each signal pin's antenna areas: the gate area behind
+every input the tile reads (all but ``test_mode``), and the diffusion area at
+every pin. The top also places an antenna diode beside each tile input and
+beside each gate that a tile output drives, so that no net across the tile
+edge relies on those figures. No abstract of the block itself is handed off,
+so the chip has no antenna figures for the block's pins and needs the same
+diodes there.
 
 The top is timed through the tile's Liberty view, which leaves out paths
 inside the tile, so our own flat timing run reads both levels' netlists and
@@ -75,6 +128,18 @@ flops.
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
 ``clk``. Its tree is local to the AHB slave.
 
+The mean arrival ``M`` of each clock at the top's own registers, midway
+between the early and the late arrival as the constraints take it, is printed
+by the hand-off's constraint sessions. On the layout of run top-route-2, with
+each corner's parasitics, it is:
+
+======= ========= ========= =========
+Clock   Slow, ns  Typ, ns   Fast, ns
+======= ========= ========= =========
+clk     2.807     1.775     1.209
+hclk    0.754     0.471     0.312
+======= ========= ========= =========
+
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and
 ``test_mode`` are held at 1. In ``func`` mode both are held at 0. Neither
 signal may toggle in functional operation.
@@ -82,10 +147,11 @@ signal may toggle in functional operation.
 Port budgets and the arrival window
 -----------------------------------
 
-The port budgets count from the mean clock arrival at the block's own port
-registers, not from the clock pin. A budget counted from the pin would put
-the earliest sample change about 2.9 ns ahead of our capturing edge. Write
-``M`` for that mean arrival of the port's clock.
+The port budgets count from the mean clock arrival ``M`` at the block's
+registers (table above), not from the clock pin. A budget counted from the
+pin would put the earliest sample change about 2.9 ns ahead of our capturing
+edge. In the hand-off's constraints each budget names a reference pin, the
+clock pin of the register nearest ``M`` at every corner.
 
 The outside registers of the down-converter, the tracking loops and the
 fabric are taken to be clocked at ``M`` as well. Each neighbouring block must
@@ -186,21 +252,21 @@ show as a gap in the sequence numbers.
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout. None has been
-built yet, because the RTL is not complete.
+``make handoff`` builds the views below from the signed-off layouts, with the
+flow's technology set-up, cell lists, wire table and margins. The Hand-off
+note lists every file with its corner, its mode and what it rests on.
 
 =============================== ======================= =====================
 View                            ``acq_tile``            ``acq_top``
 =============================== ======================= =====================
 GDS                             yes                     yes, tiles merged
-LEF abstract                    yes                     yes
-Liberty, slow 1.08 V 125 C      yes                     yes
-Liberty, fast 1.32 V            yes                     yes
+LEF abstract                    yes                     no
+Liberty, slow, typical, fast    yes, ``func`` mode      no
 netlist                         yes                     yes
-SPEF, each corner               yes                     yes
+SPEF, slow, typical, fast       yes                     yes
 SDC, ``func`` and ``shift``     yes                     yes
 =============================== ======================= =====================
 
-The flow is handed over with them. That is the technology set-up generated
-from the installed kit, the cell lists, the per-layer RC table and the record
-of setup margins by stage.
+The block itself has no abstract or timing view. The chip places it from its
+GDS and the pins above, and times it from both levels' netlists, SPEF and
+SDC, with each tile's netlist and SPEF under its four instances.

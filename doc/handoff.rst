@@ -1,0 +1,173 @@
+Hand-off notes
+==============
+
+The engine leaves us as the routed layouts of its two levels, the tile ``acq_tile`` and the
+top ``acq_top``, with the views that chip integration times and checks them with. The flow
+that made them goes with it, for the next block. ``make handoff`` builds all of it into
+``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
+RELEASE-RUN.
+
+Sign-off first
+--------------
+
+Before anything is copied, ``scripts/check_signed_off.py`` reads the newest whole sign-off
+report of each level and compares every file that the run judged (layout, DEF, synthesis
+netlist, the tile's abstract and timing views, constraints, RTL and benches) with the file
+as it is now. A level whose newest run did not pass, or any of whose files changed after that
+run, stops the hand-off. The two runs and the commit are written to ``signoff.txt``.
+
+Views
+-----
+
+Every file is under ``build/handoff/``, and ``MANIFEST`` gives the SHA-256 of each.
+
+================= ================================ ========= ===== ==============================
+View              File                             Corner    Mode  Rests on
+================= ================================ ========= ===== ==============================
+tile layout       ``acq_tile/acq_tile.gds``        \-        \-    routed tile, SRAM layouts
+                                                                   merged
+tile abstract     ``acq_tile/acq_tile.lef``        \-        \-    routed tile
+tile timing       ``acq_tile/acq_tile_slow.lib``   slow      func  routed tile, slow SPEF
+                  ``acq_tile/acq_tile_typ.lib``    typical   func  routed tile, typical SPEF
+                  ``acq_tile/acq_tile_fast.lib``   fast      func  routed tile, fast SPEF
+tile netlist      ``acq_tile/acq_tile.v``          \-        \-    routed tile
+tile parasitics   ``acq_tile/acq_tile_slow.spef``  slow      \-    nominal extraction, C x 1.12
+                  ``acq_tile/acq_tile_typ.spef``   typical   \-    nominal extraction
+                  ``acq_tile/acq_tile_fast.spef``  fast      \-    nominal extraction, C x 0.88
+tile constraints  ``acq_tile/acq_tile_func.sdc``   all three func  tile constraints, routed tile
+                                                                   and its three SPEF
+                  ``acq_tile/acq_tile_shift.sdc``  all three shift
+top layout        ``acq_top/acq_top.gds``          \-        \-    routed top, tile and SRAM
+                                                                   layouts merged
+top netlist       ``acq_top/acq_top.v``            \-        \-    routed top, tiles as cells
+top parasitics    ``acq_top/acq_top_slow.spef``    slow      \-    nominal extraction, C x 1.12
+                  ``acq_top/acq_top_typ.spef``     typical   \-    nominal extraction
+                  ``acq_top/acq_top_fast.spef``    fast      \-    nominal extraction, C x 0.88
+top constraints   ``acq_top/acq_top_func.sdc``     all three func  top constraints, routed top,
+                                                                   its three SPEF and the tile's
+                                                                   views
+                  ``acq_top/acq_top_shift.sdc``    all three shift
+technology set-up ``flow/platform/``               \-        \-    the kit's flow platform, as
+                                                                   ``flow/make_platform.sh``
+                                                                   changes it
+cell lists        ``flow/cells.txt``               \-        \-    the generated set-up
+wire table        ``flow/layer_rc.tcl``            all three \-    extraction of the routed tile
+margins           ``flow/stage_margin.tcl``,       slow      func  stage timing against the
+                  ``flow/margins.rst``                             extracted levels
+sign-off runs     ``signoff.txt``                  \-        \-    the sign-off reports
+timing            ``timing.txt``                   each      each  every file above
+================= ================================ ========= ===== ==============================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
+kit characterises both SRAMs at all three, so no timing view rests on a typical-only macro
+model. Their fast views are at -55 C, however, against -40 C for the cells.
+
+Parasitics
+^^^^^^^^^^
+
+The kit's extraction rules are nominal only. The typical SPEF of each level is the flow's
+extraction of its routed layout as it stands, and the slow and fast files carry the same
+resistors and capacitors with the capacitance unit scaled by 1.12 and 0.88, as sign-off times
+those corners. Resistance stays nominal. Every slow or fast figure that comes from these files
+is therefore an estimate, the tile's slow and fast timing views included.
+
+Sign-off extracts each layout again with the same rules. On the tile its extraction carries
+4.3% less capacitance than the flow's (135.3 against 141.1 pF at typical, on the layout of run
+clean-1), so the files here are the more pessimistic of the two.
+
+Netlists
+^^^^^^^^
+
+The netlists are the flow's final ones, which leave out the cells without a function (fill,
+taps and antenna diodes). The SPEF still hold the diodes' pins, 132 in the tile and 805 at the
+top, and a timer drops each of them with a warning. A diode's pin is 1.1 fF.
+
+Timing views of the tile
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each view is written in a session of its own from the routed tile with its corner's
+libraries and SPEF, in func mode, without the port drivers. Every functional pin is
+registered inside the tile, so the arcs run from ``clk`` to an output or from an input to a
+register. Func mode leaves the scan ports untimed, so ``scan_in`` has no setup or hold arc
+in the views. Shift mode at the tile's edge is covered by the tile's own sign-off against
+its 12 ns scan budget, not by the top's timing through these views.
+
+Constraints
+^^^^^^^^^^^
+
+Both levels' constraint files compute their port budgets from the clock tree (Timing
+constraints, section Modes and clocks), so they cannot be read without a layout. Each mode's
+SDC here is the result, written by ``write_sdc`` in a session of its own that holds the routed
+database, the libraries and the SPEF of all three corners, with ``clock_tree_built`` set. The
+clocks are propagated, and each budget counts from a reference pin, the clock pin of the
+register nearest the mean clock arrival at every corner. Every other value is a plain number.
+The session prints the mean arrival of each clock at each corner into its log in
+``build/handoff_logs/``. With three corners loaded, the written driving cells name the slow
+library, which a session of another corner does not hold, so that name is taken out.
+
+Timing from the views
+^^^^^^^^^^^^^^^^^^^^^
+
+Each level is then timed as the chip will read it, in one session for each mode and corner,
+from the netlist, SPEF and SDC of the hand-off alone, the top through the tile's views. Setup
+and hold must be met in all twelve, and ``timing.txt`` records them. The router's timer counts
+the reference pin's clock latency on an output budget about 60 ps earlier than sign-off's timer
+does, so output paths read that much worse there than in sign-off (``cell_noise[9]`` of the
+tile at typical, +1.540 against +1.601 ns, on the layout of run clean-1).
+
+Flow
+^^^^
+
+``flow/platform/`` holds the files of the generated set-up that differ from the kit's flow
+platform (``config.mk``, ``dont_use.txt``, ``setRC.tcl``, ``make_tracks.tcl``,
+``fastroute.tcl``, ``route_layers.tcl``), and ``SHA256SUMS`` of the whole set-up, the kit's
+files and SRAM views included. ``flow/cell_lists.sh`` writes ``cells.txt`` from that set-up
+and from the kit's own platform: the clock-tree buffers and inverters, the hold-repair delay
+cells, and each cell kept out with the reason that follows from the list that keeps it out.
+It stops if a list is empty or names a cell that the kit lacks. ``sg13g2_slgcp_1`` is among
+the cells kept out, but the RTL's ``clock_gate`` instantiates it, so a netlist holds it while
+synthesis and repair add none.
+
+Estimates
+---------
+
+These sign-off figures rest on a model of another level, on the typical corner alone, or on
+the scaled parasitics. Each run has its record in the Runs table.
+
+=================================== ==================== ===================================
+Figure                              Run                  Estimate because
+=================================== ==================== ===================================
+top setup and hold slack            top-signoff-2        the tiles are timed by their
+                                                         Liberty views, which leave out the
+                                                         paths inside them
+slack of either level at slow and   tile-signoff-3,      parasitics scaled from the nominal
+fast                                top-signoff-2        extraction
+flat timing across the levels       top-route-2          the nominal SPEF at every corner
+power on the workload               tile-signoff-3,      typical corner only, and at the top
+                                    top-signoff-2        each tile as its own run's total
+IR drop of each level               tile-signoff-3,      typical power, fed at every strap
+                                    top-signoff-2        of the level; at the top each tile
+                                                         draws its power at its abstract's
+                                                         supply pins
+clock slew                          tile-signoff-3       typical corner only
+=================================== ==================== ===================================
+
+Rebuilding the views
+--------------------
+
+The views are rebuilt from a checkout that has passed ``make signoff``::
+
+    make handoff NUM_CORES=4
+    make handoff-fault NUM_CORES=4
+
+The first target depends on the tile's views and the top's GDS. Their stages are
+content-stamped, so nothing is rebuilt while the inputs are unchanged, and the hand-off then
+takes about half a minute. A changed input redoes its stage and those after it, and the
+sign-off check then stops the hand-off until both levels have been signed off again.
+``build/handoff/`` is emptied first, and nothing in it is committed. The copy is checked with
+``sha256sum -c MANIFEST`` in that folder.
+
+``make handoff-fault`` plants three faults in a built hand-off and passes only if each one is
+caught: a sign-off report that holds a wrong hash for the top's GDS, a set-up whose hold cells
+name a cell that the kit does not have, and a tile SDC whose driving cells name the slow
+library, timed at the fast corner.
