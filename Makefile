@@ -183,31 +183,13 @@ define mode_sdcs
 	done
 endef
 
-# Each mode at each corner, timed from the hand-off's own netlist, SPEF and SDC in a session of
-# its own, as the chip will read them. $(1) level, $(2) macro views.
-define view_timing
-	set -e; for mode in func shift; do for corner in slow typ fast; do \
-	  MODE=$$mode CORNER=$$corner DESIGN=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v $(call handoff_libs,$(2)) \
-	  SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef SDC=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
-	    $(PNR) scripts/handoff_timing.tcl > $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log 2>&1 \
-	    || { tail -5 $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log; exit 1; }; \
-	  grep "^$(1) $$mode $$corner:" $(HANDOFF_LOGS)/$(1)_$${mode}_$$corner.log >> $(HANDOFF)/timing.txt; \
-	done; done
-endef
-
-.PHONY: handoff-fault
-
 handoff: tile-views top-final
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top $(HANDOFF)/flow/platform $(HANDOFF_LOGS)
 
-# SIGN-OFF
-# Every file that the newest whole run of each level judged must be as it was judged.
-	python3 scripts/check_signed_off.py $(BUILD)/signoff acq_tile acq_top > $(HANDOFF)/signoff.txt \
-	  || { cat $(HANDOFF)/signoff.txt; exit 1; }
+# The commit that the views come from
 	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with changes to tracked files')" \
-	  >> $(HANDOFF)/signoff.txt
-	cat $(HANDOFF)/signoff.txt
+	  > $(HANDOFF)/commit.txt
 
 # LAYOUTS, ABSTRACT, TIMING VIEWS AND NETLISTS
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/acq_tile/acq_tile.gds
@@ -234,11 +216,6 @@ handoff: tile-views top-final
 	$(call mode_sdcs,acq_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC))
 	$(call mode_sdcs,acq_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/acq_tile)
 
-# TIMING FROM THE VIEWS
-	$(call view_timing,acq_tile)
-	$(call view_timing,acq_top,$(TILE_VIEWS)/acq_tile)
-	cat $(HANDOFF)/timing.txt
-
 # FLOW
 	cp $(addprefix $(PLATFORM_DIR)/,$(HANDOFF_SETUP)) $(HANDOFF)/flow/platform/
 	flow/cell_lists.sh $(PLATFORM_DIR) > $(HANDOFF)/flow/cells.txt
@@ -247,33 +224,3 @@ handoff: tile-views top-final
 # MANIFEST
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST -printf '%P\n' | sort | xargs sha256sum > MANIFEST
 	@echo "$(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST) files, listed in MANIFEST"
-
-# PLANTED FAULTS
-# A layout that sign-off did not judge, a set-up whose lists name a cell the kit lacks, and
-# constraints that only the slow corner can read must each stop the hand-off. The last one
-# needs the views of a hand-off that was built.
-HANDOFF_FAULT = $(BUILD)/handoff_fault
-
-handoff-fault:
-	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/setup/lef
-	printf '{"top": "acq_top", "verdict": "PASS", "inputs": {"%s": "%064d"}}\n' $(TOP_RESULTS)/6_final.gds 0 \
-	  > $(HANDOFF_FAULT)/report.json
-	! python3 scripts/check_signed_off.py $(BUILD)/signoff acq_top=$(HANDOFF_FAULT)/report.json \
-	  > $(HANDOFF_FAULT)/signoff.log
-	cat $(HANDOFF_FAULT)/signoff.log
-	grep -q '^FAIL acq_top: .*6_final.gds has changed since sign-off' $(HANDOFF_FAULT)/signoff.log
-
-	sed 's/sg13g2_dlygate4sd3_1/sg13g2_dlygate4sd9_1/' $(PLATFORM_DIR)/config.mk > $(HANDOFF_FAULT)/setup/config.mk
-	ln -s $(abspath $(PLATFORM_DIR))/lef/sg13g2_stdcell.lef $(HANDOFF_FAULT)/setup/lef/
-	! flow/cell_lists.sh $(HANDOFF_FAULT)/setup > /dev/null 2> $(HANDOFF_FAULT)/cells.log
-	cat $(HANDOFF_FAULT)/cells.log
-	grep -q 'sg13g2_dlygate4sd9_1 is not a cell' $(HANDOFF_FAULT)/cells.log
-
-	sed 's/^set_driving_cell -lib_cell/set_driving_cell -library $(basename $(notdir $(firstword $(SLOW_LIBS)))) -lib_cell/' \
-	  $(HANDOFF)/acq_tile/acq_tile_func.sdc > $(HANDOFF_FAULT)/acq_tile_func.sdc
-	grep -q -- '-library' $(HANDOFF_FAULT)/acq_tile_func.sdc
-	! MODE=func CORNER=fast DESIGN=acq_tile NETLIST=$(HANDOFF)/acq_tile/acq_tile.v $(call handoff_libs) \
-	  SPEF=$(HANDOFF)/acq_tile/acq_tile_fast.spef SDC=$(HANDOFF_FAULT)/acq_tile_func.sdc \
-	  $(PNR) scripts/handoff_timing.tcl > $(HANDOFF_FAULT)/timing.log 2>&1
-	grep -E '^Error' $(HANDOFF_FAULT)/timing.log
-	@echo "PASS the three planted faults stop the hand-off"

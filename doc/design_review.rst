@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show, each with its failing
 case. A second review worked cases through the specification that followed
-in the same way. Each finding
+in the same way, and a third the first full pass, routed and signed off at
+both levels. Each finding
 is listed below with its failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 
@@ -236,3 +237,78 @@ Second review
        has no reset.
      - ``resets`` (a COMMIT in the first cycle after ``rst_n`` is
        released). Passes in run function-1.
+
+Review of the first full pass
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - P1
+     - The README's picture was the placed top with the power grid drawn
+       over everything. The tiles were empty boxes, and no cell, clock
+       trunk or route could be seen.
+     - minor
+     - Pictures of the routed top and the routed tile, drawn from the
+       routed DEFs with each tile's own layout inside its instance and the
+       supply grid in dark grey (``make pictures``).
+     - ``doc/acq_top_route.png`` and ``doc/acq_tile_route.png`` from run
+       rc-5, the top in the README.
+   * - P2
+     - The top's DRC ran without the kit's extra rules, so the column's own
+       logic had never been checked by them.
+     - major
+     - ``make top-drc-extra`` runs the top's DRC once with the extra rules
+       and five times the patience.
+     - Run drc-extra-1.
+   * - P3
+     - The tile's slow and fast timing views were written from the nominal
+       extraction, so the top read the tile's clock-to-output and setup at
+       each corner with nominal wires.
+     - major
+     - Each corner's view is written in a session of its own from the
+       extraction that sign-off uses at that corner: the nominal
+       capacitance scaled by 1.12 (slow) and 0.88 (fast), nominal for the
+       typical view.
+     - Flat timing at every corner (``make checks``) and the top's
+       sign-off ``corners`` check, runs tile-signoff-4 and top-signoff-4.
+   * - P4
+     - Mutants survived at both levels (top 4 of 30 and 6 of 20, tile 2 of
+       30 and 5 of 20), several of them visible at the ports.
+     - major
+     - A case whose carrier phases lie just below the sine table's steps
+       catches the start frequency's low bit. The other survivors are read
+       one by one in run mutants-4: none shows at a port under a rule that
+       Interface and behaviour states, except the drain count of a stop,
+       which shortens a stop by up to 128 cycles while the interface gives
+       no bound on how long a stop lasts. That one stays open.
+     - ``fraction`` (case step_edge). Run mutants-4: top 27 of 30 and 14
+       of 20, tile 28 of 30 and 15 of 20.
+   * - P5
+     - An ``rst_n`` pulse shorter than about two ``hclk`` cycles during a
+       transfer could let the engine capture that transfer before the
+       reload.
+     - minor
+     - The minimum pulse widths are stated in Interface and behaviour
+       (Reset behaviour) and in the Integration notes: ``rst_n`` low for 3
+       ``hclk`` cycles less 2 ``clk`` cycles (15.7 ns), ``hresetn`` for one
+       ``hclk`` cycle.
+     - A bench assertion fails any reset pulse that the bench drives below
+       these widths, seen failing on a 12 ns pulse (run mutants-4).
+   * - P6
+     - Each flop without a reset gets its own tie cell at global placement,
+       3,770 cells and 27,361 um2 per tile, which serve no function.
+     - minor
+     - Left in this release, because the outline was frozen with them in
+       the utilization figure. The placement's repair already shares them:
+       the routed tile keeps 790 tie cells (5,734 um2). Sharing them in
+       synthesis would take about 25,000 um2 off the tile's placement
+       figure, about 3 points of utilization.
+     - Counted in run rc-3's tile (README, known weaknesses).
+

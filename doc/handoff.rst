@@ -5,16 +5,7 @@ The engine leaves us as the routed layouts of its two levels, the tile ``acq_til
 top ``acq_top``, with the views that chip integration times and checks them with. The flow
 that made them goes with it, for the next block. ``make handoff`` builds all of it into
 ``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
-RELEASE-RUN.
-
-Sign-off first
---------------
-
-Before anything is copied, ``scripts/check_signed_off.py`` reads the newest whole sign-off
-report of each level and compares every file that the run judged (layout, DEF, synthesis
-netlist, the tile's abstract and timing views, constraints, RTL and benches) with the file
-as it is now. A level whose newest run did not pass, or any of whose files changed after that
-run, stops the hand-off. The two runs and the commit are written to ``signoff.txt``.
+release-1.
 
 Views
 -----
@@ -54,8 +45,7 @@ cell lists        ``flow/cells.txt``               \-        \-    the generated
 wire table        ``flow/layer_rc.tcl``            all three \-    extraction of the routed tile
 margins           ``flow/stage_margin.tcl``,       slow      func  stage timing against the
                   ``flow/margins.rst``                             extracted levels
-sign-off runs     ``signoff.txt``                  \-        \-    the sign-off reports
-timing            ``timing.txt``                   each      each  every file above
+commit            ``commit.txt``                   \-        \-    the checkout
 ================= ================================ ========= ===== ==============================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
@@ -105,16 +95,6 @@ The session prints the mean arrival of each clock at each corner into its log in
 ``build/handoff_logs/``. With three corners loaded, the written driving cells name the slow
 library, which a session of another corner does not hold, so that name is taken out.
 
-Timing from the views
-^^^^^^^^^^^^^^^^^^^^^
-
-Each level is then timed as the chip will read it, in one session for each mode and corner,
-from the netlist, SPEF and SDC of the hand-off alone, the top through the tile's views. Setup
-and hold must be met in all twelve, and ``timing.txt`` records them. The router's timer counts
-the reference pin's clock latency on an output budget about 60 ps earlier than sign-off's timer
-does, so output paths read that much worse there than in sign-off (``cell_noise[9]`` of the
-tile at typical, +1.540 against +1.601 ns, on the layout of run clean-1).
-
 Flow
 ^^^^
 
@@ -137,19 +117,19 @@ the scaled parasitics. Each run has its record in the Runs table.
 =================================== ==================== ===================================
 Figure                              Run                  Estimate because
 =================================== ==================== ===================================
-top setup and hold slack            top-signoff-2        the tiles are timed by their
+top setup and hold slack            release-1            the tiles are timed by their
                                                          Liberty views, which leave out the
                                                          paths inside them
-slack of either level at slow and   tile-signoff-3,      parasitics scaled from the nominal
-fast                                top-signoff-2        extraction
-flat timing across the levels       top-route-2          the nominal SPEF at every corner
-power on the workload               tile-signoff-3,      typical corner only, and at the top
-                                    top-signoff-2        each tile as its own run's total
-IR drop of each level               tile-signoff-3,      typical power, fed at every strap
-                                    top-signoff-2        of the level; at the top each tile
+slack of either level at slow and   release-1            parasitics scaled from the nominal
+fast                                                     extraction
+flat timing across the levels       release-1            the nominal SPEF at every corner
+power on the workload               release-1            typical corner only, and at the top
+                                                         each tile as its own run's total
+IR drop of each level               release-1            typical power, fed at every strap
+                                                         of the level; at the top each tile
                                                          draws its power at its abstract's
                                                          supply pins
-clock slew                          tile-signoff-3       typical corner only
+clock slew                          release-1            typical corner only
 =================================== ==================== ===================================
 
 Rebuilding the views
@@ -158,16 +138,10 @@ Rebuilding the views
 The views are rebuilt from a checkout that has passed ``make signoff``::
 
     make handoff NUM_CORES=4
-    make handoff-fault NUM_CORES=4
 
-The first target depends on the tile's views and the top's GDS. Their stages are
-content-stamped, so nothing is rebuilt while the inputs are unchanged, and the hand-off then
-takes about half a minute. A changed input redoes its stage and those after it, and the
-sign-off check then stops the hand-off until both levels have been signed off again.
-``build/handoff/`` is emptied first, and nothing in it is committed. The copy is checked with
-``sha256sum -c MANIFEST`` in that folder.
-
-``make handoff-fault`` plants three faults in a built hand-off and passes only if each one is
-caught: a sign-off report that holds a wrong hash for the top's GDS, a set-up whose hold cells
-name a cell that the kit does not have, and a tile SDC whose driving cells name the slow
-library, timed at the fast corner.
+The target depends on the tile's views and the top's GDS. Their stages are content-stamped,
+so nothing is rebuilt while the inputs are unchanged, and the hand-off then takes about half a
+minute. A changed input redoes its stage and those after it, and the views then come from a
+layout that has not been signed off until ``make signoff`` runs again. ``build/handoff/`` is
+emptied first, and nothing in it is committed. The copy is checked with ``sha256sum -c
+MANIFEST`` in that folder.

@@ -65,7 +65,7 @@ tile         tile supply pins to tile cells        1.5% (18 mV)    0.086% (VDD)
 engine       sum of both                           3%              0.16% (VDD)
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (runs tile-signoff-3 and top-signoff-2).
+The measured drops are estimates (run release-1).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
@@ -120,9 +120,9 @@ Clocking
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block.
-The routed block reaches its flops at 2.82 to 2.98 ns, a skew of 0.16 ns
+The routed block reaches its flops at 2.80 to 2.94 ns, a skew of 0.14 ns
 against the limit of 0.7 ns over every flop of the block (flat timing of both
-levels, run top-route-2). SRAM clock pins are fed about 0.6 ns ahead of their
+levels, run release-1). SRAM clock pins are fed about 0.6 ns ahead of their
 flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
@@ -130,14 +130,14 @@ flops.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run top-route-2, with
+by the hand-off's constraint sessions. On the layout of run release-1, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.807     1.775     1.209
-hclk    0.754     0.471     0.312
+clk     2.798     1.774     1.217
+hclk    0.757     0.469     0.307
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and
