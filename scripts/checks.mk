@@ -30,9 +30,10 @@ CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
         check-scan check-scan-fault check-unknowns check-unknowns-fault \
         check-flat-timing check-flat-timing-fault check-clock-tree check-clock-tree-fault \
         check-outline check-outline-fault check-hold-buffers check-hold-buffers-fault \
-        check-ir-drop check-ir-drop-fault
+        check-ir-drop check-ir-drop-fault check-stage-margins check-stage-margins-fault \
+        check-rc-compare check-rc-compare-fault
 
-CHECK_NAMES = scan unknowns flat-timing clock-tree outline hold-buffers ir-drop
+CHECK_NAMES = scan unknowns flat-timing clock-tree outline hold-buffers ir-drop stage-margins rc-compare
 
 # Every check runs, and the count of failed ones comes last.
 checks:
@@ -169,3 +170,37 @@ check-ir-drop-fault:
 	@cp tests/faults/ir_drop_report.json $(CHECKS)/ir_drop_fault/acq_tile/report.json
 	@! python3 scripts/check_ir_drop.py $(CHECKS)/ir_drop_fault acq_tile > $(CHECKS)/ir_drop_fault.log 2>&1
 	$(call seen_failing,$(CHECKS)/ir_drop_fault.log,^FAIL acq_tile VDD)
+
+# STAGE MARGINS
+# The flow's report of each stage prints its worst setup slack against the level's written
+# margin. All six lines must be there, and each slack must reach its margin.
+STAGE_REPORTS ?= $(foreach stage,3 4 5,$(TILE)/flow/reports/ihp-sg13g2/acq_tile/base/$(stage)_timing.rpt) \
+                 $(foreach stage,3 4 5,$(TOP)/flow/reports/ihp-sg13g2/acq_top/base/$(stage)_timing.rpt)
+
+define judge_margins
+	cat $(1) | grep "^setup margin" | awk '{ print } \
+	  { slack = $$8; margin = $$11; total++; if (slack + 0 >= margin + 0) met++ } \
+	  END { if (total == 6 && met == 6) print "PASS 6 of 6 stage margins met"; \
+	        else { printf "FAIL stage margins: %d of 6 met\n", met; exit 1 } }'
+endef
+
+check-stage-margins:
+	@$(call judge_margins,$(STAGE_REPORTS))
+
+check-stage-margins-fault:
+	@mkdir -p $(CHECKS)/stage_fault
+	@cat $(STAGE_REPORTS) | grep "^setup margin" \
+	  | sed '4s/worst setup slack [-+0-9.]* ns/worst setup slack +0.500 ns/' > $(CHECKS)/stage_fault/margins.txt
+	@! $(call judge_margins,$(CHECKS)/stage_fault/margins.txt) > $(CHECKS)/stage_margins_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/stage_margins_fault.log,^FAIL stage margins: 5 of 6)
+
+# GLOBAL ROUTE AGAINST EXTRACTION
+# The comparison of flow/rc/rules.mk on the tile's 500 worst paths, and its planted table.
+check-rc-compare:
+	@$(MAKE) --no-print-directory rc-compare > $(CHECKS)/rc_compare.log 2>&1; status=$$?; \
+	  grep -E "^(paths|data delay|worst path|paths beyond)|^  [^ ]+ [0-9.]+ ns against|^(PASS|FAIL)" $(CHECKS)/rc_compare.log; exit $$status
+
+check-rc-compare-fault:
+	@$(MAKE) --no-print-directory rc-compare-fault > $(CHECKS)/rc_compare_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/rc_compare_fault.log,^FAIL: global-route delay not within)
+
