@@ -289,7 +289,9 @@ Review of the first full pass
        which shortens a stop by up to 128 cycles while the interface gives
        no bound on how long a stop lasts. That one stays open.
      - ``fraction`` (case step_edge). Run mutants-4: top 27 of 30 and 14
-       of 20, tile 28 of 30 and 15 of 20.
+       of 20, tile 28 of 30 and 15 of 20. At a release, which counts the
+       top's bench alone for the tile, the tile's control mutants reach 13
+       of 20 (run release-1), and that bar is open.
    * - P5
      - An ``rst_n`` pulse shorter than about two ``hclk`` cycles during a
        transfer could let the engine capture that transfer before the

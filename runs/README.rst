@@ -28,6 +28,25 @@ mutants-tile-3  tile    524171f  mutants with the      \-        \-       \-    
 top-route-2     top     bcab58f  routed, extracted     +1.214    0        +0.085    0           0     335,185
 tile-signoff-3  tile    92fefee  SIGNOFF PASS          +0.722    0        +0.073    0           0     414,536
 top-signoff-2   top     b248dac  SIGNOFF PASS          +1.047    0        +0.048    0           0     335,185
+clean-1         both    71f5da6  make signoff, fresh   +0.722    0        +0.073    0           0     414,536
+                                 clone: PASS, PASS     +1.047             +0.048                      335,185
+rc-3            both    ea59f22  routed, extracted     +0.763    0        \-        \-          \-   \-
+                                                       +1.141
+rc-4            both    ea59f22  routed, extracted     +1.061    0        \-        \-          \-   \-
+                        + edits                        +1.177
+mutants-4       both    572f9a6  mutants, top 27 of    \-        \-       \-        \-          \-   \-
+                                 30, tile 28 of 30
+rc-5            both    9fcfc34  routed, extracted     +1.061    0        \-        \-          \-   \-
+                                                       +1.224
+tile-signoff-4  tile    9fcfc34  SIGNOFF PASS          +1.061    0        +0.062    0           0     417,829
+top-signoff-4   top     9fcfc34  SIGNOFF PASS          +1.225    0        +0.049    0           0     332,672
+release-1       both    23b06f0  make signoff, fresh   +1.061    0        +0.062    0           0     417,829
+                                 clone: PASS, PASS;    +1.225             +0.049                      332,672
+                                 hand-off; --release:
+                                 FAIL (tile mutants,
+                                 top levels)
+drc-extra-1     top     9fcfc34  DRC with the extra    \-        \-       \-        \-          DRCX  \-
+                                 rules
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -45,3 +64,9 @@ Records
 - `Tile sign-off 3 <tile-signoff-3.rst>`_
 - `Top sign-off 2 <top-signoff-2.rst>`_
 - `Project checks 1 <checks-1.rst>`_
+- `Clean build 1 <clean-1.rst>`_
+- `Wire table and margins 3 <rc-3.rst>`_
+- `Mutants 4 <mutants-4.rst>`_
+- `Sign-off 4 <signoff-4.rst>`_
+- `Release 1 <release-1.rst>`_
+- `Top DRC with the extra rules 1 <drc-extra-1.rst>`_
