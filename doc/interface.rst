@@ -244,6 +244,12 @@ Dwells and the Tong test
   leaves the engine stopped. Cells that reach the Tong unit while the engine
   is stopping are not compared and not counted. A START begins at group 0 with no bar and an idle Tong
   unit.
+- With samples at least 8 cycles apart, a stop ends 3,075 ``clk`` cycles after
+  the last sample of the block whose replay was running when the STOP was
+  taken, or 1,025 cycles after the STOP is taken if no replay was running.
+  From that cycle STATUS[0] is 0 and a START is taken; a command is taken at
+  the fourth or fifth ``clk`` edge after its COMMAND write ends, and a START
+  taken earlier is ignored.
 
 Dwell decision loop
 -------------------

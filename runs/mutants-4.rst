@@ -41,6 +41,16 @@ so a START written in the last 128 cycles of a stop would act on the mutant only
 engine stopped, but it gives no bound on how long stopping lasts after the last replay, so
 we wrote no test for it. It stays a survivor until the interface states the drain.
 
+Since then Interface and behaviour states when a stop ends: 3,075 ``clk`` cycles after the
+last sample of the block whose replay was running at the STOP (its last replay read comes
+2,050 cycles after that sample, then 1,025 cycles of drain). The control test's search-dwell
+stop now writes a START that reaches the engine about 35 cycles before that end, and polls
+STATUS until bit 0 falls, which must be seen no earlier than the end and within the
+snapshot age after it. The design is seen stopped 3,084 cycles after the sample and ignores
+the START; mutant 90 is seen at 3,038 and takes the START. A signoff run of bench, coverage
+and mutants then caught 27 of 30 over all modules and 15 of 20 in control logic, with 90
+caught by the control test.
+
 Survivors
 ---------
 
