@@ -286,10 +286,12 @@ Review of the first full pass
        catches the start frequency's low bit. The other survivors are read
        one by one in run mutants-4: none shows at a port under a rule that
        Interface and behaviour states, except the drain count of a stop,
-       which shortens a stop by up to 128 cycles while the interface gives
-       no bound on how long a stop lasts. That one stays open.
-     - ``fraction`` (case step_edge). Run mutants-4: top 27 of 30 and 14
-       of 20, tile 28 of 30 and 15 of 20. At a release, which counts the
+       which shortened a stop by up to 128 cycles. The interface now states
+       when a stop ends (Dwells and the Tong test), and the ``control`` run
+       checks it.
+     - ``fraction`` (case step_edge) and ``control`` (stop duration). Run
+       mutants-4: top 27 of 30 and 14 of 20 (15 of 20 with the stop check),
+       tile 28 of 30 and 15 of 20. At a release, which counts the
        top's bench alone for the tile, the tile's control mutants reach 13
        of 20 (run release-1), and that bar is open.
    * - P5
