@@ -45,8 +45,9 @@ release-1       both    23b06f0  make signoff, fresh   +1.061    0        +0.062
                                  hand-off; --release:
                                  FAIL (tile mutants,
                                  top levels)
-drc-extra-1     top     9fcfc34  DRC with the extra    \-        \-       \-        \-          DRCX  \-
-                                 rules
+drc-extra-1     top     9fcfc34  DRC with the extra    \-        \-       \-        \-         0,    \-
+                                 rules, stopped after                                          LU.c
+                                 3 h 20 min                                                    open
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
