@@ -183,7 +183,7 @@ define mode_sdcs
 	done
 endef
 
-handoff: tile-views top-final
+handoff: tile-views tile-views-shift top-final
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top $(HANDOFF)/flow/platform $(HANDOFF_LOGS)
 
@@ -196,6 +196,7 @@ handoff: tile-views top-final
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/acq_tile/acq_tile.v
 	cp $(TILE_LEF) $(TILE_VIEWS)/acq_tile_slow.lib $(TILE_VIEWS)/acq_tile_typ.lib $(TILE_VIEWS)/acq_tile_fast.lib \
 	  $(HANDOFF)/acq_tile/
+	cp $(addprefix $(TILE_SHIFT_VIEW_DIR)/acq_tile_shift_,slow.lib typ.lib fast.lib) $(HANDOFF)/acq_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/acq_top/acq_top.v
 

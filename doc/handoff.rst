@@ -5,48 +5,51 @@ The engine leaves us as the routed layouts of its two levels, the tile ``acq_til
 top ``acq_top``, with the views that chip integration times and checks them with. The flow
 that made them goes with it, for the next block. ``make handoff`` builds all of it into
 ``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
-release-1.
+release-1, except the tile's shift-mode timing views, which were added to the hand-off later.
 
 Views
 -----
 
 Every file is under ``build/handoff/``, and ``MANIFEST`` gives the SHA-256 of each.
 
-================= ================================ ========= ===== ==============================
-View              File                             Corner    Mode  Rests on
-================= ================================ ========= ===== ==============================
-tile layout       ``acq_tile/acq_tile.gds``        \-        \-    routed tile, SRAM layouts
-                                                                   merged
-tile abstract     ``acq_tile/acq_tile.lef``        \-        \-    routed tile
-tile timing       ``acq_tile/acq_tile_slow.lib``   slow      func  routed tile, slow SPEF
-                  ``acq_tile/acq_tile_typ.lib``    typical   func  routed tile, typical SPEF
-                  ``acq_tile/acq_tile_fast.lib``   fast      func  routed tile, fast SPEF
-tile netlist      ``acq_tile/acq_tile.v``          \-        \-    routed tile
-tile parasitics   ``acq_tile/acq_tile_slow.spef``  slow      \-    nominal extraction, C x 1.12
-                  ``acq_tile/acq_tile_typ.spef``   typical   \-    nominal extraction
-                  ``acq_tile/acq_tile_fast.spef``  fast      \-    nominal extraction, C x 0.88
-tile constraints  ``acq_tile/acq_tile_func.sdc``   all three func  tile constraints, routed tile
-                                                                   and its three SPEF
-                  ``acq_tile/acq_tile_shift.sdc``  all three shift
-top layout        ``acq_top/acq_top.gds``          \-        \-    routed top, tile and SRAM
-                                                                   layouts merged
-top netlist       ``acq_top/acq_top.v``            \-        \-    routed top, tiles as cells
-top parasitics    ``acq_top/acq_top_slow.spef``    slow      \-    nominal extraction, C x 1.12
-                  ``acq_top/acq_top_typ.spef``     typical   \-    nominal extraction
-                  ``acq_top/acq_top_fast.spef``    fast      \-    nominal extraction, C x 0.88
-top constraints   ``acq_top/acq_top_func.sdc``     all three func  top constraints, routed top,
-                                                                   its three SPEF and the tile's
-                                                                   views
-                  ``acq_top/acq_top_shift.sdc``    all three shift
-technology set-up ``flow/platform/``               \-        \-    the kit's flow platform, as
-                                                                   ``flow/make_platform.sh``
-                                                                   changes it
-cell lists        ``flow/cells.txt``               \-        \-    the generated set-up
-wire table        ``flow/layer_rc.tcl``            all three \-    extraction of the routed tile
-margins           ``flow/stage_margin.tcl``,       slow      func  stage timing against the
-                  ``flow/margins.rst``                             extracted levels
-commit            ``commit.txt``                   \-        \-    the checkout
-================= ================================ ========= ===== ==============================
+================= ====================================== ========= ===== ==============================
+View              File                                   Corner    Mode  Rests on
+================= ====================================== ========= ===== ==============================
+tile layout       ``acq_tile/acq_tile.gds``              \-        \-    routed tile, SRAM layouts
+                                                                         merged
+tile abstract     ``acq_tile/acq_tile.lef``              \-        \-    routed tile
+tile timing       ``acq_tile/acq_tile_slow.lib``         slow      func  routed tile, slow SPEF
+                  ``acq_tile/acq_tile_typ.lib``          typical   func  routed tile, typical SPEF
+                  ``acq_tile/acq_tile_fast.lib``         fast      func  routed tile, fast SPEF
+                  ``acq_tile/acq_tile_shift_slow.lib``   slow      shift routed tile, slow SPEF
+                  ``acq_tile/acq_tile_shift_typ.lib``    typical   shift routed tile, typical SPEF
+                  ``acq_tile/acq_tile_shift_fast.lib``   fast      shift routed tile, fast SPEF
+tile netlist      ``acq_tile/acq_tile.v``                \-        \-    routed tile
+tile parasitics   ``acq_tile/acq_tile_slow.spef``        slow      \-    nominal extraction, C x 1.12
+                  ``acq_tile/acq_tile_typ.spef``         typical   \-    nominal extraction
+                  ``acq_tile/acq_tile_fast.spef``        fast      \-    nominal extraction, C x 0.88
+tile constraints  ``acq_tile/acq_tile_func.sdc``         all three func  tile constraints, routed tile
+                                                                         and its three SPEF
+                  ``acq_tile/acq_tile_shift.sdc``        all three shift
+top layout        ``acq_top/acq_top.gds``                \-        \-    routed top, tile and SRAM
+                                                                         layouts merged
+top netlist       ``acq_top/acq_top.v``                  \-        \-    routed top, tiles as cells
+top parasitics    ``acq_top/acq_top_slow.spef``          slow      \-    nominal extraction, C x 1.12
+                  ``acq_top/acq_top_typ.spef``           typical   \-    nominal extraction
+                  ``acq_top/acq_top_fast.spef``          fast      \-    nominal extraction, C x 0.88
+top constraints   ``acq_top/acq_top_func.sdc``           all three func  top constraints, routed top,
+                                                                         its three SPEF and the tile's
+                                                                         views
+                  ``acq_top/acq_top_shift.sdc``          all three shift
+technology set-up ``flow/platform/``                     \-        \-    the kit's flow platform, as
+                                                                         ``flow/make_platform.sh``
+                                                                         changes it
+cell lists        ``flow/cells.txt``                     \-        \-    the generated set-up
+wire table        ``flow/layer_rc.tcl``                  all three \-    extraction of the routed tile
+margins           ``flow/stage_margin.tcl``,             slow      func  stage timing against the
+                  ``flow/margins.rst``                                   extracted levels
+commit            ``commit.txt``                         \-        \-    the checkout
+================= ====================================== ========= ===== ==============================
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The
 kit characterises both SRAMs at all three, so no timing view rests on a typical-only macro
@@ -76,11 +79,16 @@ Timing views of the tile
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each view is written in a session of its own from the routed tile with its corner's
-libraries and SPEF, in func mode, without the port drivers. Every functional pin is
-registered inside the tile, so the arcs run from ``clk`` to an output or from an input to a
-register. Func mode leaves the scan ports untimed, so ``scan_in`` has no setup or hold arc
-in the views. Shift mode at the tile's edge is covered by the tile's own sign-off against
-its 12 ns scan budget, not by the top's timing through these views.
+libraries and SPEF, without the port drivers, and there is one set for each mode. Every
+functional pin is registered inside the tile, so the arcs run from ``clk`` to an output or
+from an input to a register. Func mode holds the scan inputs false, so ``scan_in`` has no
+setup or hold arc in ``acq_tile_slow.lib`` and its siblings. The shift set (``make
+tile-views-shift``) has setup and hold at ``scan_in`` and clock to output at ``scan_out``,
+and no arc at the functional inputs, which shift mode holds false. The target stops if a
+view lacks one of those scan arcs. The view writer drops exceptions that end at a port, so
+every output keeps its clock-to-output arc in both sets. The shift views are written into a
+folder of their own (``build/acq_tile/abstract_shift/``), because the top's flow stamps
+every view in the func views' folder and would otherwise be redone.
 
 Constraints
 ^^^^^^^^^^^
@@ -139,9 +147,9 @@ The views are rebuilt from a checkout that has passed ``make signoff``::
 
     make handoff NUM_CORES=4
 
-The target depends on the tile's views and the top's GDS. Their stages are content-stamped,
-so nothing is rebuilt while the inputs are unchanged, and the hand-off then takes about half a
-minute. A changed input redoes its stage and those after it, and the views then come from a
-layout that has not been signed off until ``make signoff`` runs again. ``build/handoff/`` is
-emptied first, and nothing in it is committed. The copy is checked with ``sha256sum -c
-MANIFEST`` in that folder.
+The target depends on the tile's views of both modes and the top's GDS. Their stages are
+content-stamped, so nothing is rebuilt while the inputs are unchanged, and the hand-off then
+takes about half a minute. A changed input redoes its stage and those after it, and the
+views then come from a layout that has not been signed off until ``make signoff`` runs again.
+``build/handoff/`` is emptied first, and nothing in it is committed. The copy is checked with
+``sha256sum -c MANIFEST`` in that folder.

@@ -112,7 +112,28 @@ diodes there.
 
 The top is timed through the tile's Liberty view, which leaves out paths
 inside the tile, so our own flat timing run reads both levels' netlists and
-parasitics and checks the skew and the paths that cross the tile edge.
+parasitics and checks the skew and the paths that cross the tile edge, in
+``func`` mode at every corner and in ``shift`` mode at the slow and fast
+corners.
+
+The tile has a set of Liberty views for each mode, and a timing run of the
+top must read the set of the mode that its constraints select.
+
+=========== ============================ =====================================
+Mode        Views                        Scan pins
+=========== ============================ =====================================
+``func``    ``acq_tile_slow.lib``,       no setup or hold at ``scan_in``
+            ``_typ``, ``_fast``
+``shift``   ``acq_tile_shift_slow.lib``, setup and hold at ``scan_in``, clock
+            ``_typ``, ``_fast``          to output at ``scan_out``
+=========== ============================ =====================================
+
+The func views leave the scan inputs out, so a shift-mode run through them
+would not time the top's scan ports into the tiles' first scan flops. The
+shift views in turn leave out the functional inputs, which shift mode holds
+false. Both sets keep the clock-to-output arcs of every output, scan and
+functional alike, because the view writer drops exceptions that end at a
+port, and the top's constraints hold those outputs false in the other mode.
 
 Clocking
 --------
@@ -261,7 +282,8 @@ View                            ``acq_tile``            ``acq_top``
 =============================== ======================= =====================
 GDS                             yes                     yes, tiles merged
 LEF abstract                    yes                     no
-Liberty, slow, typical, fast    yes, ``func`` mode      no
+Liberty, slow, typical, fast    yes, ``func`` and       no
+                                ``shift`` modes
 netlist                         yes                     yes
 SPEF, slow, typical, fast       yes                     yes
 SDC, ``func`` and ``shift``     yes                     yes

@@ -28,12 +28,13 @@ CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 .PHONY: checks checks-faults check-timing-sessions \
         check-scan check-scan-fault check-unknowns check-unknowns-fault \
-        check-flat-timing check-flat-timing-fault check-clock-tree check-clock-tree-fault \
+        check-flat-timing check-flat-timing-fault check-flat-shift check-flat-shift-fault \
+        check-clock-tree check-clock-tree-fault \
         check-outline check-outline-fault check-hold-buffers check-hold-buffers-fault \
         check-ir-drop check-ir-drop-fault check-stage-margins check-stage-margins-fault \
         check-rc-compare check-rc-compare-fault
 
-CHECK_NAMES = scan unknowns flat-timing clock-tree outline hold-buffers ir-drop stage-margins rc-compare
+CHECK_NAMES = scan unknowns flat-timing flat-shift clock-tree outline hold-buffers ir-drop stage-margins rc-compare
 
 # Every check runs, and the count of failed ones comes last.
 checks:
@@ -115,6 +116,24 @@ check-clock-tree-fault:
 	@grep "^fault:" $(CHECKS)/clock_fault/top.netlist.log
 	@! python3 scripts/judge_timing.py $(CHECKS)/clock_fault clock > $(CHECKS)/clock_tree_fault.log 2>&1
 	$(call seen_failing,$(CHECKS)/clock_tree_fault.log,^FAIL insertion)
+
+# FLAT TIMING IN SHIFT MODE
+# Both levels flat with the top's constraints in shift mode, setup at the slow corner and hold
+# at the fast one, with the worst path through the tiles' scan pins on each side. Sessions of
+# their own, since the tile's views and the clock figures are func mode's.
+check-flat-shift:
+	@echo "tile $(CHECK_TILE_DB)"
+	@echo "top  $(CHECK_TOP_DB)"
+	@status=0; MODE=shift $(TIMING_RUN) $(CHECKS)/timing_shift $(CHECK_TILE_DB) $(CHECK_TOP_DB) || status=1; \
+	  python3 scripts/judge_timing.py $(CHECKS)/timing_shift shift || status=1; exit $$status
+
+check-flat-shift-fault:
+	@mkdir -p $(CHECKS)
+	@MODE=shift TOP_FAULT=tests/faults/flat_shift_slow_entry.tcl $(TIMING_RUN) $(CHECKS)/timing_shift_fault \
+	  $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/timing_shift_fault.log 2>&1
+	@grep "^fault:" $(CHECKS)/timing_shift_fault/top.netlist.log
+	@! python3 scripts/judge_timing.py $(CHECKS)/timing_shift_fault shift > $(CHECKS)/flat_shift_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/flat_shift_fault.log,^FAIL slow setup tile scan entry)
 
 # OUTLINES
 # The tile is held to its floor plan at global placement, where its utilization is defined,

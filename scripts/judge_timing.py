@@ -5,6 +5,9 @@ import sys
 CORNERS = ["slow", "fast", "typ"]
 INSERTION_NS = 5.1
 SKEW_NS = 0.7
+SHIFT_PERIOD_NS = 40.0
+SHIFT_CORNERS = [("slow", "max", "setup"), ("fast", "min", "hold")]
+TILE_SCAN_PINS = 16
 
 
 def figures(path):
@@ -70,6 +73,57 @@ def flat(folder):
     return failures
 
 
+def shift(folder):
+    failures = 0
+    rows = []
+    for corner, side, check in SHIFT_CORNERS:
+        path = folder / f"{corner}_flat.log"
+        both = figures(path)
+        if not both:
+            failures += judge(False, f"{corner} {check} flat shift: no session, see {path}")
+            continue
+        period = number(both, "clock_period_clk")
+        if period != SHIFT_PERIOD_NS:
+            failures += judge(False, f"{corner} {check} flat shift: clk period {show(period)} ns, not the "
+                                     f"shift mode's {SHIFT_PERIOD_NS}, see {path}")
+            continue
+        engine = number(both, f"slack_{side}")
+        tile = number(both, f"slack_{side}_tile")
+        top = number(both, f"slack_{side}_top")
+        ideal = " (ideal clocks)" if both.get("clock_tree_built") == "0" else ""
+        failures += judge(None not in (engine, tile, top) and engine >= 0,
+                          f"{corner} {check} flat shift {show(engine)} ns{ideal}: tile {show(tile)}, top {show(top)}")
+        rows.append((corner, check, "tile", tile, both.get(f"slack_{side}_tile_at", ""), ""))
+        rows.append((corner, check, "top", top, both.get(f"slack_{side}_top_at", ""), ""))
+
+        for kind in ("entry", "exit"):
+            name = f"scan_{kind}_{side}"
+            slack = number(both, name)
+            pins = number(both, f"{name}_pins")
+            timed = number(both, f"{name}_timed")
+            start = both.get(f"{name}_from", "?")
+            end = both.get(f"{name}_to", "?")
+            ok = slack is not None and slack >= 0 and pins == TILE_SCAN_PINS and timed == pins
+            count = f"{show_count(timed)} of {show_count(pins)} tile pins timed, {TILE_SCAN_PINS} expected"
+            failures += judge(ok, f"{corner} {check} tile scan {kind} {show(slack)} ns: {start} to {end} ({count})")
+            rows.append((corner, check, f"scan {kind}", slack, start, end))
+
+    print()
+    for corner, _, _ in SHIFT_CORNERS:
+        path = folder / f"{corner}_flat.log"
+        match = re.search(r"(\d+) nets have no parasitics", path.read_text(errors="replace") if path.exists() else "")
+        print(f"     {corner}: nets without parasitics: flat {match.group(1) if match else 0}")
+    print(f"{'corner':7} {'check':6} {'path':10} {'slack, ns':>9}  worst path")
+    for corner, check, what, slack, start, end in rows:
+        where = f"{start} to {end}" if end else start
+        print(f"{corner:7} {check:6} {what:10} {show(slack):>9}  {where}")
+    return failures
+
+
+def show_count(value):
+    return "none" if value is None else f"{value:.0f}"
+
+
 def clock(folder):
     both = figures(folder / "slow_flat.log")
     if not both:
@@ -103,6 +157,9 @@ def clock(folder):
 
 if __name__ == "__main__":
     folder, check = pathlib.Path(sys.argv[1]), sys.argv[2]
-    failed = flat(folder) if check == "flat" else clock(folder)
+    judges = {"flat": flat, "shift": shift, "clock": clock}
+    if check not in judges:
+        sys.exit(f"FAIL unknown check {check}")
+    failed = judges[check](folder)
     print(f"{check} timing check: {failed} failed" if failed else f"{check} timing check: all passed")
     sys.exit(1 if failed else 0)

@@ -85,6 +85,47 @@ if { [info exists ::env(INSTANCES)] } {
 report_checks -path_delay max -group_path_count 3 -digits 3
 report_checks -path_delay min -group_path_count 3 -digits 3
 
+# SCAN ENTRY AND EXIT OF THE TILES
+# The worst path through each tile's scan pins: from the top's scan_in ports to the tile's
+# first scan flops, and from its last ones to the scan_out ports. A pin that no constrained
+# path crosses counts as untimed.
+if { [info exists ::env(SCAN_FIGURES)] } {
+  figure clock_period_clk [get_property [get_clocks clk] period]
+  foreach { kind direction } { entry scan_in exit scan_out } {
+    set pins [get_pins -quiet [lmap instance $::env(INSTANCES) { string cat $instance / $direction * }]]
+    foreach side { max min } {
+      set timed 0
+      set least ""
+      foreach pin $pins {
+        set ends [find_timing_paths -through $pin -path_delay $side]
+        if { [llength $ends] == 0 } {
+          puts "untimed $side [get_full_name $pin]"
+          continue
+        }
+        incr timed
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        if { $least == "" || $slack < $least } {
+          set least $slack
+          set worst_pin $pin
+          set from [get_full_name [get_property $end startpoint]]
+          set to [get_full_name [get_property $end endpoint]]
+        }
+      }
+      figure "scan_${kind}_${side}_pins" [llength $pins]
+      figure "scan_${kind}_${side}_timed" $timed
+      if { $least != "" } {
+        figure "scan_${kind}_$side" $least
+        figure "scan_${kind}_${side}_from" $from
+        figure "scan_${kind}_${side}_to" $to
+        figure "scan_${kind}_${side}_through" [get_full_name $worst_pin]
+        puts "worst scan $kind path, $side"
+        report_checks -through $worst_pin -path_delay $side -fields { cap slew } -digits 3
+      }
+    }
+  }
+}
+
 # CLOCK ARRIVALS
 # Rising arrivals of clk, late derate, at every flop and SRAM clock pin of the engine.
 if { [info exists ::env(CLOCK_FIGURES)] } {

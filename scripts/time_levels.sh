@@ -3,8 +3,17 @@ set -u
 out=$1
 tile_db=$2
 top_db=$3
+mode=${MODE:-func}
 corners=(slow fast typ)
 instances="u_tile0 u_tile1 u_tile2 u_tile3"
+
+# Shift mode is judged on setup at the slow corner and hold at the fast one, flat only.
+case $mode in
+    func) ;;
+    shift) corners=(slow fast) ;;
+    *) echo "FAIL unknown mode $mode"; exit 1 ;;
+esac
+export SIGNOFF_MODE=$mode
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -48,25 +57,31 @@ spef() {
 
 # SESSIONS
 # Each corner is timed alone: the tile with its own constraints, the top with the tile's
-# timing view, and both levels flat with the top's constraints.
+# timing view, and both levels flat with the top's constraints. The tile's views hold func
+# mode only, so shift mode has the flat session alone.
 for corner in "${corners[@]}"; do
     libs="LIBS_$corner"
     tile_spef=$(spef tile "$corner") || { echo "FAIL no parasitics for the tile"; exit 1; }
     top_spef=$(spef top "$corner") || { echo "FAIL no parasitics for the top"; exit 1; }
     echo "$corner: tile $tile_spef, top $top_spef"
 
-    LIBERTY="${!libs}" NETLISTS="$out/tile.v" DESIGN=acq_tile PARASITICS="- $tile_spef" \
-        SDC=constraints/acq_tile.sdc $PNR scripts/time_level.tcl > "$out/${corner}_tile.log" 2>&1
+    if [ "$mode" = func ]; then
+        LIBERTY="${!libs}" NETLISTS="$out/tile.v" DESIGN=acq_tile PARASITICS="- $tile_spef" \
+            SDC=constraints/acq_tile.sdc $PNR scripts/time_level.tcl > "$out/${corner}_tile.log" 2>&1
 
-    LIBERTY="${!libs} $TILE_VIEWS/acq_tile_$corner.lib" NETLISTS="$out/top.v" DESIGN=acq_top \
-        PARASITICS="- $top_spef" SDC=constraints/acq_top.sdc \
-        $PNR scripts/time_level.tcl > "$out/${corner}_top.log" 2>&1
+        LIBERTY="${!libs} $TILE_VIEWS/acq_tile_$corner.lib" NETLISTS="$out/top.v" DESIGN=acq_top \
+            PARASITICS="- $top_spef" SDC=constraints/acq_top.sdc \
+            $PNR scripts/time_level.tcl > "$out/${corner}_top.log" 2>&1
+        figures="CLOCK_FIGURES=1"
+    else
+        figures="SCAN_FIGURES=1"
+    fi
 
     parasitics="- $top_spef"
     for instance in $instances; do
         parasitics="$parasitics $instance $tile_spef"
     done
     LIBERTY="${!libs}" NETLISTS="$out/tile.v $out/top.v" DESIGN=acq_top PARASITICS="$parasitics" \
-        SDC=constraints/acq_top.sdc INSTANCES="$instances" CLOCK_FIGURES=1 \
+        SDC=constraints/acq_top.sdc INSTANCES="$instances" env $figures \
         $PNR scripts/time_level.tcl > "$out/${corner}_flat.log" 2>&1
 done

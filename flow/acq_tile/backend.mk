@@ -1,8 +1,9 @@
 TILE_LOGS = $(TILE)/flow/logs/ihp-sg13g2/acq_tile/base
 TILE_VIEW_DIR = $(TILE)/abstract
+TILE_SHIFT_VIEW_DIR = $(TILE)/abstract_shift
 SIGNOFF_RUN ?= 1
 
-.PHONY: tile-cts tile-route tile-final tile-views tile-signoff
+.PHONY: tile-cts tile-route tile-final tile-views tile-views-shift tile-signoff
 
 # The stamps of the stages after placement lie in the flow's folder, which a new placement
 # empties, so that each of those stages is then redone even where its inputs read the same.
@@ -64,6 +65,40 @@ $(TILE_VIEW_DIR)/acq_tile.lef: $(TILE)/views.sha256
 	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
 	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/slow.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(SLOW_LIBS)" \
 	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+
+# TILE VIEWS IN SHIFT MODE
+# The func views leave out the scan inputs, which func mode holds false. These are written the
+# same way from the same parasitics with SIGNOFF_MODE=shift, into a folder of their own, so that
+# the top's flow, which reads every view in TILE_VIEW_DIR, is not redone for them.
+tile-views-shift: $(TILE_SHIFT_VIEW_DIR)/acq_tile_shift_slow.lib
+
+$(TILE)/views_shift.sha256: $(TILE_VIEW_DIR)/acq_tile.lef FORCE
+	$(call stamp,$(TILE_RESULTS)/6_final.odb $(addprefix $(TILE_VIEW_DIR)/,slow.spef typ.spef fast.spef) \
+	  $(TILE_SDC) flow/scripts/abstract.tcl,true)
+
+# Every scan input must have setup and hold against clk, and every scan output an arc from it.
+# $(1) view
+define scan_arcs
+	@awk '/^ *pin\("/ { split($$0, part, "\""); pin = part[2] } \
+	  /timing_type/ { type = $$0; sub(/.*: */, "", type); sub(/ *;.*/, "", type); seen[pin, type] = 1 } \
+	  END { for (chain = 0; chain < 4; chain++) { \
+	          input = "scan_in[" chain "]"; output = "scan_out[" chain "]"; \
+	          if (!seen[input, "setup_rising"] || !seen[input, "hold_rising"]) { print "$(1): no setup or hold at " input; missing++ } \
+	          if (!seen[output, "rising_edge"]) { print "$(1): no clock-to-output arc at " output; missing++ } } \
+	        if (missing) exit 1; print "$(1): scan_in setup and hold, scan_out clock to output, 4 chains" }' $(1)
+endef
+
+$(TILE_SHIFT_VIEW_DIR)/acq_tile_shift_slow.lib: $(TILE)/views_shift.sha256
+	mkdir -p $(@D)
+	SIGNOFF_MODE=shift DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_VIEW_DIR)/fast.spef FLOW_SDC=$(TILE_SDC) \
+	  VIEW_LIB_FILES="$(FAST_LIBS)" VIEW=$(@D)/acq_tile_shift_fast.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/fast.log
+	SIGNOFF_MODE=shift DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_VIEW_DIR)/typ.spef FLOW_SDC=$(TILE_SDC) \
+	  VIEW_LIB_FILES="$(TYP_LIBS)" VIEW=$(@D)/acq_tile_shift_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
+	SIGNOFF_MODE=shift DB=$(TILE_RESULTS)/6_final.odb SPEF=$(TILE_VIEW_DIR)/slow.spef FLOW_SDC=$(TILE_SDC) \
+	  VIEW_LIB_FILES="$(SLOW_LIBS)" VIEW=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+	$(call scan_arcs,$(@D)/acq_tile_shift_fast.lib) || { rm -f $@; exit 1; }
+	$(call scan_arcs,$(@D)/acq_tile_shift_typ.lib) || { rm -f $@; exit 1; }
+	$(call scan_arcs,$@) || { rm -f $@; exit 1; }
 
 # TILE SIGN-OFF
 # A whole run into a folder of its own: make tile-signoff SIGNOFF_RUN=N.
