@@ -3,6 +3,11 @@ include tools/flow.mk
 BUILD = build
 PLATFORM_DIR = $(BUILD)/platform/ihp-sg13g2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+# The global-route step of either level holds the slow corner alone. With several corners loaded
+# the place-and-route tool estimates global routes without its forecast of the detailed wires,
+# about 1.5 times their extracted capacitance (run gr-1), so that step's slack and repairs would
+# be 0.2 to 0.4 ns pessimistic. The clock-tree step and the routed ECO keep both corners for hold.
+GLOBAL_ROUTE_CORNERS = slow
 SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
@@ -59,7 +64,7 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 
 # The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
 TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
-                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl
+                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_place_repair.tcl
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
 	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))

@@ -119,8 +119,15 @@ Setup margins
 
 Each stage's worst setup slack, with the table's parasitics, must be at least
 its margin on that level. The stage hooks print it against the margin in the
-stage's report (``setup margin ...`` lines). The repairs after placement (top
-only), after the clock tree and after global route aim at the margin itself.
+stage's report (``setup margin ...`` lines). The repairs after placement,
+after the clock tree and after global route aim at the margin itself.
+
+The global-route step of both levels loads the slow corner alone. With several
+corners loaded, the router estimates global routes at about 1.5 times their
+extracted capacitance, where one corner gives the extracted figure, so the
+step's slack and its repairs were 0.2 to 0.4 ns pessimistic until run gr-1
+(Global-route figure 1). Hold at the fast corner is repaired after the clock
+tree and by the routed ECO.
 
 Before the tree the top is timed with the clock plan's arrivals rather than
 on one ideal edge (``flow/scripts/top_clock_plan.tcl``): the tile clock pins
@@ -139,20 +146,27 @@ loss among the 500 worst extracted endpoints, and no less than the loss of the
 worst slack, over every run measured with the same stage timing, rounded up
 to 50 ps.
 
-============= ============== ============== ============== ============== ==============
-Stage         Tile, runs 1   Tile, runs     Top, ideal     Top, clock     Margin, ns
-              and 2          rc-3 to rc-5   clocks         plan           tile, top
-============= ============== ============== ============== ============== ==============
-placement     0.521, 0.470   0.504, 0.470   1.199          0.597, 0.815,  0.55, 0.85
-                                                           0.798
-clock tree    0.413, 0.297   0.368, 0.141   0.711          0.537, 0.736,  0.45, 0.75
-                                                           0.690
-global route  0.311, 0.363   0.127, 0.108   0.642          0.583, 0.525,  0.40, 0.65
-                                                           0.563
-============= ============== ============== ============== ============== ==============
+============= ============== ============== ============== ============== ============== ==============
+Stage         Tile, runs 1   Tile, runs     Tile, gr-1a    Top, ideal     Top, clock     Margin, ns
+              and 2          rc-3 to rc-5   and gr-1       clocks         plan           tile, top
+============= ============== ============== ============== ============== ============== ==============
+placement     0.521, 0.470   0.504, 0.470   0.820, 0.601   1.199          0.597, 0.815,  0.85, 1.00
+                                                                          0.798, 0.963,
+                                                                          0.623
+clock tree    0.413, 0.297   0.368, 0.141   0.431, 0.335   0.711          0.537, 0.736,  0.45, 0.75
+                                                                          0.690, 0.440,
+                                                                          0.505
+global route  0.311, 0.363   0.127, 0.108   0.118, 0.151   0.642          0.583, 0.525,  0.40, 0.65
+                                                                          0.563, 0.176,
+                                                                          0.184
+============= ============== ============== ============== ============== ============== ==============
 
 Each figure is the largest loss among the 500 worst endpoints of one run
-(Wire table and margins 3 gives the runs). On the tile the largest losses of
+(Wire table and margins 3 and Global-route figure 1 give the runs; the top's
+last three are rc-5, gr-1b and gr-1). Once the global-route step stopped
+over-repairing (gr-1a), the tile's placement loss rose to 0.820 ns, on paths
+with 1.4 to 1.8 ns of slack at placement that lose most of it to the clock
+tree, and the tile now repairs setup after placement too. On the tile the largest losses of
 the runs before the strip of output registers fell on the correlator bank's
 sums, the westward output nets and the noise floor's scaled sums. The top's
 ideal-clock placement loss of 1.199 ns was the reset into the tiles, whose
@@ -162,15 +176,15 @@ the largest losses at every stage fall on the detection outputs
 (``det_data[38]``, 0.798 ns at placement in run rc-5), whose nets run about
 1.2 mm through the east channel to the east edge.
 
-Run rc-5 (commit 9fcfc34) gives these figures against the margins:
+Run gr-1 gives these figures against the margins:
 
 ============= ============ ========== ============ ==========
 Stage         Tile, ns     Margin     Top, ns      Margin
 ============= ============ ========== ============ ==========
-placement     +0.638       0.55, met  +1.275       0.85, met
-clock tree    +0.791       0.45, met  +1.266       0.75, met
-global route  +0.655       0.40, met  +0.955       0.65, met
-extracted     +1.061                  +1.224
+placement     +0.991       0.85, met  +1.502       1.00, met
+clock tree    +1.121       0.45, met  +1.307       0.75, met
+global route  +1.085       0.40, met  +1.314       0.65, met
+extracted     +1.045                  +1.262
 ============= ============ ========== ============ ==========
 
 Recovery and removal checks are left out. The reset's buffer tree is rebuilt

@@ -48,6 +48,11 @@ release-1       both    23b06f0  make signoff, fresh   +1.061    0        +0.062
 drc-extra-1     top     9fcfc34  DRC with the extra    \-        \-       \-        \-         0,    \-
                                  rules, stopped after                                          LU.c
                                  3 h 20 min                                                    open
+gr-1a           tile    4f8ee88  routed, extracted     +0.745    0        \-        \-          \-   \-
+                        + edits  (global route, slow
+                                 corner alone)
+gr-1            both    4f8ee88  routed, sign-off      +1.045    0        +0.028    \-          \-   \-
+                        + edits  timing only           +1.262             +0.105
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -71,3 +76,4 @@ Records
 - `Sign-off 4 <signoff-4.rst>`_
 - `Release 1 <release-1.rst>`_
 - `Top DRC with the extra rules 1 <drc-extra-1.rst>`_
+- `Global-route figure 1 <gr-1.rst>`_

@@ -22,10 +22,11 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE)/flow/cts.sha256
 tile-route: $(TILE_RESULTS)/5_route.odb
 
 $(TILE)/flow/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/rc/stage_margin.tcl,true)
+	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/rc/stage_margin.tcl,echo corners $(GLOBAL_ROUTE_CORNERS))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE)/flow/route.sha256
-	$(TILE_FLOW) do-route
+	$(TILE_FLOW) do-5_1_grt CORNERS="$(GLOBAL_ROUTE_CORNERS)"
+	$(TILE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # TILE ECO, FINAL DATABASE AND GDS
 # The ECO stage stands in for the flow's metal fill step and writes 6_1_fill.odb. It reads

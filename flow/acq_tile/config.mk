@@ -41,7 +41,7 @@ export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
-export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_reports.tcl
+export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/tile_place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # CTS

@@ -84,10 +84,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/flow/cts.sha256
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/flow/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl flow/rc/stage_margin.tcl,true)
+	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl flow/rc/stage_margin.tcl,echo corners $(GLOBAL_ROUTE_CORNERS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/flow/route.sha256
-	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-route
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-5_1_grt CORNERS="$(GLOBAL_ROUTE_CORNERS)"
+	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # TOP ECO, FINAL DATABASE AND GDS
 # The ECO stage takes the place of the flow's metal fill step and writes 6_1_fill.odb. The

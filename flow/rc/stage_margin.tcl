@@ -2,8 +2,8 @@
 # Setup slack in ns that each stage of each level must keep, with the layer table's
 # parasitics, so that the extracted layout meets setup. Derived in the margins note.
 set ::stage_margins {
-  acq_tile {placement 0.55 cts 0.45 global_route 0.40}
-  acq_top {placement 0.85 cts 0.75 global_route 0.65}
+  acq_tile {placement 0.85 cts 0.45 global_route 0.40}
+  acq_top {placement 1.00 cts 0.75 global_route 0.65}
 }
 
 # Prints the stage's worst setup slack against its margin, in the log and in the report.
