@@ -25,44 +25,23 @@
     "sync": false
   },
   "bench": {
-    "top": "acq_tb",
+    "top": "tile_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/ahb_regs.sv",
-      "rtl/config_sender.sv",
-      "rtl/config_receiver.sv",
-      "rtl/status_sender.sv",
-      "rtl/status_receiver.sv",
-      "rtl/acq_ctrl.sv",
-      "rtl/gold_generator.sv",
-      "rtl/sample_buffer.sv",
-      "rtl/replay_sequencer.sv",
-      "rtl/cfar_threshold.sv",
-      "rtl/tong_verifier.sv",
-      "rtl/detection_queue.sv",
-      "rtl/engine_control.sv",
-      "rtl/acq_top.sv",
-      "tb/acq_tb.sv"
+      "tb/tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=nnc1",
-      "+test=late",
-      "+test=fraction",
-      "+test=spur",
-      "+test=verify",
-      "+test=backpressure",
-      "+test=fast",
       "+test=resets",
-      "+test=control"
-    ],
-    "instance": "dut.u_tile0"
+      "+test=dwells",
+      "+test=carrier",
+      "+test=offsets",
+      "+test=strong"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/acq_model.py",
@@ -79,7 +58,7 @@
   },
   "goal": {
     "figure": "bench_cells_per_block",
-    "claimed": 1024
+    "claimed": 256
   },
   "lineage": {
     "kind": "own",

@@ -76,11 +76,3 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no reset synchronizer to bypass and its clock gates take the test enable from scan_en, so test_mode only completes the tile's test ports"
-
-# TILE BENCH
-# The top's bench reaches the tile only through the top; this one drives the tile's own ports
-# and checks every cell of its last passes.
-[[extra_bench]]
-top = "tile_tb"
-files = ["tb/tile_tb.sv"]
-plusargs = ["+test=dwells", "+test=carrier", "+test=offsets"]
