@@ -481,6 +481,10 @@ The sustained workload feeds one sample every 8 cycles and prints
 ask for 1,024 and 8. They are restated at RTL freeze if the correlator count
 moves from 32. The UPDATES, REPLAYS and BLOCKS counters count the same events.
 
+The tile's own testbench drives one tile as the top does during a search and
+prints the same two figures for that tile alone, 256 cells (``min(256, 8 C)``)
+and 8 replays per block. Its workload gives the tile's activity for power.
+
 Dwell decision loop
 -------------------
 
