@@ -316,3 +316,56 @@ Review of the first full pass
        figure, about 3 points of utilization.
      - Counted in run rc-3's tile (README, known weaknesses).
 
+
+Review of release 1.0
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - Q1
+     - At a release only the design bench counts, and the tile's was the
+       top's bench. Tile mutants 103 and 111 show only at the tile's own
+       ports, so the tile's control mutants reached 13 of 20 against 14.
+     - major
+     - The tile's own testbench is its design bench. It drives one tile's
+       ports as the top does, with six runs on cases that the reference
+       model writes (a sustained search, ``rst_n`` alone in mid-traffic,
+       dwells, carrier steps, code offsets, saturation). The top's bench
+       still tests all four tiles in the top's own run.
+     - Run tile-signoff-5: by the tile's bench alone 28 of 30 and 15 of 20
+       mutants (103 and 111 among them), 99.0% of lines and 98.0% of
+       branches, and gatesim on both netlists. The release bars in run
+       release-2.
+   * - Q2
+     - The tile's views were written in func mode, so their ``scan_in``
+       pins had no arcs, and flat timing ran func mode alone. A shift path
+       from a top scan port into a tile's first scan flop, or from its last
+       one to the top's port, was timed by no check.
+     - major
+     - Flat timing of both levels in shift mode, setup at slow on the
+       40 ns clock and hold at fast, with the worst path through each of
+       the 16 tile scan pins. The tile's shift-mode views (slow, typical,
+       fast) are in the hand-off, each checked for ``scan_in`` setup and
+       hold and ``scan_out`` clock-to-output arcs.
+     - ``make check-flat-shift``, with a chain of delay cells at
+       ``scan_in[0]`` as its planted fault. Passes in run gr-1: entry hold
+       +0.120 ns, exit hold +0.163 ns.
+   * - Q3
+     - The tile's global-route figure (+0.655 ns) read 0.40 ns below the
+       same database timed afresh (+1.059 ns), and the margins and the
+       wire-table comparison rest on the second.
+     - major
+     - With several corners loaded the router's global-route estimate is
+       about 1.5 times the extracted capacitance. The global-route step of
+       both levels now loads the slow corner alone, the tile repairs setup
+       to its margin after placement, and the placement margins follow
+       their rule (tile 0.85, top 1.00 ns).
+     - Run gr-1: tile +1.085 ns against +1.089 afresh and +1.045 extracted,
+       top +1.314 against +1.260 and +1.262. ``make check-stage-margins``.
