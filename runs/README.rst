@@ -53,6 +53,9 @@ gr-1a           tile    4f8ee88  routed, extracted     +0.745    0        \-    
                                  corner alone)
 gr-1            both    4f8ee88  routed, sign-off      +1.045    0        +0.028    \-          \-   \-
                         + edits  timing only           +1.262             +0.105
+tile-signoff-5  tile    6ded906  SIGNOFF PASS, tile    +1.045    0        +0.028    0           0     416,664
+                                 bench
+top-signoff-5   top     6ded906  SIGNOFF PASS          +1.262    0        +0.105    0           0     394,857
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -77,3 +80,4 @@ Records
 - `Release 1 <release-1.rst>`_
 - `Top DRC with the extra rules 1 <drc-extra-1.rst>`_
 - `Global-route figure 1 <gr-1.rst>`_
+- `Sign-off 5 <signoff-5.rst>`_
