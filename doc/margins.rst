@@ -109,10 +109,11 @@ The comparison still fails on a few of the tile's output paths (Wire table and
 margins 3). With the strip of output registers at the pin edge, the register
 and SRAM paths agree within 3% and the 500 paths within 0.2% in total, but the
 ``cell_noise`` paths, whose data delay is under 1.2 ns, miss by up to 7.7%
-(5 paths, run rc-5), and in run gr-1 one of them by 9.1%. Their register is the noise SRAM's output register, which
-also feeds the noise update, and a weak register and port buffer on short
-nets make a few tens of picoseconds of capacitance error a large share of such
-a short path. A per-layer table cannot hold that, and it stays open.
+(5 paths, run rc-5), and in run gr-1 one of them by 9.1%. Their register is
+the noise SRAM's output register, which also feeds the noise update, and a
+weak register and port buffer on short nets make a few tens of picoseconds of
+capacitance error a large share of such a short path. A per-layer table
+cannot hold that, and it stays open.
 
 Setup margins
 -------------
