@@ -5,7 +5,7 @@ The engine leaves us as the routed layouts of its two levels, the tile ``acq_til
 top ``acq_top``, with the views that chip integration times and checks them with. The flow
 that made them goes with it, for the next block. ``make handoff`` builds all of it into
 ``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
-release-1, except the tile's shift-mode timing views, which were added to the hand-off later.
+release-2 (33 files).
 
 Views
 -----
@@ -125,19 +125,19 @@ the scaled parasitics. Each run has its record in the Runs table.
 =================================== ==================== ===================================
 Figure                              Run                  Estimate because
 =================================== ==================== ===================================
-top setup and hold slack            release-1            the tiles are timed by their
+top setup and hold slack            release-2            the tiles are timed by their
                                                          Liberty views, which leave out the
                                                          paths inside them
-slack of either level at slow and   release-1            parasitics scaled from the nominal
+slack of either level at slow and   release-2            parasitics scaled from the nominal
 fast                                                     extraction
-flat timing across the levels       release-1            the nominal SPEF at every corner
-power on the workload               release-1            typical corner only, and at the top
+flat timing across the levels       release-2            the nominal SPEF at every corner
+power on the workload               release-2            typical corner only, and at the top
                                                          each tile as its own run's total
-IR drop of each level               release-1            typical power, fed at every strap
+IR drop of each level               release-2            typical power, fed at every strap
                                                          of the level; at the top each tile
                                                          draws its power at its abstract's
                                                          supply pins
-clock slew                          release-1            typical corner only
+clock slew                          release-2            typical corner only
 =================================== ==================== ===================================
 
 Rebuilding the views

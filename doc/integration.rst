@@ -60,12 +60,12 @@ tile's from its supply pins to its cells.
 ============ ===================================== =============== ===============
 Level        Drop measured                         Limit per rail  Worst rail
 ============ ===================================== =============== ===============
-top          top straps to tile pins and top cells 1.5% (18 mV)    0.081% (VSS)
-tile         tile supply pins to tile cells        1.5% (18 mV)    0.086% (VDD)
-engine       sum of both                           3%              0.16% (VDD)
+top          top straps to tile pins and top cells 1.5% (18 mV)    0.076% (VSS)
+tile         tile supply pins to tile cells        1.5% (18 mV)    0.069% (VDD)
+engine       sum of both                           3%              0.14% (VDD)
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (run release-1).
+The measured drops are estimates (run release-2).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
@@ -141,9 +141,9 @@ Clocking
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block.
-The routed block reaches its flops at 2.80 to 2.94 ns, a skew of 0.14 ns
+The routed block reaches its flops at 2.80 to 2.95 ns, a skew of 0.16 ns
 against the limit of 0.7 ns over every flop of the block (flat timing of both
-levels, run release-1). SRAM clock pins are fed about 0.6 ns ahead of their
+levels, run release-2). SRAM clock pins are fed about 0.6 ns ahead of their
 flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
@@ -151,14 +151,14 @@ flops.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run release-1, with
+by the hand-off's constraint sessions. On the layout of run release-2, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.798     1.774     1.217
-hclk    0.757     0.469     0.307
+clk     2.784     1.755     1.192
+hclk    0.745     0.466     0.308
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and

@@ -372,13 +372,13 @@ branches reach the tile clock pins, and a local tree feeds the top's flops
 and sample SRAMs.
 
 ======================================= =========== ==============================
-Segment, slow corner                    Budget      Routed (release-1, checks)
+Segment, slow corner                    Budget      Routed (release-2, checks)
 ======================================= =========== ==============================
-corner pin to centre tap                2.0 ns      1.30 ns
-centre tap to the four tile clock pins  0.5 ns      0.29 ns (pins at 1.59 ns)
-tile clock pin to tile flops            1.8 ns      1.20 to 1.35 ns
-corner pin to any flop                  4.3 ns      at most 2.94 ns, cap 5.1 ns
-skew over every flop                    0.7 ns      0.14 ns (flat timing)
+corner pin to centre tap                2.0 ns      1.30 ns (release-1)
+centre tap to the four tile clock pins  0.5 ns      pins at 1.52 to 1.53 ns
+tile clock pin to tile flops            1.8 ns      1.35 ns mean, skew 0.15 ns
+corner pin to any flop                  4.3 ns      at most 2.95 ns, cap 5.1 ns
+skew over every flop                    0.7 ns      0.16 ns (flat timing)
 ======================================= =========== ==============================
 
 The trunk is built by script from ten ``sg13g2_buf_16`` at steps of about 265 um.
