@@ -56,6 +56,10 @@ gr-1            both    4f8ee88  routed, sign-off      +1.045    0        +0.028
 tile-signoff-5  tile    6ded906  SIGNOFF PASS, tile    +1.045    0        +0.028    0           0     416,664
                                  bench
 top-signoff-5   top     6ded906  SIGNOFF PASS          +1.262    0        +0.105    0           0     394,857
+release-2       both    7d51cba  make signoff, fresh   +1.045    0        +0.028    0           0     416,664
+                                 clone: PASS, PASS;    +1.262             +0.105                      394,857
+                                 hand-off; --release:
+                                 PASS, PASS
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -81,3 +85,4 @@ Records
 - `Top DRC with the extra rules 1 <drc-extra-1.rst>`_
 - `Global-route figure 1 <gr-1.rst>`_
 - `Sign-off 5 <signoff-5.rst>`_
+- `Release 2 <release-2.rst>`_
