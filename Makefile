@@ -1,6 +1,7 @@
 include tools/flow.mk
 
 BUILD = build
+include flow/tie_cells.mk
 PLATFORM_DIR = $(BUILD)/platform/ihp-sg13g2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
 # The global-route step of either level holds the slow corner alone. With several corners loaded
@@ -64,10 +65,11 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 
 # The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
 TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
-                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_place_repair.tcl
+                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_global_place.tcl \
+                       flow/scripts/tile_place_repair.tcl
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
-	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk flow/tie_cells.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TILE_RESULTS)/3_3_place_gp.odb: $(TILE)/flow.sha256
 	rm -rf $(TILE)/flow
@@ -121,6 +123,30 @@ $(TOP)/early/placed.def: $(TOP_RESULTS)/3_3_place_gp.odb
 top-early: $(TOP)/early/placed.def
 	signoff run signoff/acq_top.toml --early $< --out $(BUILD)/signoff/acq_top.early
 
+# TOP PARASITICS BY CORNER
+# The kit's extraction is nominal. Sign-off times the slow and fast corners on its capacitance
+# scaled by RC_SLOW_SCALE and RC_FAST_SCALE (flow/rc/rules.mk), which each copy carries on its
+# *C_UNIT line. The hand-off and the flat timing checks take these copies.
+TOP_PARASITICS = $(TOP)/parasitics
+TOP_CORNER_SPEFS = $(foreach corner,slow typ fast,$(TOP_PARASITICS)/acq_top_$(corner).spef)
+SPEF_SCALE_slow = $(RC_SLOW_SCALE)
+SPEF_SCALE_typ = 1
+SPEF_SCALE_fast = $(RC_FAST_SCALE)
+
+.PHONY: top-parasitics
+
+top-parasitics: $(TOP_CORNER_SPEFS)
+
+$(TOP_PARASITICS).sha256: FORCE
+	$(call stamp,$(TOP_RESULTS)/6_final.spef,echo $(RC_SLOW_SCALE) $(RC_FAST_SCALE))
+
+$(TOP_CORNER_SPEFS): $(TOP_PARASITICS)/acq_top_%.spef: $(TOP_PARASITICS).sha256
+	@mkdir -p $(@D)
+	@test -n "$(SPEF_SCALE_$*)" || { echo "$@: no capacitance scale for the $* corner"; exit 1; }
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $(TOP_RESULTS)/6_final.spef > $@.new
+	@grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@.new || { echo "$@: no *C_UNIT 1 PF line to scale"; rm $@.new; exit 1; }
+	@mv $@.new $@
+
 .PHONY: tile-early top-early ci
 
 ci:
@@ -151,6 +177,9 @@ doc/acq_tile_route.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
 -include flow/acq_tile/backend.mk
 -include scripts/checks.mk
 -include flow/rc/rules.mk
+-include scripts/ties.mk
+-include scripts/tile_pin_slew.mk
+-include scripts/layout_table.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The tile is judged first, because the top's levels check reads the tile's whole run.
@@ -206,17 +235,13 @@ handoff: tile-views tile-views-shift top-final
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/acq_top/acq_top.v
 
 # PARASITICS
-# The kit's extraction rules are nominal, and sign-off times the slow and fast corners with the
-# nominal capacitance scaled by RC_SLOW_SCALE and RC_FAST_SCALE. The tile's views were written
-# from such copies, which are taken as they are, and the top's are made the same way.
+# The tile's copies come from its views and the top's from top-parasitics, each scaled for its
+# corner as sign-off times it.
 	cp $(TILE_VIEWS)/slow.spef $(HANDOFF)/acq_tile/acq_tile_slow.spef
 	cp $(TILE_VIEWS)/typ.spef $(HANDOFF)/acq_tile/acq_tile_typ.spef
 	cp $(TILE_VIEWS)/fast.spef $(HANDOFF)/acq_tile/acq_tile_fast.spef
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/acq_top/acq_top_typ.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $(TOP_RESULTS)/6_final.spef > $(HANDOFF)/acq_top/acq_top_slow.spef
-	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_FAST_SCALE) PF/' $(TOP_RESULTS)/6_final.spef > $(HANDOFF)/acq_top/acq_top_fast.spef
-	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $(HANDOFF)/acq_top/acq_top_slow.spef
-	grep -q '^\*C_UNIT $(RC_FAST_SCALE) PF' $(HANDOFF)/acq_top/acq_top_fast.spef
+	$(MAKE) --no-print-directory top-parasitics
+	cp $(TOP_CORNER_SPEFS) $(HANDOFF)/acq_top/
 
 # CONSTRAINTS
 	$(call mode_sdcs,acq_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC))

@@ -23,15 +23,16 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/$(m)_typ_1
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Core of 2422 sites by 221 rows (1162.56 x 835.38 um), die 1.383:1.
-export DIE_AREA = 0 0 1173.12 847.94
-export CORE_AREA = 5.28 7.56 1167.84 842.94
+# Core of 2384 sites by 215 rows (1144.32 x 812.70 um), die 1.399:1.
+export DIE_AREA = 0 0 1154.88 825.26
+export CORE_AREA = 5.28 7.56 1149.60 820.26
 export MACRO_HALO = 20
 export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(SCRIPTS)/rows.tcl
 export PDN_TCL = $(SCRIPTS)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/tile_floorplan.tcl
+include $(ROOT)/flow/tie_cells.mk
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -40,8 +41,9 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_checks.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/tile_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/tile_place_repair.tcl
+export RECOVER_POWER = 0
 export TNS_END_PERCENT = 100
 
 # CTS

@@ -24,11 +24,11 @@ export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Two tile heights, a 39.90 um channel and margins of 20.20 and 20.02 um give 1776 um, and the
-# 2:1 outline 3552 um. The column between the tile pairs is 1165.44 um wide. Core of 7388 sites
-# by 464 rows.
-export DIE_AREA = 0 0 3552 1776
-export CORE_AREA = 2.88 11.34 3549.12 1765.26
+# Two tile heights, a 39.90 um channel and margins of 20.20 and 20.02 um give 1730.64 um, and
+# the 2:1 outline 3461.28 um. The column between the tile pairs is 1111.20 um wide. Core of
+# 7199 sites by 452 rows.
+export DIE_AREA = 0 0 3461.28 1730.64
+export CORE_AREA = 2.88 11.34 3458.40 1719.90
 export TILE_MARGIN = 20
 export TILE_CHANNEL = 40
 export TILE_HALO = 2
@@ -40,6 +40,7 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/top_macros.tcl
 export TAPCELL_TCL = $(SCRIPTS)/top_rows.tcl
 export PDN_TCL = $(SCRIPTS)/top_pdn.tcl
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+include $(ROOT)/flow/tie_cells.mk
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -48,6 +49,7 @@ export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
+export RECOVER_POWER = 1
 # Placement is timed with the clock tree's arrivals as routed, the tile clock pins at 1.59 ns
 # (Clock tree in the specification), and the top's registers and SRAMs after the tile's
 # insertion and SRAM lead of the clock-tree settings.

@@ -12,8 +12,8 @@ TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
 TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
-              flow/scripts/scan_swap.tcl flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl \
-              flow/rc/stage_margin.tcl
+              flow/scripts/scan_swap.tcl flow/scripts/tie_groups.tcl flow/scripts/place_checks.tcl \
+              flow/scripts/place_reports.tcl flow/rc/stage_margin.tcl flow/tie_cells.mk
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
 TILE_LEF = $(TILE_VIEWS)/acq_tile.lef
 

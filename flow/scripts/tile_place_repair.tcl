@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] .. rc stage_margin.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $::stage_margins acq_tile placement] \
   -repair_tns $::env(TNS_END_PERCENT)
+source [file join [file dirname [info script]] recover_power.tcl]
+
+# TIES ON THE REPAIRED PLACEMENT
+# Repair moves cells and splits ties, so the groups are drawn again before legalisation.
+source [file join [file dirname [info script]] tie_groups.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

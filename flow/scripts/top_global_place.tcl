@@ -1,2 +1,3 @@
+source [file join [file dirname [info script]] tie_groups.tcl]
 source [file join [file dirname [info script]] top_scan_stitch.tcl]
 source [file join [file dirname [info script]] place_checks.tcl]
