@@ -6,19 +6,32 @@ SIMULATOR_HOOK ?= tools/simulate.sh
 
 # INPUTS
 # Each level's latest database of the flow, unless one is named on the command line, such as
-# make check-flat-timing CHECK_TILE_DB=... CHECK_TILE_SPEF=... A level without a SPEF of its
-# own is timed on the placement's estimate.
+# make check-flat-timing CHECK_TILE_DB=... CHECK_TILE_VIEWS=...
 latest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)) $(1)/3_place.odb)
 CHECK_TILE_DB ?= $(call latest_stage,$(TILE_RESULTS))
 CHECK_TOP_DB ?= $(call latest_stage,$(TOP_RESULTS))
 CHECK_TILE_PLACEMENT ?= $(TILE_RESULTS)/3_3_place_gp.odb
-CHECK_TILE_SPEF ?= $(wildcard $(TILE_RESULTS)/6_final.spef)
-CHECK_TOP_SPEF ?= $(wildcard $(TOP_RESULTS)/6_final.spef)
 CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
 CHECK_RC ?= $(PLATFORM_DIR)/setRC.tcl
 CHECK_TILE_SIGNOFF ?=
 CHECK_TOP_SIGNOFF ?=
 CHECK_BENCH_RUN ?= workload
+
+# Flat timing reads each corner's parasitics as sign-off does: the tile's scaled copies beside
+# its views, and the top's from top-parasitics or from CHECK_TOP_PARASITICS, a folder of
+# acq_top_slow.spef and the like, such as a hand-off's acq_top. CHECK_TILE_SPEF and
+# CHECK_TOP_SPEF, or CHECK_TILE_SPEF_slow and the like, name other files for every corner or
+# for one, such as the nominal extraction, and their scale is then not judged. A level that is
+# not routed in the build folder and has no folder named is timed on the placement's estimate.
+CHECK_TOP_PARASITICS ?= $(TOP_PARASITICS)
+CHECK_TILE_SPEF ?=
+CHECK_TOP_SPEF ?=
+check_tile_given = $(or $(CHECK_TILE_SPEF_$(1)),$(CHECK_TILE_SPEF))
+check_top_given = $(or $(CHECK_TOP_SPEF_$(1)),$(CHECK_TOP_SPEF))
+CHECK_TILE_ROUTED = $(or $(filter-out $(TILE_VIEWS),$(CHECK_TILE_VIEWS)),$(wildcard $(TILE_RESULTS)/6_final.spef))
+CHECK_TOP_ROUTED = $(or $(filter-out $(TOP_PARASITICS),$(CHECK_TOP_PARASITICS)),$(wildcard $(TOP_RESULTS)/6_final.spef))
+check_top_copy = $(if $(CHECK_TOP_ROUTED),$(if $(call check_top_given,$(1)),,$(CHECK_TOP_PARASITICS)/acq_top_$(1).spef))
+CHECK_TOP_COPIES = $(filter $(TOP_CORNER_SPEFS),$(foreach corner,slow typ fast,$(call check_top_copy,$(corner))))
 
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -81,15 +94,17 @@ check-unknowns-fault:
 
 # FLAT TIMING AND CLOCK TREE
 # One session per corner and level, shared by both checks.
-TIMING_RUN = PNR="$(CHECK_PNR)" RC=$(CHECK_RC) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
-             LIBS_slow="$(SLOW_LIBS)" LIBS_fast="$(FAST_LIBS)" LIBS_typ="$(TYP_LIBS)" \
-             TILE_SPEF_slow=$(or $(CHECK_TILE_SPEF_slow),$(CHECK_TILE_SPEF)) \
-             TILE_SPEF_fast=$(or $(CHECK_TILE_SPEF_fast),$(CHECK_TILE_SPEF)) \
-             TILE_SPEF_typ=$(or $(CHECK_TILE_SPEF_typ),$(CHECK_TILE_SPEF)) \
-             TOP_SPEF_slow=$(or $(CHECK_TOP_SPEF_slow),$(CHECK_TOP_SPEF)) \
-             TOP_SPEF_fast=$(or $(CHECK_TOP_SPEF_fast),$(CHECK_TOP_SPEF)) \
-             TOP_SPEF_typ=$(or $(CHECK_TOP_SPEF_typ),$(CHECK_TOP_SPEF)) \
-             scripts/time_levels.sh
+timing_spefs = SCALE_$(1)=$(SPEF_SCALE_$(1)) \
+               TILE_SPEF_$(1)=$(call check_tile_given,$(1)) TOP_SPEF_$(1)=$(call check_top_given,$(1)) \
+               TILE_SCALED_$(1)=$(if $(CHECK_TILE_ROUTED),$(CHECK_TILE_VIEWS)/$(1).spef) \
+               TOP_SCALED_$(1)=$(if $(CHECK_TOP_ROUTED),$(CHECK_TOP_PARASITICS)/acq_top_$(1).spef)
+TIMING_SETTINGS = PNR="$(CHECK_PNR)" RC=$(CHECK_RC) TILE_VIEWS=$(CHECK_TILE_VIEWS) \
+                  LIBS_slow="$(SLOW_LIBS)" LIBS_fast="$(FAST_LIBS)" LIBS_typ="$(TYP_LIBS)" \
+                  $(call timing_spefs,slow) $(call timing_spefs,fast) $(call timing_spefs,typ)
+TIMING_RUN = $(TIMING_SETTINGS) scripts/time_levels.sh
+
+check-timing-sessions check-flat-shift check-flat-timing-fault check-clock-tree-fault check-flat-shift-fault: \
+  $(CHECK_TOP_COPIES)
 
 check-timing-sessions:
 	@echo "tile $(CHECK_TILE_DB)"
@@ -102,12 +117,17 @@ check-flat-timing: check-timing-sessions
 check-clock-tree: check-timing-sessions
 	@python3 scripts/judge_timing.py $(CHECKS)/timing clock
 
+# The same run gives the tile its nominal extraction at the slow corner, in place of the copy
+# scaled for that corner, which the corner's parasitics line must catch.
 check-flat-timing-fault:
 	@mkdir -p $(CHECKS)
-	@TILE_FAULT=tests/faults/flat_timing_slow_buffers.tcl $(TIMING_RUN) $(CHECKS)/timing_fault \
-	  $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/timing_fault.log 2>&1
+	@test -f $(CHECK_TILE_VIEWS)/typ.spef
+	@TILE_FAULT=tests/faults/flat_timing_slow_buffers.tcl $(TIMING_SETTINGS) \
+	  TILE_SPEF_slow= TILE_SCALED_slow=$(CHECK_TILE_VIEWS)/typ.spef \
+	  scripts/time_levels.sh $(CHECKS)/timing_fault $(CHECK_TILE_DB) $(CHECK_TOP_DB) > $(CHECKS)/timing_fault.log 2>&1
 	@! python3 scripts/judge_timing.py $(CHECKS)/timing_fault flat > $(CHECKS)/flat_timing_fault.log 2>&1
 	$(call seen_failing,$(CHECKS)/flat_timing_fault.log,^FAIL slow setup flat)
+	$(call seen_failing,$(CHECKS)/flat_timing_fault.log,^FAIL slow parasitics)
 
 check-clock-tree-fault:
 	@mkdir -p $(CHECKS)

@@ -1,5 +1,4 @@
 import pathlib
-import re
 import sys
 
 CORNERS = ["slow", "fast", "typ"]
@@ -8,6 +7,7 @@ SKEW_NS = 0.7
 SHIFT_PERIOD_NS = 40.0
 SHIFT_CORNERS = [("slow", "max", "setup"), ("fast", "min", "hold")]
 TILE_SCAN_PINS = 16
+PICOFARADS = {"PF": 1.0, "FF": 0.001}
 
 
 def figures(path):
@@ -37,6 +37,93 @@ def judge(ok, text):
     return 0 if ok else 1
 
 
+# PARASITICS
+def planned(folder):
+    """The reads that time_levels.sh chose, by corner and session."""
+    path = folder / "parasitics.txt"
+    if not path.exists():
+        return {}, [f"no list of parasitics {path}"]
+    plan, problems = {}, []
+    for line in path.read_text(errors="replace").splitlines():
+        words = line.split()
+        try:
+            corner, session, instance, origin, scale, spef = words
+            plan.setdefault((corner, session), []).append((instance, spef, origin, float(scale)))
+        except ValueError:
+            problems.append(f"unparsed line in {path}: {line!r}")
+    return plan, problems
+
+
+def reads(path):
+    """The reads that a session logged, each with its capacitance unit in pF."""
+    if not path.exists():
+        return [], [f"no session log {path}"]
+    found, problems = [], []
+    for line in path.read_text(errors="replace").splitlines():
+        if not line.startswith("parasitics "):
+            continue
+        words = line.split()
+        try:
+            instance, spef, key, value, unit = words[1:]
+            if key != "C_UNIT":
+                raise ValueError
+            found.append((instance, spef, float(value) * PICOFARADS[unit.upper()]))
+        except (KeyError, ValueError):
+            problems.append(f"unparsed line in {path}: {line!r}")
+    return found, problems
+
+
+def parasitics(folder, corner, sessions):
+    plan, problems = planned(folder)
+    rows = [row for session in sessions for row in plan.get((corner, session), [])]
+    expected = rows[0][3] if rows else None
+    used = {}
+    counts = []
+    for session in sessions:
+        path = folder / f"{corner}_{session}.log"
+        wanted = plan.get((corner, session), [])
+        found, unparsed = reads(path)
+        problems += unparsed
+        if not wanted:
+            problems.append(f"parasitics.txt lists no read for the {session} session")
+        if not found:
+            problems.append(f"the {session} session read no SPEF, see {path}")
+            continue
+        if [read[:2] for read in found] != [row[:2] for row in wanted]:
+            problems.append(f"the {session} session read other files than parasitics.txt lists, see {path}")
+            continue
+        for (instance, spef, scale), (_, _, origin, corner_scale) in zip(found, wanted):
+            used["top" if session != "tile" and instance == "-" else "tile"] = (spef, scale, origin)
+            if origin != "given" and abs(scale - corner_scale) > 1e-6:
+                problems.append(f"the {session} session read {spef} at C_UNIT {scale:g} pF, not {corner_scale:g}")
+
+        drivers = figures(path)
+        total, left = number(drivers, "drivers"), number(drivers, "drivers_unannotated")
+        if total is None or left is None:
+            problems.append(f"no count of drivers without parasitics in {path}")
+            continue
+        counts.append(f"{session} {left:.0f} of {total:.0f}")
+        if total > 0 and left >= total:
+            problems.append(f"the {session} session's SPEF gave no driver parasitics, see {path}")
+
+    parts = []
+    for level in ("tile", "top"):
+        if level in used:
+            spef, scale, origin = used[level]
+            note = {"given": " given on the command line", "estimate": " estimated at placement"}.get(origin, "")
+            parts.append(f"{level} {spef} at {scale:g}{note}")
+    if any(origin == "given" for _, _, origin in used.values()):
+        parts.append("a file given on the command line is not held to the scale")
+    scale = "none" if expected is None else f"{expected:g}"
+    failures = judge(not problems, f"{corner} parasitics, C_UNIT scale {scale} at this corner: " + ", ".join(parts))
+    for problem in problems:
+        print(f"     {problem}")
+    if counts:
+        print(f"     {corner}: drivers without parasitics: " + ", ".join(counts))
+    return failures
+
+
+# FLAT TIMING
 def flat(folder):
     failures = 0
     rows = []
@@ -58,21 +145,17 @@ def flat(folder):
             failures += judge(engine is not None and engine >= 0,
                               f"{corner} {check} flat {show(engine)} ns{ideal}: " + ", ".join(parts))
 
-    print()
     for corner in CORNERS:
-        notes = []
-        for level in ("tile", "top", "flat"):
-            path = folder / f"{corner}_{level}.log"
-            text = path.read_text(errors="replace") if path.exists() else ""
-            match = re.search(r"(\d+) nets have no parasitics", text)
-            notes.append(f"{level} {match.group(1) if match else 0}")
-        print(f"     {corner}: nets without parasitics: " + ", ".join(notes))
+        failures += parasitics(folder, corner, ["tile", "top", "flat"])
+
+    print()
     print(f"{'corner':7} {'check':6} {'level':5} {'own, ns':>8} {'flat, ns':>9} {'change':>8}  worst flat endpoint")
     for corner, check, level, mine, seen, change, where in rows:
         print(f"{corner:7} {check:6} {level:5} {show(mine):>8} {show(seen):>9} {show(change):>8}  {where}")
     return failures
 
 
+# FLAT TIMING IN SHIFT MODE
 def shift(folder):
     failures = 0
     rows = []
@@ -108,11 +191,10 @@ def shift(folder):
             failures += judge(ok, f"{corner} {check} tile scan {kind} {show(slack)} ns: {start} to {end} ({count})")
             rows.append((corner, check, f"scan {kind}", slack, start, end))
 
-    print()
     for corner, _, _ in SHIFT_CORNERS:
-        path = folder / f"{corner}_flat.log"
-        match = re.search(r"(\d+) nets have no parasitics", path.read_text(errors="replace") if path.exists() else "")
-        print(f"     {corner}: nets without parasitics: flat {match.group(1) if match else 0}")
+        failures += parasitics(folder, corner, ["flat"])
+
+    print()
     print(f"{'corner':7} {'check':6} {'path':10} {'slack, ns':>9}  worst path")
     for corner, check, what, slack, start, end in rows:
         where = f"{start} to {end}" if end else start
@@ -124,11 +206,12 @@ def show_count(value):
     return "none" if value is None else f"{value:.0f}"
 
 
+# CLOCK TREE
 def clock(folder):
+    failures = parasitics(folder, "slow", ["flat"])
     both = figures(folder / "slow_flat.log")
     if not both:
-        return judge(False, f"no flat session at the slow corner, see {folder}/slow_flat.log")
-    failures = 0
+        return failures + judge(False, f"no flat session at the slow corner, see {folder}/slow_flat.log")
     flops = int(number(both, "clock_flops") or 0)
     srams = int(number(both, "clock_srams") or 0)
     earliest = number(both, "clock_flop_earliest")

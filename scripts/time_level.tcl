@@ -7,14 +7,49 @@ foreach netlist $::env(NETLISTS) {
 link_design $::env(DESIGN)
 
 # PARASITICS
-# Pairs of instance and file. A tile's file is read once for each of its instances.
+# Pairs of instance and file. A tile's file is read once for each of its instances. Each read is
+# logged with the file's capacitance unit, which carries the corner's scale.
+proc capacitance_unit { spef } {
+  set channel [open $spef]
+  set unit ""
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> scale name] } {
+      set unit "$scale $name"
+      break
+    }
+    if { [regexp {^\*(NAME_MAP|PORTS|D_NET)} $line] } {
+      break
+    }
+  }
+  close $channel
+  if { $unit == "" } {
+    error "$spef: no *C_UNIT line in the header"
+  }
+  return $unit
+}
+
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if { ![regexp -line {^Found (\d+) unannotated drivers} $text -> count] } {
+    error "no count of unannotated drivers in: $text"
+  }
+  return $count
+}
+
+# Before the first read every driver counts as unannotated.
+puts "figure drivers [unannotated_drivers]"
 foreach { instance spef } $::env(PARASITICS) {
+  set unit [capacitance_unit $spef]
   if { $instance == "-" } {
     read_spef $spef
   } else {
     read_spef -path $instance $spef
   }
+  puts "parasitics $instance $spef C_UNIT $unit"
 }
+puts "figure drivers_unannotated [unannotated_drivers]"
 
 # CLOCKS
 # A clock port that still drives its sinks directly has no tree, and is then timed ideal, as

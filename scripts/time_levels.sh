@@ -36,23 +36,57 @@ done
 [ $status -eq 0 ] || exit 1
 
 # PARASITICS
-spef() {
+# Each level reads at each corner the file given on the command line, else the scaled copy that
+# sign-off reads, else the placement's estimate. The estimate is written once and takes the
+# corner's scale on its *C_UNIT line, as the copies do. parasitics.txt lists every read that a
+# session is to make, and the judge holds each session's log against it.
+for corner in "${corners[@]}"; do
+    scale="SCALE_$corner"
+    if [ -z "${!scale:-}" ]; then
+        echo "FAIL no capacitance scale for the $corner corner"
+        exit 1
+    fi
+done
+
+estimate() {
     local level=$1
     local corner=$2
-    local variable="${level^^}_SPEF_$corner"
-    local given=${!variable:-}
-    if [ -n "$given" ]; then
-        echo "$given"
-        return
-    fi
+    local scale=$3
     local db=$tile_db
     [ "$level" = top ] && db=$top_db
-    local estimate="$out/${level}_estimate.spef"
-    if [ ! -f "$estimate" ]; then
-        LIBERTY="$LIBS_typ" DB="$db" RC="$RC" SPEF="$estimate" $PNR scripts/estimate_parasitics.tcl \
+    local nominal="$out/${level}_estimate.spef"
+    if [ ! -f "$nominal" ]; then
+        LIBERTY="$LIBS_typ" DB="$db" RC="$RC" SPEF="$nominal" $PNR scripts/estimate_parasitics.tcl \
             > "$out/${level}_estimate.log" 2>&1 || return 1
     fi
-    echo "$estimate"
+    sed "0,/^\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" "$nominal" > "$out/${level}_estimate_$corner.spef"
+    grep -q "^\*C_UNIT $scale PF" "$out/${level}_estimate_$corner.spef"
+}
+
+# Sets origin and spef for a level at a corner.
+choose() {
+    local level=$1
+    local corner=$2
+    local given="${level^^}_SPEF_$corner"
+    local scaled="${level^^}_SCALED_$corner"
+    local scale="SCALE_$corner"
+    if [ -n "${!given:-}" ]; then
+        origin=given
+        spef=${!given}
+    elif [ -n "${!scaled:-}" ]; then
+        origin=scaled
+        spef=${!scaled}
+    else
+        origin=estimate
+        spef="$out/${level}_estimate_$corner.spef"
+        estimate "$level" "$corner" "${!scale}"
+    fi
+}
+
+# $1 session, $2 instance or -, $3 origin, $4 file, at the corner of the loop below.
+record() {
+    local scale="SCALE_$corner"
+    echo "$corner $1 $2 $3 ${!scale} $4" >> "$out/parasitics.txt"
 }
 
 # SESSIONS
@@ -61,11 +95,17 @@ spef() {
 # mode only, so shift mode has the flat session alone.
 for corner in "${corners[@]}"; do
     libs="LIBS_$corner"
-    tile_spef=$(spef tile "$corner") || { echo "FAIL no parasitics for the tile"; exit 1; }
-    top_spef=$(spef top "$corner") || { echo "FAIL no parasitics for the top"; exit 1; }
-    echo "$corner: tile $tile_spef, top $top_spef"
+    choose tile "$corner" || { echo "FAIL no parasitics for the tile at $corner"; exit 1; }
+    tile_origin=$origin
+    tile_spef=$spef
+    choose top "$corner" || { echo "FAIL no parasitics for the top at $corner"; exit 1; }
+    top_origin=$origin
+    top_spef=$spef
+    echo "$corner: tile $tile_spef ($tile_origin), top $top_spef ($top_origin)"
 
     if [ "$mode" = func ]; then
+        record tile - "$tile_origin" "$tile_spef"
+        record top - "$top_origin" "$top_spef"
         LIBERTY="${!libs}" NETLISTS="$out/tile.v" DESIGN=acq_tile PARASITICS="- $tile_spef" \
             SDC=constraints/acq_tile.sdc $PNR scripts/time_level.tcl > "$out/${corner}_tile.log" 2>&1
 
@@ -78,8 +118,10 @@ for corner in "${corners[@]}"; do
     fi
 
     parasitics="- $top_spef"
+    record flat - "$top_origin" "$top_spef"
     for instance in $instances; do
         parasitics="$parasitics $instance $tile_spef"
+        record flat "$instance" "$tile_origin" "$tile_spef"
     done
     LIBERTY="${!libs}" NETLISTS="$out/tile.v $out/top.v" DESIGN=acq_top PARASITICS="$parasitics" \
         SDC=constraints/acq_top.sdc INSTANCES="$instances" env $figures \
