@@ -3,6 +3,8 @@ export OPENROAD_EXE = /usr/local/bin/laypnr
 export NUM_CORES = 8
 SYNTHESIS_TOOL = gatesyn
 EQUIVALENCE_TOOL = eqcheck
+# Settings of the place-and-route tool's own, sourced by the top's global-route step
+export ROUTER_SETTINGS_TCL = $(abspath tools/router_settings.tcl)
 PNR = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(OPENROAD_EXE) -version; $(EQUIVALENCE_TOOL) --version
 
