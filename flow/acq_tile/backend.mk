@@ -22,7 +22,8 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE)/flow/cts.sha256
 tile-route: $(TILE_RESULTS)/5_route.odb
 
 $(TILE)/flow/route.sha256: $(TILE_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/rc/stage_margin.tcl,echo corners $(GLOBAL_ROUTE_CORNERS))
+	$(call stamp,$< flow/scripts/tile_global_route.tcl flow/scripts/tile_antennas.tcl flow/scripts/recover_power.tcl \
+	  flow/rc/stage_margin.tcl,echo corners $(GLOBAL_ROUTE_CORNERS))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE)/flow/route.sha256
 	$(TILE_FLOW) do-5_1_grt CORNERS="$(GLOBAL_ROUTE_CORNERS)"

@@ -43,7 +43,6 @@ export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/tile_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/tile_place_repair.tcl
-export RECOVER_POWER = 0
 export TNS_END_PERCENT = 100
 
 # CTS
@@ -57,3 +56,6 @@ export POST_CTS_TCL = $(SCRIPTS)/cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tile_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tile_antennas.tcl
+# Power recovery gained under 1% at placement (0.23%) and at global route (0.45% of cell area,
+# 0.56% of power), so the tile runs it at neither (run power-1).
+export POWER_RECOVERY =

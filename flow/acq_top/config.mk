@@ -49,7 +49,9 @@ export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
-export RECOVER_POWER = 1
+# Power recovery at placement takes 1.1% of the cell area. At global route it took 0.9%
+# of the area and 0.4% of power, and is left out there (run power-1).
+export POWER_RECOVERY = placement
 # Placement is timed with the clock tree's arrivals as routed, the tile clock pins at 1.59 ns
 # (Clock tree in the specification), and the top's registers and SRAMs after the tile's
 # insertion and SRAM lead of the clock-tree settings.

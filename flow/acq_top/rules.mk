@@ -12,8 +12,8 @@ TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
 TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
-              flow/scripts/scan_swap.tcl flow/scripts/tie_groups.tcl flow/scripts/place_checks.tcl \
-              flow/scripts/place_reports.tcl flow/rc/stage_margin.tcl flow/tie_cells.mk
+              flow/scripts/scan_swap.tcl flow/scripts/tie_groups.tcl flow/scripts/recover_power.tcl \
+              flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl flow/rc/stage_margin.tcl flow/tie_cells.mk
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
 TILE_LEF = $(TILE_VIEWS)/acq_tile.lef
 
@@ -84,7 +84,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/flow/cts.sha256
 top-route: $(TOP_RESULTS)/5_route.odb
 
 $(TOP)/flow/route.sha256: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl flow/rc/stage_margin.tcl,echo corners $(GLOBAL_ROUTE_CORNERS))
+	$(call stamp,$< flow/scripts/top_global_route.tcl flow/scripts/top_antennas.tcl flow/scripts/recover_power.tcl \
+	  flow/rc/stage_margin.tcl $(ROUTER_SETTINGS_TCL),echo corners $(GLOBAL_ROUTE_CORNERS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP)/flow/route.sha256
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-5_1_grt CORNERS="$(GLOBAL_ROUTE_CORNERS)"

@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set recovery_stage global_route
+source [file join [file dirname [info script]] recover_power.tcl]
+
 # ANTENNA REPAIR
 # Global routes understate the detailed wires, so diodes go in at 30% under the limit, which
 # spares a second detailed route.

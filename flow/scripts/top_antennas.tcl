@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] .. rc stage_margin.tcl]
+set recovery_stage global_route
+source [file join [file dirname [info script]] recover_power.tcl]
+
 # ANTENNA REPAIR
 # Diodes go in 30% under the limit, because global routes understate the detailed wires and a
 # second detailed route costs more than the diodes.

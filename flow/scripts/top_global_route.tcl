@@ -2,6 +2,10 @@
 # The placer saw a uniform 0.3. Routing takes Metal2 crowding under the pins into account.
 source $::env(ROUTE_LAYERS_TCL)
 
+# ROUTER SETTINGS
+# Settings that only this tool has lie with the tools.
+source $::env(ROUTER_SETTINGS_TCL)
+
 # REPAIR AIM
 # The repairs after global routing aim at the stage's written setup margin.
 source [file join [file dirname [info script]] .. rc stage_margin.tcl]

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. rc stage_margin.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $::stage_margins acq_top placement] \
   -repair_tns $::env(TNS_END_PERCENT)
+set recovery_stage placement
 source [file join [file dirname [info script]] recover_power.tcl]
 
 # TIES ON THE REPAIRED PLACEMENT
