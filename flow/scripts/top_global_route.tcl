@@ -29,6 +29,20 @@ proc add_diode { block diode net x y } {
   [$inst findITerm A] connect $net
 }
 
+# A tie cell's output diffusion already drains its net, so a tied tile input needs no diode.
+# With one, the repair gives the pin a tie of its own and leaves the diode on the old one.
+proc driven_by_tie { net } {
+  foreach iterm [$net getITerms] {
+    set signals [lmap mterm [[[$iterm getInst] getMaster] getMTerms] {
+      expr { [$mterm getSigType] eq "SIGNAL" ? [$mterm getIoType] : [continue] }
+    }]
+    if { [$iterm isOutputSignal] && $signals eq "OUTPUT" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set ::tile_antennas 0
 set inputs 0
 set gates 0
@@ -41,7 +55,7 @@ foreach tile [$block getInsts] {
     if { $net == "NULL" || [$net getSigType] ni { SIGNAL CLOCK } || [$net isDoNotTouch] } {
       continue
     }
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![driven_by_tie $net] } {
       lassign [$iterm getAvgXY] found x y
       add_diode $block $diode $net $x $y
       incr inputs
