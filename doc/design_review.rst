@@ -6,9 +6,10 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show, each with its failing
 case. A second review worked cases through the specification that followed
 in the same way, and a third the first full pass, routed and signed off at
-both levels. Each finding
-is listed below with its failing case, its severity, the fix now in the
-specification or the reason for none, and the test or run that covers it.
+both levels. The last table holds the cases found in release 1.1's layout
+and fixed in release 1.2. Each finding is listed below with its failing
+case, its severity, the fix now in the specification or the reason for none,
+and the test or run that covers it.
 
 Covers are named as the bench runs them (``workload``, ``nnc1``, ``late``,
 ``fraction``, ``spur``, ``verify``, ``backpressure``, ``fast``, ``resets``,
@@ -369,3 +370,59 @@ Review of release 1.0
        their rule (tile 0.85, top 1.00 ns).
      - Run gr-1: tile +1.085 ns against +1.089 afresh and +1.045 extracted,
        top +1.314 against +1.260 and +1.262. ``make check-stage-margins``.
+
+
+Cases from release 1.1
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - T1
+     - The floor plan gave every tied input its own tie cell, 3,770 in the
+       tile (27,361 um2), and the outline was sized from that placement.
+       The placement's repair then merged them into ties whose loads lay up
+       to 78 um away, so the finished tile held 22,000 um2 less than its
+       outline was sized for and its tie nets had no bound.
+     - minor
+     - Once the loads are placed, the ties are drawn again at global
+       placement and at the end of placement: at most 8 pins a tie, each
+       within 50 um, and clear of the SRAMs and their halos. The repair no
+       longer merges ties. The outlines were derived again from the
+       placement with the shared ties.
+     - ``make check-ties`` (fanout, distance, no input on a rail), with two
+       planted faults. Runs outline-1 and release-3.
+   * - T2
+     - With one corner at global route the router buffered 4,767 of the
+       top's nets against crosstalk (5,372 buffers, about 60,000 um2 and
+       1.1 mW), which no limit asks for.
+     - minor
+     - The router's crosstalk cure is off at the top's global route. Every
+       tile input was measured with and without the buffers against the
+       tile view's slew limit, and none needs them.
+     - ``make tile-pin-slew``, run xt-1: worst 1.153 ns against 2.496 ns
+       without the buffers.
+   * - T3
+     - Paths with far more slack than their stage's margin kept cells that
+       were sized for speed.
+     - minor
+     - A power-recovery step aimed at the stage's margin. It stays where it
+       gains 1% or more, which is the top's placement alone.
+     - Run power-1: top placement -1.14% of cell area. The stage margins in
+       ``make check-stage-margins``.
+   * - T4
+     - The flat checks timed every corner on the nominal extraction, while
+       sign-off times slow on 1.12 times the capacitance and fast on 0.88,
+       so the flat setup figure at slow was optimistic by 0.07 ns.
+     - major
+     - The flat sessions read each corner's scaled SPEF, as the hand-off
+       writes them, name each file with its scale, and fail on a wrong or
+       missing one.
+     - ``make check-flat-timing`` with a nominal SPEF at slow as a planted
+       fault. Run flat-1: release 1.1 at +0.578 nominal, +0.506 scaled.
