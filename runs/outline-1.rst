@@ -104,6 +104,13 @@ channels                         <= 40 um          39.90 um
 
 The skew rose from 0.163 ns (release 1.1, scaled parasitics) to 0.220 ns, between a flop of
 ``u_tile0`` at 2.863 ns and one of ``u_tile2`` at 3.083 ns, and stays well under its limit.
+It is the new tile's own spread: its registers see the clock 1.309 to 1.522 ns after its pin,
+against 1.209 to 1.334 ns in release 1.1's tile. The top balances its registers to the tile
+pin's arrival plus ``TILE_CLOCK_INSERTION``, 1.27 ns, release 1.1's mean. We tried the new
+mean, 1.38 ns (build r3b): the top's tree then took five delay stages in place of four, its
+latest register came at 3.131 ns, beyond the tiles' latest, and the skew rose to 0.270 ns,
+with the top's global-route slack down from +1.030 to +0.963 ns. The setting stays at 1.27 ns,
+which keeps the top's registers inside the tiles' spread.
 The dwell decision loop is a count of cycles of the RTL (10 cycles in the bench's
 assertion), which the outline does not change; the bench runs on the routed netlists at
 sign-off. IR drop of both levels is in run release-3.
