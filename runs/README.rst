@@ -60,6 +60,26 @@ release-2       both    7d51cba  make signoff, fresh   +1.045    0        +0.028
                                  clone: PASS, PASS;    +1.262             +0.105                      394,857
                                  hand-off; --release:
                                  PASS, PASS
+area-1          both    7d51cba  layout table of       \-        \-       \-        \-          \-   416,664
+                                 release-2                                                           394,857
+flat-1          both    7d51cba  own flat checks,      +0.578    \-       +0.042    \-          \-   \-
+                                 nominal and scaled    +0.506             +0.031
+                                 SPEF
+xt-1            top     066457b  routed, crosstalk     +1.118    0        \-        \-          \-   388,267
+                        + edits  cure on and off       +1.030                                        327,037
+power-1         both    066457b  recovery at           \-        \-       \-        \-          \-   \-
+                        + edits  placement and global
+                                 route, both levels
+r3dev           tile    066457b  sign-off: FAIL on the +0.916    0        +0.031    0           0     418,417
+                                 record alone (new
+                                 outline), then
+                                 --record
+r3dev           top     c9ec024  sign-off without DRC, +1.055    0        +0.036    0           \-   331,391
+                                 LVS: 27 passed,
+                                 --record
+r3b             top     c9ec024  routed, own checks:   +0.963    0        \-        \-          \-   \-
+                        + edits  clock insertion       (global
+                                 1.38 ns, skew 0.270   route)
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -86,3 +106,8 @@ Records
 - `Global-route figure 1 <gr-1.rst>`_
 - `Sign-off 5 <signoff-5.rst>`_
 - `Release 2 <release-2.rst>`_
+- `Area and power of release 1.1 <area-1.rst>`_
+- `Flat timing on each corner's parasitics <flat-1.rst>`_
+- `Crosstalk buffers at the top <xt-1.rst>`_
+- `Power recovery on slack <power-1.rst>`_
+- `Tie groups and the outlines of release 1.2 <outline-1.rst>`_

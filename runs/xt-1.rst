@@ -46,6 +46,8 @@ Figure, slow corner                              xt-1a, cure on    xt-1b, cure o
 ================================================ ================= =================
 buffers inserted by the global-route repair      5,372             247
 top cell area, routed                            388,267 um2       327,037 um2
+top's own power on the workload, typical         27.287 mW         26.706 mW
+power of the ``load_slew*`` buffers              1.062 mW          0.000 mW
 global-route stage, worst setup slack            +1.118 ns         +1.030 ns
 tile input pins measured                         524               524
 slew at a tile input, median                     0.108 ns          0.617 ns
@@ -57,7 +59,9 @@ least margin to the limit                        2.350 ns          1.351 ns
 pins over the limit, or within 20% of it         0                 0
 ================================================ ================= =================
 
-Without the buffers every tile input stays under 47% of its limit, and the global-route
+The power is sign-off's on the bench's workload at the typical corner, for the top's own cells
+and SRAMs: build xt-1a with ``signoff run --only power``, and run r3dev (same layout as
+xt-1b). Without the buffers every tile input stays under 47% of its limit, and the global-route
 margin of 0.65 ns is met with 0.38 ns to spare. The slower edges are timed at sign-off
 through the tile's views and in the flat checks, which read the tiles' netlists. Neither a
 limit nor a measured figure needs the buffers, so none is kept.
