@@ -2,10 +2,10 @@ Area and power of release 1.1
 =============================
 
 Release 1.1 (commit 7d51cba, run release-2) passed its release run with area and power that
-no requirement asks for. Before changing the layout we tabulated both levels' layouts from
-run release-2's build folder with ``make layout-table`` (``scripts/layout_table.*``), which
-reads the databases of seven stages of each level and the sign-off run's power of every
-instance. The figures below are that table's, in short. Cell area is that of the standard
+no requirement asks for. Before the layout changed, both levels' layouts from run
+release-2's build folder were tabulated with ``make layout-table``
+(``scripts/layout_table.*``), which reads the databases of seven stages of each level and
+the sign-off run's power of every instance. The figures below are that table's, in short. Cell area is that of the standard
 cells, without SRAMs, tiles, fill cells and antenna diodes, as the floor-plan check counts
 it. Power is sign-off's, on the workload at the typical corner.
 
@@ -58,7 +58,7 @@ global-route design repair (crosstalk buffers)   212, 1,598 um2    5,302, 59,275
 unattributed                                     0                 0
 ================================================ ================= =================
 
-What we read from it:
+What the table shows:
 
 - The tie cells at global placement are one for each tied input (3,770 in the tile). The
   placement's design repair then merges ties that stand close (``RSZ-9910``), so the end of

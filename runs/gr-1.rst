@@ -9,8 +9,8 @@ session, and the wire-table comparison reads it too, so the two had to agree.
 Cause
 -----
 
-We timed the tile's ``5_1_grt.odb`` in small sessions that differ in one setting each, all
-with the layer table and the tile's global-route layer adjustments, and read the wire
+The tile's ``5_1_grt.odb`` was timed in small sessions that differ in one setting each, all
+with the layer table and the tile's global-route layer adjustments, each reading the wire
 capacitance of one net (``_03587_``, driven by ``_19000_/X``) and the worst setup slack at
 the slow corner:
 

@@ -2,8 +2,8 @@ Mutants 4
 =========
 
 The mutant checks of both levels passed their bars at 71f5da6 but left 10 survivors at the
-top and 7 at the tile (runs mut/top and mut/tile). We read each survivor against Interface
-and behaviour and asked whether any port, under a rule that the interface states, can tell
+top and 7 at the tile (runs mut/top and mut/tile). Each survivor was read against Interface
+and behaviour, asking whether any port, under a rule that the interface states, can tell
 it from the design. One can, and a new case now catches it. One more is visible but rests
 on a duration that the interface does not give, and the rest change nothing that a port is
 specified to show.
@@ -39,7 +39,7 @@ A copy of the control test that timed each stop from the STOP write to STATUS[0]
 gave 1,053, 2,052 and 2,024 cycles on the design and 916, 1,934 and 1,887 on the mutant,
 so a START written in the last 128 cycles of a stop would act on the mutant only. Interface and behaviour says that a stop lets the current pass finish and leaves the
 engine stopped, but it gives no bound on how long stopping lasts after the last replay, so
-we wrote no test for it. It stays a survivor until the interface states the drain.
+no test was written for it. It stays a survivor until the interface states the drain.
 
 Since then Interface and behaviour states when a stop ends: 3,075 ``clk`` cycles after the
 last sample of the block whose replay was running at the STOP (its last replay read comes

@@ -49,7 +49,7 @@ Tile outline
 
 The rule of the specification: standard-cell area at global placement, with the scan flops
 in, over the core less the SRAMs and their 20 um halos cut to the core, at 52% (the
-floor-plan check allows 1.5 points, and we aim within 0.5), the tile at most 1.4:1. On the
+floor-plan check allows 1.5 points, and the aim is within 0.5), the tile at most 1.4:1. On the
 old outline the placement with shared ties held 399,495 um2 (49.2%). The SRAMs and halos
 block 159,608 um2 wherever the core's edges lie, since the SRAMs sit flush with them. The
 core then needs 399,495 / 0.52 + 159,608 = 927,868 um2. Landscape at the 1.4:1 limit gives
@@ -106,8 +106,8 @@ The skew rose from 0.163 ns (release 1.1, scaled parasitics) to 0.220 ns, betwee
 ``u_tile0`` at 2.863 ns and one of ``u_tile2`` at 3.083 ns, and stays well under its limit.
 It is the new tile's own spread: its registers see the clock 1.309 to 1.522 ns after its pin,
 against 1.209 to 1.334 ns in release 1.1's tile. The top balances its registers to the tile
-pin's arrival plus ``TILE_CLOCK_INSERTION``, 1.27 ns, release 1.1's mean. We tried the new
-mean, 1.38 ns (build r3b): the top's tree then took five delay stages in place of four, its
+pin's arrival plus ``TILE_CLOCK_INSERTION``, 1.27 ns, release 1.1's mean. The new mean was
+tried, 1.38 ns (build r3b): the top's tree then took five delay stages in place of four, its
 latest register came at 3.131 ns, beyond the tiles' latest, and the skew rose to 0.270 ns,
 with the top's global-route slack down from +1.030 to +0.963 ns. The setting stays at 1.27 ns,
 which keeps the top's registers inside the tiles' spread.

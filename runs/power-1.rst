@@ -3,7 +3,7 @@ Power recovery on slack
 
 Release 1.1 signed off with +1.045 ns of setup slack on the tile and +1.262 ns at the top,
 and most paths have far more. Cells on those paths are sized for speed that they don't
-need. We added a recovery step, ``flow/scripts/recover_power.tcl``, that the router's own
+need. A recovery step was added, ``flow/scripts/recover_power.tcl``, that the router's own
 power recovery runs (``repair_timing -recover_power 100``) with the stage's written setup
 margin as its aim, so that it takes slack only above the margin. ``POWER_RECOVERY`` names
 the stages of a level where it runs: at the end of placement, after the setup repair and

@@ -18,7 +18,7 @@ SRAMs                          3         127,104
 
 At 18,687 cells the tile is within 4% of the planned 18,000. A trial synthesis at 40
 correlators gave 4,237 registers and about 48,000 um2 more cells, further from the plan, and
-fewer than 32 correlators cannot reach 1,024 cells per block. We keep 32.
+fewer than 32 correlators cannot reach 1,024 cells per block. The count stays 32.
 
 Outline
 -------
