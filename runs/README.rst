@@ -80,6 +80,11 @@ r3dev           top     c9ec024  sign-off without DRC, +1.055    0        +0.036
 r3b             top     c9ec024  routed, own checks:   +0.963    0        \-        \-          \-   \-
                         + edits  clock insertion       (global
                                  1.38 ns, skew 0.270   route)
+release-3       both    5e3b590  make signoff, fresh   +0.916    0        +0.031    0           0     418,417
+                                 clone: PASS, PASS;    +1.055             +0.036                      331,391
+                                 own checks 0 of 11
+                                 failed; hand-off;
+                                 --release: PASS, PASS
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -111,3 +116,4 @@ Records
 - `Crosstalk buffers at the top <xt-1.rst>`_
 - `Power recovery on slack <power-1.rst>`_
 - `Tie groups and the outlines of release 1.2 <outline-1.rst>`_
+- `Release 3 <release-3.rst>`_
