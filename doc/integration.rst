@@ -12,7 +12,7 @@ The block
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             3,552.00 by 1,776.00 um (2:1), fixed at RTL freeze
+outline             3,461.28 by 1,730.64 um (2:1), release 1.2
 signal routing      Metal1 to TopMetal1
 supply              ``VDD`` and ``VSS`` straps on TopMetal2 over the whole
                     block (see Power)
@@ -33,16 +33,21 @@ Edge        Ports                              Layer           Place along the e
 =========== ================================== =============== ====================
 south       ``clk``                            Metal2          x = 4.8 um, the
                                                                south-west corner
-west        ``smp_valid``, ``smp_data``        Metal3, Metal5  y = 884.9 to
-                                                               891.7 um
-east        ``det_valid``, ``det_data``,       Metal3, Metal5  y = 874.4 to
-            ``det_ready``                                      901.7 um
-north       ``hclk``, ``hresetn``, ``ahb_*``   Metal2          x = 1,203.4 to
-                                                               1,815.8 um
-south       ``rst_n``, ``scan_en``,            Metal2          x = 1,198.1 to
-            ``test_mode``, ``scan_in``,                        2,348.6 um, ``rst_n``
+west        ``smp_valid``, ``smp_data``        Metal3, Metal5  y = 862.3 to
+                                                               869.0 um
+east        ``det_valid``, ``det_data``,       Metal3, Metal5  y = 851.8 to
+            ``det_ready``                                      879.1 um
+north       ``hclk``, ``hresetn``, ``ahb_*``   Metal2          x = 1,185.1 to
+                                                               2,039.5 um
+south       ``rst_n``, ``scan_en``,            Metal2          x = 1,179.8 to
+            ``test_mode``, ``scan_in``,                        2,275.7 um, ``rst_n``
             ``scan_out``                                       the westmost
 =========== ================================== =============== ====================
+
+Neither level draws metal or active fill: the rows hold the kit's filler cells
+only. The sign-off runs of both levels leave the kit's density rules out (they
+run after fill), so the block's layer densities are unchecked, and the chip's
+fill and density check must cover the block's area.
 
 Power
 -----
@@ -60,12 +65,12 @@ tile's from its supply pins to its cells.
 ============ ===================================== =============== ===============
 Level        Drop measured                         Limit per rail  Worst rail
 ============ ===================================== =============== ===============
-top          top straps to tile pins and top cells 1.5% (18 mV)    0.076% (VSS)
-tile         tile supply pins to tile cells        1.5% (18 mV)    0.069% (VDD)
-engine       sum of both                           3%              0.14% (VDD)
+top          top straps to tile pins and top cells 1.5% (18 mV)    0.081% (VSS)
+tile         tile supply pins to tile cells        1.5% (18 mV)    0.072% (VSS)
+engine       sum of both                           3%              0.15% (VSS)
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (run release-2).
+The measured drops are estimates (run release-3).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
@@ -81,11 +86,11 @@ timing read.
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             1,173.12 by 847.94 um (1.383:1), fixed at RTL freeze
+outline             1,154.88 by 825.26 um (1.399:1), release 1.2
 signal pins         201, all on the master's west edge, on Metal3
 clock pin           ``clk`` at the master's south-west corner
 supply pins         upright TopMetal1 straps across the tile, 2.2 um wide,
-                    15 of ``VDD`` and 16 of ``VSS``
+                    16 of ``VDD`` and 15 of ``VSS``
 obstruction         Metal1 to TopMetal1 over the whole tile
 placements          NE (R0), NW (MY), SW (R180), SE (MX)
 tie-offs            ``tile_id``, a different value for each instance
@@ -102,13 +107,14 @@ a register. ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan pins
 are not registered at the tile edge. ``rst_n`` at the tile is the top's
 synchronized reset.
 
-The abstract gives each signal pin's antenna areas: the gate area behind
-every input the tile reads (all but ``test_mode``), and the diffusion area at
-every pin. The top also places an antenna diode beside each tile input and
-beside each gate that a tile output drives, so that no net across the tile
-edge relies on those figures. No abstract of the block itself is handed off,
-so the chip has no antenna figures for the block's pins and needs the same
-diodes there.
+The abstract gives each signal pin's antenna areas: the gate area behind every
+input the tile reads (all but ``test_mode``), and the diffusion area at every
+pin. The top also places an antenna diode beside each tile input that no tie
+cell drives and beside each gate that a tile output drives, so that no net
+across the tile edge relies on those figures. A tie cell's output diffusion
+drains the nets of the tied inputs (``tile_id``). No abstract of the block
+itself is handed off, so the chip has no antenna figures for the block's pins
+and needs the same diodes there.
 
 The top is timed through the tile's Liberty view, which leaves out paths
 inside the tile, so our own flat timing run reads both levels' netlists and
@@ -140,25 +146,25 @@ Clocking
 
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
-the slow corner, the cap that balances the block with the tracking block.
-The routed block reaches its flops at 2.80 to 2.95 ns, a skew of 0.16 ns
-against the limit of 0.7 ns over every flop of the block (flat timing of both
-levels, run release-2). SRAM clock pins are fed about 0.6 ns ahead of their
-flops.
+the slow corner, the cap that balances the block with the tracking block. The
+routed block reaches its flops at 2.86 to 3.08 ns, a skew of 0.22 ns against
+the limit of 0.7 ns over every flop of the block (flat timing of both levels
+on each corner's parasitics, run release-3). SRAM clock pins are fed about 0.6
+ns ahead of their flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
 ``clk``. Its tree is local to the AHB slave.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run release-2, with
+by the hand-off's constraint sessions. On the layout of run release-3, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.784     1.755     1.192
-hclk    0.745     0.466     0.308
+clk     2.795     1.762     1.195
+hclk    0.826     0.512     0.333
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and

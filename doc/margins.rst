@@ -113,7 +113,15 @@ and SRAM paths agree within 3% and the 500 paths within 0.2% in total, but the
 the noise SRAM's output register, which also feeds the noise update, and a
 weak register and port buffer on short nets make a few tens of picoseconds of
 capacitance error a large share of such a short path. A per-layer table
-cannot hold that, and it stays open.
+cannot hold that.
+
+On the tile of release 1.2 (run release-3) the comparison passes. None of the
+500 worst paths is beyond 5% (worst -2.36%, -0.29% in total), since the
+``cell_noise`` paths now have more slack than the 500th path (+1.271 ns).
+Further down the same kind of short net still misses: of the 3,000 worst
+paths, 30 are beyond 5%, the worst -18.6% (``bank_read_done[0]``) and about
+-12% at the statistics SRAMs' address pins, and 3 of them lie among the 1,000
+worst.
 
 Setup margins
 -------------
@@ -162,20 +170,23 @@ global route  0.311, 0.363   0.127, 0.108   0.118, 0.151   0.642          0.583,
                                                                           0.184
 ============= ============== ============== ============== ============== ============== ==============
 
-Each figure is the largest loss among the 500 worst endpoints of one run
-(Wire table and margins 3 and Global-route figure 1 give the runs; the top's
-last three are rc-5, gr-1b and gr-1). Once the global-route step stopped
-over-repairing (gr-1a), the tile's placement loss rose to 0.820 ns, on paths
-with 1.4 to 1.8 ns of slack at placement that lose most of it to the clock
-tree, and the tile now repairs setup after placement too. On the tile the largest losses of
-the runs before the strip of output registers fell on the correlator bank's
-sums, the westward output nets and the noise floor's scaled sums. The top's
-ideal-clock placement loss of 1.199 ns was the reset into the tiles, whose
-capture clock arrives 1.27 ns before the top's registers once the tree is
-built. Timed with the clock plan, that path shows its skew at placement, and
-the largest losses at every stage fall on the detection outputs
-(``det_data[38]``, 0.798 ns at placement in run rc-5), whose nets run about
-1.2 mm through the east channel to the east edge.
+Each figure is the largest loss among the 500 worst endpoints of one run (Wire
+table and margins 3 and Global-route figure 1 give the runs; the top's last
+three are rc-5, gr-1b and gr-1). On the new outlines of release 1.2 (run
+release-3) the losses are 0.786, 0.317 and 0.160 ns on the tile and 0.592,
+0.488 and 0.508 ns at the top, all within the margins, which stay as they are.
+Once the global-route step stopped over-repairing (gr-1a), the tile's
+placement loss rose to 0.820 ns, on paths with 1.4 to 1.8 ns of slack at
+placement that lose most of it to the clock tree, and the tile now repairs
+setup after placement too. On the tile the largest losses of the runs before
+the strip of output registers fell on the correlator bank's sums, the westward
+output nets and the noise floor's scaled sums. The top's ideal-clock placement
+loss of 1.199 ns was the reset into the tiles, whose capture clock arrives
+1.27 ns before the top's registers once the tree is built. Timed with the
+clock plan, that path shows its skew at placement, and the largest losses at
+every stage fall on the detection outputs (``det_data[38]``, 0.798 ns at
+placement in run rc-5), whose nets run about 1.2 mm through the east channel
+to the east edge.
 
 Run gr-1 gives these figures against the margins:
 

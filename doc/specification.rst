@@ -318,20 +318,23 @@ The estimate was made with the noise SRAM on the east edge, and its halos
 take the same area on the south edge.
 
 Trial synthesis replaced the estimate (run tile-place-1). Scan flops and the
-tie cell that each flop without a reset needs bring the placed cell area to
-421,659 um2, and the SRAMs with their halos, cut to the core, block 161,969
-um2. The same rule then gives the outline below. It is fixed at RTL freeze.
+tie cell that each flop without a reset needs brought the placed cell area to
+421,659 um2, and the same rule gave the outline of releases 1.0 and 1.1
+(1,173.12 x 847.94 um). From release 1.2 each tie cell holds up to eight
+nearby inputs, which takes 22,000 um2 off the placement. Applied to that
+placement (run outline-1), with the SRAMs and their halos cut to the core
+blocking 159,608 um2, the rule gives the outline below.
 
 ======================================= ==============
-Tile outline from trial synthesis       um
+Tile outline, release 1.2               um
 ======================================= ==============
-core (2,422 sites by 221 rows)          1,162.56 x 835.38
-die, margins of 5.28 and 7.56 um        1,173.12 x 847.94 (1.383:1)
-utilization                             421,659 / (971,179 - 161,969) = 52.1%
+core (2,384 sites by 215 rows)          1,144.32 x 812.70
+die, margins of 5.28, 7.56 and 5.00 um  1,154.88 x 825.26 (1.399:1)
+utilization                             399,634 / (929,989 - 159,608) = 51.9%
 ======================================= ==============
 
 The tile has 201 pins (189 functional, 12 of clock, reset and test), which
-take a pitch of about 4.2 um along the 848 um west edge.
+take a pitch of about 4.1 um along the 825 um west edge.
 
 Top
 ^^^
@@ -344,16 +347,15 @@ the tile's height sets the top's height and the 2:1 ratio scales the rest.
 ================ ========================================== ==============
 Top              Arithmetic                                 um
 ================ ========================================== ==============
-height           20.20 + 847.94 + 39.90 + 847.94 + 20.02    1,776.00
-width            2 x 1,776.00                               3,552.00
-column width     3,552.00 - 2 x 20.16 - 2 x 1,173.12        1,165.44
+height           20.20 + 825.26 + 39.90 + 825.26 + 20.02    1,730.64
+width            2 x 1,730.64                               3,461.28
+column width     2,286.24 - 20.16 - 1,154.88                1,111.20
 ================ ========================================== ==============
 
 The south margin is 20.20 um so that the mirrored tiles' pins land on the
 top's routing tracks, and the channel is rounded down to the same grid. The
-column is mostly empty. Its 320,485 um2 of placed cells, the two sample SRAMs
-and their halos fill about a fifth of it (run top-place-1). The outline is
-fixed at RTL freeze.
+column is mostly empty. Its 315,586 um2 of placed cells, the two sample SRAMs
+and their halos fill about a fifth of it (run release-3).
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -372,20 +374,23 @@ branches reach the tile clock pins, and a local tree feeds the top's flops
 and sample SRAMs.
 
 ======================================= =========== ==============================
-Segment, slow corner                    Budget      Routed (release-2, checks)
+Segment, slow corner                    Budget      Routed (release-3, checks)
 ======================================= =========== ==============================
 corner pin to centre tap                2.0 ns      1.30 ns (release-1)
-centre tap to the four tile clock pins  0.5 ns      pins at 1.52 to 1.53 ns
-tile clock pin to tile flops            1.8 ns      1.35 ns mean, skew 0.15 ns
-corner pin to any flop                  4.3 ns      at most 2.95 ns, cap 5.1 ns
-skew over every flop                    0.7 ns      0.16 ns (flat timing)
+centre tap to the four tile clock pins  0.5 ns      pins at 1.55 to 1.56 ns
+tile clock pin to tile flops            1.8 ns      1.31 to 1.52 ns, skew 0.21 ns
+corner pin to any flop                  4.3 ns      at most 3.08 ns, cap 5.1 ns
+skew over every flop                    0.7 ns      0.22 ns (flat timing)
 ======================================= =========== ==============================
 
-The trunk is built by script from ten ``sg13g2_buf_16`` at steps of about 265 um.
+The trunk is built by script from ten ``sg13g2_buf_16`` at steps of about 260 um.
 Two ``sg13g2_buf_16`` at the tap and one ``sg13g2_buf_8`` at each channel mouth drive
 the tile clock pins. The tree builder makes only the local trees, and four
 ``sg13g2_buf_4`` ahead of the local root bring the top's flops to the tile flops'
-mean arrival, which the routed tile gives as its pin arrival plus 1.27 ns.
+mean arrival, which the top's flow takes as the tile's pin arrival plus 1.27 ns
+(``TILE_CLOCK_INSERTION``, the mean of release 1.1's tile). Release 1.2's tile reaches
+its flops 1.31 to 1.52 ns after its pin, so the top's flops now stand about 0.1 ns
+ahead of the tile flops' mean, within the skew above.
 
 - The top's flops are balanced to the arrival at the tile flops, and the
   skew over every flop of the engine is at most 0.7 ns. Flat timing across
@@ -536,15 +541,17 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit f768994, with ``CORRELATORS`` at 32. Both levels were routed
-and judged from it, and the outlines below, sized from trial synthesis for 52% tile
-utilization and the 2:1 top, are fixed. From here an RTL change needs a reason from a
-report, a review finding or a failing test, and the commit that makes it names that reason.
+and judged from it. The outlines were sized from trial synthesis for 52% tile utilization
+and the 2:1 top, and derived again by the same rule for release 1.2 once the tie cells
+were shared (run outline-1). They are the ones below. From here an RTL change needs a
+reason from a report, a review finding or a failing test, and the commit that makes it
+names that reason.
 
 ======== =============================== ==================================================
 Level    Die, um                         Core, um
 ======== =============================== ==================================================
-tile     0, 0 to 1,173.12, 847.94        5.28, 7.56 to 1,167.84, 842.94
-top      0, 0 to 3,552.00, 1,776.00      2.88, 11.34 to 3,549.12, 1,765.26
+tile     0, 0 to 1,154.88, 825.26        5.28, 7.56 to 1,149.60, 820.26
+top      0, 0 to 3,461.28, 1,730.64      2.88, 11.34 to 3,458.40, 1,719.90
 ======== =============================== ==================================================
 
 The setup margins of placement, clock tree synthesis and global routing are derived in
