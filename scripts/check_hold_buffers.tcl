@@ -13,6 +13,7 @@ set hold_area 0
 set by_master 0
 set by_name 0
 set cells 0
+set unused_spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$master getType] in { CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL } } {
@@ -21,6 +22,15 @@ foreach inst [$block getInsts] {
   set area [expr { [$master getWidth] * double([$master getHeight]) / $square }]
   set cell_area [expr { $cell_area + $area }]
   set delay [string match sg13g2_dlygate* [$master getName]]
+
+  # A spare delay cell is left out only while its output has no load.
+  if { $delay && [string match spare_* [$inst getName]] } {
+    set output [$inst findITerm X]
+    if { [$output getNet] == "NULL" || [llength [[$output getNet] getITerms]] + [llength [[$output getNet] getBTerms]] < 2 } {
+      incr unused_spares
+      continue
+    }
+  }
   set named [regexp {^hold\d+$} [$inst getName]]
   if { $delay || $named } {
     set hold_area [expr { $hold_area + $area }]
@@ -30,6 +40,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+if { $unused_spares > 0 } {
+  puts "      $unused_spares spare delay cells without a load left out"
+}
 set share [expr { $cell_area > 0 ? 100 * $hold_area / $cell_area : 100 }]
 puts [format "      %s: %d hold buffers (%d delay cells, %d named hold<N>), %.0f um2 of %.0f um2" \
   [$block getName] $cells $by_master $by_name $hold_area $cell_area]

@@ -184,11 +184,18 @@ foreach net [$block getNets] {
     lappend undriven {*}$inputs
   }
 }
+# A spare antenna diode is left open until a change connects it, and is left out only while open.
+set open_diodes 0
 foreach inst [$block getInsts] {
+  set spare_diode [expr { [string match spare_* [$inst getName]] && [[$inst getMaster] getType] == "CORE_ANTENNACELL" }]
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if { [$mterm getIoType] == "INPUT" && [$mterm getSigType] ni { POWER GROUND } && [$iterm getNet] == "NULL" } {
-      lappend undriven "[pin_name $iterm] unconnected"
+      if { $spare_diode } {
+        incr open_diodes
+      } else {
+        lappend undriven "[pin_name $iterm] unconnected"
+      }
     }
   }
 }
@@ -222,6 +229,9 @@ puts [format "      %s: %d tie cells (%d sg13g2_tiehi, %d sg13g2_tielo), %.0f um
   $tie_count $count(sg13g2_tiehi) $count(sg13g2_tielo) $area $loads]
 puts [format "      largest fanout %d against %d, largest distance %.1f um against %s um" \
   $largest_fanout $max_fanout $largest_distance $max_distance]
+if { $open_diodes > 0 } {
+  puts "      $open_diodes spare antenna diodes left out while unconnected"
+}
 if { $diodes > 0 } {
   puts "      $diodes antenna diodes on tie nets, not counted as loads"
 }

@@ -40,7 +40,14 @@ export MAX_ROUTING_LAYER = Metal5
 export SCAN_CHAINS = 4
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCRIPTS)/tile_global_place_skip_io.tcl
+# SPARE CELLS
+# One group within 175 um of every logic cell, about 1.4% of the cell area (Spare cells).
+export SPARE_PITCH = 175
+export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a22oi_1:1 sg13g2_o21ai_1:1 \
+                     sg13g2_mux2_1:1 sg13g2_xor2_1:1 sg13g2_dlygate4sd3_1:2 sg13g2_antennanp:2
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLOCKS = clk
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/tile_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/tile_place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -72,6 +72,16 @@ if { [llength $tie_masters] == 0 } {
   utl::error FLW 920 "No tie cell in the libraries."
 }
 
+# The spare cells are dont_touch, which bars any change to their pins. They are released while
+# their inputs move to the new ties, and held again afterwards.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+
 foreach master $tie_masters {
   set cell_name [$master getName]
   foreach mterm [$master getMTerms] {
@@ -183,11 +193,21 @@ foreach master $tie_masters {
     $tie setLocation [expr { [lindex $centre 0] - [$master getWidth] / 2 }] \
       [expr { [lindex $centre 1] - [$master getHeight] / 2 }]
     $tie setPlacementStatus PLACED
+
+    # Loads that all lie in one fence region keep their tie in it, since legalisation would
+    # otherwise push the tie out of the region and away from them.
+    set fences [lsort -unique [lmap iterm $group { [$iterm getInst] getGroup }]]
+    if { [llength $fences] == 1 && [lindex $fences 0] != "NULL" && [[lindex $fences 0] getRegion] != "NULL" } {
+      [lindex $fences 0] addInst $tie
+    }
     incr groups
   }
   if { [dict size $free] > 0 } {
     utl::error FLW 923 "[dict size $free] loads of $cell_name were left without a tie."
   }
   puts [format "tie groups: %s %d loads, %d ties before, %d after" $cell_name [llength $loads] $before $groups]
+}
+foreach inst $held {
+  $inst setDoNotTouch 1
 }
 global_connect
