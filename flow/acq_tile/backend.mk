@@ -108,7 +108,7 @@ tile-signoff: $(BUILD)/signoff/acq_tile-full-$(SIGNOFF_RUN)/report.json
 
 $(TILE)/signoff.sha256: $(TILE_RESULTS)/6_final.gds $(TILE_VIEW_DIR)/acq_tile.lef FORCE
 	$(call stamp,$(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.gds $(TILE)/synth/acq_tile.v \
-	  signoff/acq_tile.toml signoff/acq_tile.limits.toml designs/acq_tile.json $(TILE_SDC) $(RTL_FILES),true)
+	  signoff/acq_tile.toml signoff/acq_tile.design.toml signoff/acq_tile.limits.toml designs/acq_tile.json $(TILE_SDC) $(RTL_FILES),true)
 
 $(BUILD)/signoff/acq_tile-full-$(SIGNOFF_RUN)/report.json: $(TILE)/signoff.sha256
 	signoff run signoff/acq_tile.toml --out $(@D)

@@ -12,7 +12,7 @@ TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
 TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
-              flow/scripts/scan_swap.tcl flow/scripts/tie_groups.tcl flow/scripts/recover_power.tcl \
+              flow/scripts/scan_swap.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_groups.tcl flow/scripts/recover_power.tcl \
               flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl flow/rc/stage_margin.tcl flow/tie_cells.mk
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
 TILE_LEF = $(TILE_VIEWS)/acq_tile.lef
@@ -117,13 +117,13 @@ top-signoff: $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json
 
 $(TOP)/flow/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP)/synth/acq_top.v $(TILE_VIEWS)/acq_tile*.lib \
-	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
+	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.design.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
 
 $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/flow/signoff.sha256
 	signoff run signoff/acq_top.toml -j $(NUM_CORES) --out $(@D)
 
 # TOP DRC WITH THE EXTRA RULES
-# The top's sign-off reads the main rules only (signoff/acq_top.toml). This run takes the same
+# The top's sign-off reads the main rules only (signoff/acq_top.design.toml). This run takes the same
 # layout through the kit's extra rules as well, with five times the patience.
 TOP_DRC_EXTRA = $(BUILD)/signoff/acq_top-drc-extra
 .PHONY: top-drc-extra
@@ -131,7 +131,10 @@ TOP_DRC_EXTRA = $(BUILD)/signoff/acq_top-drc-extra
 top-drc-extra: $(TOP_RESULTS)/6_final.gds
 	mkdir -p $(TOP_DRC_EXTRA)-config
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's/^patience = \([0-9]*\)$$/patience = 15/' \
-	  signoff/acq_top.toml > $(TOP_DRC_EXTRA)-config/acq_top.toml
-	grep -q '^extra_rules = true' $(TOP_DRC_EXTRA)-config/acq_top.toml
-	grep -q '^patience = 15' $(TOP_DRC_EXTRA)-config/acq_top.toml
+	  signoff/acq_top.design.toml > $(TOP_DRC_EXTRA)-config/acq_top.design.toml
+	sed 's|"signoff/acq_top.design.toml"|"$(TOP_DRC_EXTRA)-config/acq_top.design.toml"|' signoff/acq_top.toml \
+	  > $(TOP_DRC_EXTRA)-config/acq_top.toml
+	grep -q '^extra_rules = true' $(TOP_DRC_EXTRA)-config/acq_top.design.toml
+	grep -q '^patience = 15' $(TOP_DRC_EXTRA)-config/acq_top.design.toml
+	grep -q 'drc-extra-config/acq_top.design.toml' $(TOP_DRC_EXTRA)-config/acq_top.toml
 	signoff run $(TOP_DRC_EXTRA)-config/acq_top.toml --only drc -j $(NUM_CORES) --out $(TOP_DRC_EXTRA)
