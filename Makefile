@@ -64,8 +64,8 @@ tile-global-place: $(TILE_RESULTS)/3_3_place_gp.odb
 tile-place: $(TILE_RESULTS)/3_place.odb
 
 # The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
-TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
-                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_global_place.tcl \
+TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/eco_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
+                       $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_global_place_skip_io.tcl flow/scripts/tile_global_place.tcl \
                        flow/scripts/tile_place_repair.tcl
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
@@ -159,7 +159,7 @@ ci:
 PYTHON_EXE ?= python3
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 
-pictures: doc/acq_top_route.png doc/acq_tile_route.png
+pictures: doc/acq_top_route.png doc/acq_tile_route.png doc/acq_top_spares.png doc/acq_tile_spares.png
 
 doc/acq_top_route.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture.py
 	LEF_FILES="$(PICTURE_LEFS)" DEF=$(TOP_RESULTS)/6_final.def BLOCK_LEFS=$(TILE_LEF) \
@@ -171,6 +171,18 @@ doc/acq_tile_route.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
 	  $(PYTHON_EXE) flow/scripts/picture.py 2> $(TILE)/picture.log
 	tail -1 $(TILE)/picture.log
 
+# The spare groups in yellow over the routed layouts, grown to show at the picture's scale
+doc/acq_top_spares.png: $(TOP_RESULTS)/6_final.gds flow/scripts/picture.py
+	LEF_FILES="$(PICTURE_LEFS)" DEF=$(TOP_RESULTS)/6_final.def BLOCK_LEFS=$(TILE_LEF) \
+	  BLOCK_DEFS=$(TILE_RESULTS)/6_final.def IMAGE=$@ WIDTH=1000 SPARES=12 $(PYTHON_EXE) flow/scripts/picture.py \
+	  2> $(TOP)/picture_spares.log
+	tail -2 $(TOP)/picture_spares.log
+
+doc/acq_tile_spares.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
+	LEF_FILES="$(PICTURE_LEFS)" DEF=$(TILE_RESULTS)/6_final.def IMAGE=$@ WIDTH=900 SPARES=4 \
+	  $(PYTHON_EXE) flow/scripts/picture.py 2> $(TILE)/picture_spares.log
+	tail -2 $(TILE)/picture_spares.log
+
 .PHONY: pictures
 
 # BACK END, CHECKS AND EXTRACTION
@@ -178,8 +190,10 @@ doc/acq_tile_route.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
 -include scripts/checks.mk
 -include flow/rc/rules.mk
 -include scripts/ties.mk
+-include scripts/spares.mk
 -include scripts/tile_pin_slew.mk
 -include scripts/layout_table.mk
+-include flow/eco.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The tile is judged first, because the top's levels check reads the tile's whole run.
@@ -189,6 +203,7 @@ signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
 	$(MAKE) checks
+	$(MAKE) eco
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty, netlist, parasitics and constraints of each level, from the signed-off

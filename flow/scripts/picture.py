@@ -20,6 +20,7 @@ METALS = [
 SIGNAL = 0
 GRID = 1
 OUTLINE = 100
+SPARE = 200
 
 layer_map = tempfile.NamedTemporaryFile("w", suffix=".map", delete=False)
 for number, (name, colour) in enumerate(METALS, start=1):
@@ -58,6 +59,37 @@ block_lefs = [os.path.abspath(path) for path in os.environ.get("BLOCK_LEFS", "")
 blocks = [read_def(path, lefs, []) for path in os.environ.get("BLOCK_DEFS", "").split()]
 layout = read_def(os.environ["DEF"], lefs + block_lefs, blocks)
 
+# SPARE CELLS
+# With SPARES set, the spare cells of the level are drawn in yellow, each grown by SPARES um, so
+# that a group shows at the picture's scale. Their places come from the DEF's components and
+# their sizes from the LEF, since the cells are read without their drawn shapes.
+spare_layer = None
+if os.environ.get("SPARES"):
+    sizes = {}
+    for path in lefs:
+        macro = None
+        for line in open(path):
+            fields = line.split()
+            if len(fields) >= 2 and fields[0] == "MACRO":
+                macro = fields[1]
+            elif len(fields) >= 4 and fields[0] == "SIZE" and macro:
+                sizes[macro] = (float(fields[1]), float(fields[3]))
+    scale = 1.0
+    marks = db.Region()
+    for line in open(os.environ["DEF"]):
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] == "UNITS" and fields[1] == "DISTANCE":
+            scale = layout.dbu * float(fields[3])
+        if len(fields) >= 9 and fields[0] == "-" and fields[1].startswith("spare_") and fields[2] in sizes:
+            x = int(int(fields[6]) / scale)
+            y = int(int(fields[7]) / scale)
+            width, height = sizes[fields[2]]
+            marks.insert(db.Box(x, y, x + int(width / layout.dbu), y + int(height / layout.dbu)))
+    marks = marks.sized(int(float(os.environ["SPARES"]) / layout.dbu))
+    spare_layer = layout.layer(SPARE, 0)
+    layout.top_cell().shapes(spare_layer).insert(marks)
+    print(f"{marks.count()} spare marks", file=sys.stderr)
+
 # The view takes the layout from a file, as it takes a GDS.
 merged = tempfile.NamedTemporaryFile(suffix=".oas", delete=False)
 merged.close()
@@ -79,6 +111,8 @@ for number, (name, colour) in enumerate(METALS, start=1):
     layers.append((number, GRID, 0x262626))
 for number, (name, colour) in enumerate(METALS, start=1):
     layers.append((number, SIGNAL, colour))
+if spare_layer is not None:
+    layers.append((SPARE, 0, 0xffff00))
 for layer, datatype, colour in layers:
     props = lay.LayerProperties()
     props.source = f"{layer}/{datatype}@{index + 1}"

@@ -1,0 +1,173 @@
+# METAL-ONLY ECO
+# A change is a folder under eco/ (released) or tests/eco/ (trials) with rtl.patch, an optional
+# bench.patch for copies of tb/ and tests/, and registers.txt, which names each new and changed
+# register. Its name starts with the level, tile_ or top_. make eco-NAME takes the level's
+# routed release layout, wires the change into its spare cells with metal and vias alone, and
+# writes the flow variant eco_NAME with its reports, GDS, netlist and parasitics. The tile's
+# views go to build/eco/NAME/abstract, apart from the views that the top's build reads.
+comma := ,
+open := (
+space := $(subst x, ,x)
+ECO_CHANGES = $(notdir $(patsubst %/,%,$(dir $(wildcard eco/*/rtl.patch))))
+ECO_TRIALS = $(notdir $(patsubst %/,%,$(dir $(wildcard tests/eco/*/rtl.patch))))
+
+.PHONY: eco eco-build $(addprefix eco-,$(ECO_CHANGES) $(ECO_TRIALS))
+
+# Every released change with its sign-off and checks, as make signoff builds them
+eco:
+	@echo "released changes: $(or $(ECO_CHANGES),none)"
+	@failed=0; for change in $(ECO_CHANGES); do \
+	  for step in eco-build eco-signoff eco-checks; do \
+	    $(MAKE) --no-print-directory $$step ECO_DIR=eco/$$change || failed=$$((failed + 1)); \
+	  done; \
+	done; [ $$failed -eq 0 ]
+
+$(addprefix eco-,$(ECO_CHANGES) $(ECO_TRIALS)): eco-%:
+	$(MAKE) --no-print-directory eco-build ECO_DIR=$(firstword $(wildcard eco/$* tests/eco/$*))
+
+# A trial is a test of the stage and is not released: its layout, bench, sign-off and checks
+ECO_TRIAL_STEPS = eco-build eco-gatesim eco-signoff eco-checks
+.PHONY: $(addprefix eco-trial-,$(ECO_TRIALS))
+
+$(addprefix eco-trial-,$(ECO_TRIALS)): eco-trial-%:
+	@failed=0; for step in $(ECO_TRIAL_STEPS); do \
+	  echo "== $$step $*"; $(MAKE) --no-print-directory $$step ECO_DIR=tests/eco/$* || failed=$$((failed + 1)); \
+	done; echo "$$failed of $(words $(ECO_TRIAL_STEPS)) steps of the trial $* failed"; [ $$failed -eq 0 ]
+
+ifneq ($(ECO_DIR),)
+ECO_NAME = $(notdir $(ECO_DIR))
+ECO_LEVEL = $(if $(filter tile_%,$(ECO_NAME)),acq_tile,$(if $(filter top_%,$(ECO_NAME)),acq_top))
+ECO_OUT = $(BUILD)/eco/$(ECO_NAME)
+ECO_VARIANT = eco_$(ECO_NAME)
+ECO_RELEASE_RTL = $(sort $(wildcard rtl/*.sv))
+ECO_RTL = $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(ECO_RELEASE_RTL))
+ECO_BASE = $(BUILD)/$(ECO_LEVEL)/flow/results/ihp-sg13g2/$(ECO_LEVEL)/base
+ECO_RESULTS = $(BUILD)/$(ECO_LEVEL)/flow/results/ihp-sg13g2/$(ECO_LEVEL)/$(ECO_VARIANT)
+ECO_LOGS = $(BUILD)/$(ECO_LEVEL)/flow/logs/ihp-sg13g2/$(ECO_LEVEL)/$(ECO_VARIANT)
+ECO_FLOW = $(if $(filter acq_tile,$(ECO_LEVEL)),$(TILE_FLOW),$(TOP_FLOW) $(TOP_KEEP_NETLIST)) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_SDC = $(if $(filter acq_tile,$(ECO_LEVEL)),$(TILE_SDC),$(TOP_SDC))
+ECO_MACRO_LIBS = $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_VIEWS)/acq_tile_slow.lib)
+ECO_MACRO_LEFS = $(MACRO_LEFS) $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_LEF))
+ECO_SPARES = $(shell sed -n '/^export SPARE_CELLS/,/^export SPARE_FLOP/p' flow/$(ECO_LEVEL)/config.mk | \
+               grep -o 'sg13g2_[a-z0-9_]*:' | tr -d :)
+# The cones are mapped onto the spare cells' functions alone, with the plain flop and ties
+ECO_CELLS = $(ECO_SPARES) sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi sg13g2_slgcp_1
+ECO_DONT_USE = $(filter-out $(ECO_CELLS),$(shell grep -o 'cell *[$(open)] *"*sg13g2_[a-z0-9_]*' \
+                 $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | grep -o 'sg13g2_[a-z0-9_]*' | sort -u))
+
+eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
+
+# PATCHED COPY OF THE RTL
+$(ECO_OUT)/rtl.sha256: FORCE
+	$(call stamp,$(ECO_RELEASE_RTL) $(wildcard $(ECO_DIR)/*),true)
+
+$(ECO_OUT)/rtl/patched: $(ECO_OUT)/rtl.sha256
+	rm -rf $(@D) && mkdir -p $(@D) && cp $(ECO_RELEASE_RTL) $(@D)/
+	cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/rtl.patch)
+	rm -rf $(ECO_OUT)/tb $(ECO_OUT)/tests
+	if [ -f $(ECO_DIR)/bench.patch ]; then \
+	  cp -r tb tests $(ECO_OUT)/ && cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/bench.patch); \
+	fi
+	touch $@
+
+# RESYNTHESIS
+# The whole patched RTL as the release synthesises it, for equivalence, and once more mapped
+# onto the spare cells' functions, for the cones of the changed registers.
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export RTL_FILES := $(ECO_RTL)
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export SDC_FILE = $(ECO_SDC)
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export SYNTH_LIB_FILES = $(SLOW_LIBS) $(ECO_MACRO_LIBS)
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+$(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_OUT)/cones/$(ECO_LEVEL).v: export ADDITIONAL_LEFS = $(ECO_MACRO_LEFS)
+
+$(ECO_OUT)/synth/$(ECO_LEVEL).v: export SYNTH_DONT_USE = $(file < $(PLATFORM_DIR)/dont_use.txt) sg13g2_sdfrbp*
+$(ECO_OUT)/synth/$(ECO_LEVEL).v: $(ECO_OUT)/rtl/patched
+	$(call synthesize,$(ECO_LEVEL),$(@D))
+
+$(ECO_OUT)/cones/$(ECO_LEVEL).v: export SYNTH_DONT_USE = $(ECO_DONT_USE)
+$(ECO_OUT)/cones/$(ECO_LEVEL).v: $(ECO_OUT)/rtl/patched
+	$(call synthesize,$(ECO_LEVEL),$(@D))
+
+$(ECO_OUT)/cones.tcl: $(ECO_OUT)/cones/$(ECO_LEVEL).v $(ECO_DIR)/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py $< $(subst $(space),$(comma),$(strip $(SLOW_LIBS) $(ECO_MACRO_LIBS))) $(ECO_DIR)/registers.txt $@
+
+# WIRING INTO THE SPARES
+# The release's routed database and constraints are the start, and the variant's 6_1_fill.odb
+# the end, from which the flow writes the final database, reports and GDS.
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_apply.tcl
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
+	cp $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/1_2_yosys.sdc $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) RUN_LOG_NAME_STEM=6_1_eco \
+	  ECO_CONES=$(abspath $<) > /dev/null
+	grep -E 'FLW-095|Error' $(ECO_LOGS)/6_1_eco.log
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
+# TILE VIEWS OF THE CHANGE
+# Written as the release's are, one corner a session, into the change's own folder. The LEF
+# must equal the release's, since the top reads it unchanged.
+$(ECO_OUT)/abstract/acq_tile.lef: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.spef $(@D)/typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $(ECO_RESULTS)/6_final.spef > $(@D)/slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_FAST_SCALE) PF/' $(ECO_RESULTS)/6_final.spef > $(@D)/fast.spef
+	set -e; for corner in fast typ slow; do \
+	  case $$corner in fast) libs="$(FAST_LIBS)";; typ) libs="$(TYP_LIBS)";; slow) libs="$(SLOW_LIBS)";; esac; \
+	  lef=""; if [ $$corner = slow ]; then lef="LEF=$@.new"; fi; \
+	  env DB=$(ECO_RESULTS)/6_final.odb SPEF=$(@D)/$$corner.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$$libs" \
+	    VIEW=$(@D)/acq_tile_$$corner.lib $$lef $(PNR) flow/scripts/abstract.tcl > $(@D)/$$corner.log; \
+	done
+	diff -q $(TILE_LEF) $@.new && mv $@.new $@ && echo "$@: equal to the release's LEF"
+
+# TOP PARASITICS OF THE CHANGE
+# Scaled for each corner as sign-off times them, for the flat timing checks.
+$(ECO_OUT)/parasitics/acq_top_slow.spef: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.spef $(@D)/acq_top_typ.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_SLOW_SCALE) PF/' $(ECO_RESULTS)/6_final.spef > $(@D)/acq_top_slow.spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(RC_FAST_SCALE) PF/' $(ECO_RESULTS)/6_final.spef > $(@D)/acq_top_fast.spef
+	grep -q '^\*C_UNIT $(RC_SLOW_SCALE) PF' $(@D)/acq_top_slow.spef
+	grep -q '^\*C_UNIT $(RC_FAST_SCALE) PF' $(@D)/acq_top_fast.spef
+
+# GATE-LEVEL SIMULATION
+# The change's own bench on the patched netlist shows the new behaviour, and with +expect_old
+# on the release's netlist the old one. The top's netlists take the release's tile.
+ECO_TILE_NETLIST = $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_RESULTS)/6_final.v)
+.PHONY: eco-gatesim
+
+eco-gatesim: eco-build
+	@mkdir -p $(ECO_OUT)/gatesim
+	@set -e; for netlist in patched release; do \
+	  if [ $$netlist = patched ]; then design=$(ECO_RESULTS)/6_final.v; plusargs=; \
+	  else design=$(ECO_BASE)/6_final.v; plusargs=+expect_old; fi; \
+	  $(NETLIST_HOOK) trial_tb $(ECO_OUT)/gatesim/cache_$$netlist $(CHECK_THREADS) $(ECO_DIR)/trial_tb.sv \
+	    $$design $(ECO_TILE_NETLIST) $(CELL_MODELS) $$plusargs > $(ECO_OUT)/gatesim/$$netlist.log 2>&1 || true; \
+	  grep -E "^TRIAL (PASS|FAIL)" $(ECO_OUT)/gatesim/$$netlist.log | sed "s/^/$(ECO_NAME) $$netlist netlist: /"; \
+	  grep -q "^TRIAL PASS" $(ECO_OUT)/gatesim/$$netlist.log; \
+	done
+
+# SIGN-OFF OF THE CHANGE
+# The logic, timing, layout and deck checks with the change's configuration. The locked benches
+# test the released function, so the function checks and the top's levels are not run on a
+# change whose function differs.
+ECO_CHECKS = frozen,equiv,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions, \
+             placement,macros,grid,routing,antenna,ir,drc,lvs,goals
+.PHONY: eco-signoff eco-checks
+
+eco-signoff: eco-build
+	signoff run signoff/$(ECO_LEVEL)_eco.toml -D change=$(ECO_NAME) --only $(subst $(space),,$(ECO_CHECKS)) \
+	  -j $(NUM_CORES) --out $(BUILD)/signoff/eco-$(ECO_NAME)
+
+# The project's own checks on the patched layout, with the release's layout at the other level
+ECO_CHECK_LAYOUTS = $(if $(filter acq_tile,$(ECO_LEVEL)), \
+  CHECK_TILE_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHECK_TILE_VIEWS=$(ECO_OUT)/abstract, \
+  CHECK_TOP_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHECK_TOP_PARASITICS=$(ECO_OUT)/parasitics)
+
+eco-checks: eco-build $(if $(filter acq_top,$(ECO_LEVEL)),$(ECO_OUT)/parasitics/acq_top_slow.spef)
+	$(MAKE) --no-print-directory CHECKS=$(ECO_OUT)/checks $(ECO_CHECK_LAYOUTS) \
+	  check-scan check-ties check-flat-timing check-flat-shift check-clock-tree check-hold-buffers check-spares
+endif
