@@ -1,0 +1,2 @@
+new dump_stale
+changed u_energy.cell_valid
