@@ -197,17 +197,42 @@ proc inside { box keepout } {
   return [expr { [$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax] }]
 }
 
+# The spare cells count, their diodes too, and so do the ties that hold their inputs, by the
+# share of each tie's loads that are spares.
 set intruders {}
 set cell_area 0
+set spare_area 0
 set cells 0
 set row_heights [lsort -unique [lmap row [$block getRows] { [$row getBBox] yMin }]]
 set off_rows 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] || [$master getType] in { CORE_SPACER CORE_WELLTAP ENDCAP CORE_ANTENNACELL } } {
+  set spare [string match spare_* [$inst getName]]
+  if { [$master isBlock] || [$master getType] in { CORE_SPACER CORE_WELLTAP ENDCAP }
+       || ([$master getType] == "CORE_ANTENNACELL" && !$spare) } {
     continue
   }
-  set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) }]
+  set area [expr { [$master getWidth] * double([$master getHeight]) }]
+  set cell_area [expr { $cell_area + $area }]
+  if { $spare } {
+    set spare_area [expr { $spare_area + $area }]
+  } elseif { [string match sg13g2_tie* [$master getName]] } {
+    set loads 0
+    set spares 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        foreach load [[$iterm getNet] getITerms] {
+          if { $load != $iterm } {
+            incr loads
+            incr spares [string match spare_* [[$load getInst] getName]]
+          }
+        }
+      }
+    }
+    if { $loads > 0 } {
+      set spare_area [expr { $spare_area + $area * $spares / double($loads) }]
+    }
+  }
   incr cells
   if { [lsearch -sorted -integer $row_heights [[$inst getBBox] yMin]] < 0 } {
     incr off_rows
@@ -274,6 +299,8 @@ set square [expr { double($dbu) * $dbu }]
 puts [format "      %d cells, %.0f um2, over %.0f um2 of core less %.0f um2 of SRAMs and halos" \
   $cells [expr { $cell_area / $square }] [expr { $core_area / $square }] [expr { $blocked / $square }]]
 puts [format "      cells and SRAMs over the core (as sign-off counts it): %.1f%%" $overall]
+puts [format "      spare cells with their share of the ties: %.0f um2; utilization without them %.1f%%" \
+  [expr { $spare_area / $square }] [expr { 100 * ($cell_area - $spare_area) / ($core_area - $blocked) }]]
 judge [expr { abs($utilization - 52.0) <= 1.5 }] [format "utilization %.1f%%, 52%% within 1.5 points" $utilization]
 
 # PINS

@@ -255,8 +255,46 @@ if { $over_fanout != {} } {
 if { $over_distance != {} } {
   fail "tie distance" "a load beyond $max_distance um at [llength $over_distance] of $tie_count ties" $over_distance
 }
-if { $unloaded != {} } {
-  fail "unloaded ties" "[llength $unloaded] of $tie_count" $unloaded
+# A metal-only change that takes spares frees the ties that held only their inputs, and can
+# remove no cell. Such a tie, within the tie distance of a spare in use, is listed apart.
+set spares_in_use {}
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && $net != "NULL" } {
+      foreach load [$net getITerms] {
+        if { $load != $iterm && [[$load getMTerm] getName] ne "SCD" } {
+          lappend spares_in_use [centre [$inst getBBox]]
+          break
+        }
+      }
+    }
+  }
+}
+set freed {}
+set left {}
+foreach name $unloaded {
+  lassign [centre [[$block findInst $name] getBBox]] x y
+  set near 0
+  foreach place $spares_in_use {
+    if { (abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $micron <= $max_distance } {
+      set near 1
+    }
+  }
+  if { $near } {
+    lappend freed $name
+  } else {
+    lappend left $name
+  }
+}
+if { $freed != {} } {
+  puts "      [llength $freed] ties freed by spares in use, without a load: [some $freed]"
+}
+if { $left != {} } {
+  fail "unloaded ties" "[llength $left] of $tie_count" $left
 }
 if { $on_supply != {} } {
   fail "inputs on supply nets" [llength $on_supply] $on_supply

@@ -14,7 +14,7 @@ gds = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/eco_$change/6_final.gds"
 # The change may touch metal and vias alone. TopMetal1 carries only the supply grid and the
 # supply pins, so its wires and vias stay too.
 [frozen]
-start = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.odb"
+start = "build/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
 reason = "a change after the base masks may alter the signal metal and vias only"

@@ -14,7 +14,7 @@ gds = "build/acq_top/flow/results/ihp-sg13g2/acq_top/eco_$change/6_final.gds"
 # The change may touch metal and vias alone. TopMetal2 carries only the supply grid, so its
 # wires and the vias under it stay too.
 [frozen]
-start = "build/acq_top/flow/results/ihp-sg13g2/acq_top/base/6_final.odb"
+start = "build/acq_top/flow/results/ihp-sg13g2/acq_top/base/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopMetal2", "TopVia2"]
 reason = "a change after the base masks may alter the signal metal and vias only"
