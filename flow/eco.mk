@@ -55,7 +55,7 @@ ECO_CELLS = $(ECO_SPARES) sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi sg13g2_slgcp
 ECO_DONT_USE = $(filter-out $(ECO_CELLS),$(shell grep -o 'cell *[$(open)] *"*sg13g2_[a-z0-9_]*' \
                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | grep -o 'sg13g2_[a-z0-9_]*' | sort -u))
 
-eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
+eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
 
 # PATCHED COPY OF THE RTL
 $(ECO_OUT)/rtl.sha256: FORCE
@@ -106,6 +106,14 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/s
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
+
+# The nets rerouted and their wire by layer, against the release's DEF. Any cell added, removed
+# or moved fails the step.
+$(ECO_OUT)/changes.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_report.py
+	python3 scripts/eco_report.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def > $@.new || { cat $@.new; exit 1; }
+	grep -h 'FLW-095' $(ECO_LOGS)/6_1_eco.log >> $@.new
+	mv $@.new $@
+	head -3 $@
 
 # TILE VIEWS OF THE CHANGE
 # Written as the release's are, one corner a session, into the change's own folder. The LEF
