@@ -6,8 +6,11 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show, each with its failing
 case. A second review worked cases through the specification that followed
 in the same way, and a third the first full pass, routed and signed off at
-both levels. The last table holds the cases found in release 1.1's layout
-and fixed in release 1.2. Each finding is listed below with its failing
+both levels. A further table holds the cases found in release 1.1's layout
+and fixed in release 1.2, and the last one the findings of a review of the
+spare-cell and metal-only change plan of release 1.3 (U1 to U5), with the
+plan's own cases for the mix, share and spread of the spares (S1 to S3).
+Each finding is listed below with its failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
 
@@ -426,3 +429,110 @@ Cases from release 1.1
        missing one.
      - ``make check-flat-timing`` with a nominal SPEF at slow as a planted
        fault. Run flat-1: release 1.1 at +0.578 nominal, +0.506 scaled.
+
+Spare cells and metal-only changes
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - U1
+     - The top's flow takes the tile's views from the tile's abstract
+       folder, so a tile change that wrote its views there would make the
+       top place and route again, and the chip's change would no longer be
+       metal-only. The locked benches test the released function, so a
+       trial's whole sign-off run fails in the function checks, and the
+       top's levels check needs a passing tile run.
+     - major
+     - A change's tile views go to ``build/eco/NAME/abstract``, and the
+       stage fails unless their LEF equals the release's. A new load is
+       never put on a net that reaches a tile pin, so the pins' antenna
+       figures stay too. The trial runs the logic, timing, layout and deck
+       checks with the change's configuration. The function checks and
+       the top's levels are not run on it, and a gate-level simulation of
+       the patched netlist shows the new behaviour.
+     - Run eco-trial-1: the tile's LEF equal to the release's; the bench
+       passes on the patched netlist and, with the old behaviour, on the
+       release's.
+   * - U2
+     - Equivalence compares functional mode only, so sign-off would pass
+       a change that cut a scan link or hung a ninth load on a tie. A
+       check that left out cells named ``spare_*`` would drop a spare flop
+       in use from the skew count and a spare delay cell in use from the
+       hold-buffer count.
+     - major
+     - A check leaves a spare out only while it has no load and says so
+       (ties: unconnected diodes; hold buffers: delay cells without a
+       load; a tie freed by a spare in use is listed apart). The spare
+       flops are on the chains from the start, and the stage never touches
+       a scan pin, so freed and taken flops stay on their chains. The
+       patched layouts pass ``make checks``.
+     - Run eco-trial-1 at both levels: scan through all chains, ties,
+       flat timing in both modes, clock tree with the spare flop in use
+       among the 17,071 flops, hold buffers, spares.
+   * - U3
+     - A metal-only change has no cell to cure an antenna fault, and the
+       flow's antenna repair adds cells. Rerouted long nets break the rule
+       again.
+     - major
+     - Two unconnected antenna diodes in every group, counted in the
+       share. The router cures faults on the changed nets with metal
+       bridges alone, and a fault left then takes the nearest free spare
+       diode and is routed again.
+     - Run eco-trial-1: a new connection of 151 um at the tile, antenna
+       clean after the route without a diode. The diode step was not
+       exercised by either trial.
+   * - U4
+     - The die-area ceilings are at release 1.2's outlines, and the top's
+       outline follows the tile's, so an outline grown for the spares
+       fails the release.
+     - minor
+     - The outlines stay. The spares and their share of the ties count in
+       the floor-plan check's utilization, which CI holds at 52% within
+       1.5 points, and the share would go down towards 1% if they did not
+       fit.
+     - ``make tile-check``: 52.9% with the spares, 52.0% without them.
+       Run release-4: die areas at the ceilings.
+   * - U5
+     - With the top's spare flops on ``clk`` alone, a fix on the bus side
+       would make an unsynchronized crossing or need a tree edit.
+     - major
+     - The top's spare flops are shared between ``clk`` and ``hclk`` by
+       the two clocks' flop counts, in the groups where each clock's flops
+       are densest.
+     - ``make check-spares``: 19 on ``clk`` and 7 on ``hclk``. Run
+       eco-trial-1: crossings pass on the top's trial.
+   * - S1
+     - A fix needs a function that no group holds, such as an
+       AND-OR-invert for a select, a delay cell for a hold miss, or a
+       diode, and can then not be made in metal.
+     - major
+     - Each group holds the functions that the level's own netlist uses
+       most, a buffer for long nets, the level's scan flop, two delay
+       cells and two diodes (Specification, Spare cells).
+     - Run eco-trial-1: the trials took inverters, NAND, NOR, AOI22 and
+       OAI21 spares and one flop at each level.
+   * - S2
+     - Too few spares leave a fix without cells, and too many cost area and
+       leakage that a rare fix does not repay, four times over for the
+       tile.
+     - minor
+     - 1% to 2% of each level's cell area, ties and diodes included:
+       1.52% at the tile and 1.87% at the top.
+     - ``make check-spares`` and ``make check-spares-fault``. Run
+       release-4.
+   * - S3
+     - A spare far from the logic that it serves makes a new net whose
+       delay eats the path's slack.
+     - minor
+     - Every placed logic cell has a group within 175 um at the tile and
+       300 um at the top. A net of that length costs 0.14 and 0.22 ns on
+       the weakest spare at the slow corner.
+     - ``make check-spares`` (reach at both levels). Run eco-trial-1:
+       setup and hold before and after.

@@ -117,6 +117,32 @@ It stops if a list is empty or names a cell that the kit lacks. ``sg13g2_slgcp_1
 the cells kept out, but the RTL's ``clock_gate`` instantiates it, so a netlist holds it while
 synthesis and repair add none.
 
+Metal-only changes
+------------------
+
+Both levels carry spare cells (Specification, Spare cells), so that a fix after the base masks
+changes metal and vias alone. A released change is a folder under ``eco/``, and ``make
+signoff`` builds it on the level's release, signs it off with its own configuration
+(``signoff/acq_tile_eco.toml`` or ``signoff/acq_top_eco.toml``, with a ``[frozen]`` table
+against the release's routed layout) and runs the project's checks on the patched layout.
+
+A change of the tile reaches the chip as follows:
+
+- The tile's GDS and its timing views of both modes change, and its netlist and parasitics
+  with them. They are written from the patched layout into ``build/eco/NAME/``, apart from
+  the release's views, so that the top's own build does not take them as changed inputs.
+- The LEF does not change. The stage fails unless the change's LEF equals the release's,
+  antenna figures included, and it never puts a new load on a net that reaches a tile pin.
+- The top keeps its layout. It is signed off again, with the flat checks, on the changed
+  tile's views and GDS, because its paths into and out of the tile now see the new timing.
+- The chip's fill and density check is run again over the block, on the metal and via layers
+  that the change touched, because the new wires change the local densities.
+
+A change of the top changes the top's GDS, netlist, parasitics and constraints, and the tile
+views stay. In either case only the metal and via masks are made again. No change has been
+released yet. The stage was tried at both levels on a change that is not released (run
+eco-trial-1).
+
 Estimates
 ---------
 

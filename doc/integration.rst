@@ -298,3 +298,24 @@ SDC, ``func`` and ``shift``     yes                     yes
 The block itself has no abstract or timing view. The chip places it from its
 GDS and the pins above, and times it from both levels' netlists, SPEF and
 SDC, with each tile's netlist and SPEF under its four instances.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold groups of spare cells for fixes after the base masks: 27 groups in each
+tile and 26 at the top, each of 16 cells (inverters, a buffer, NAND, NOR, AOI22, OAI21, a
+multiplexer, an exclusive-or, a scan flop, two delay cells and two antenna diodes). Every
+placed logic cell has a group within 175 um in a tile and 300 um at the top. The spare
+flops are clocked by the trees and sit on the scan chains, 27 on ``clk`` in each tile and
+19 on ``clk`` and 7 on ``hclk`` at the top, so a test program shifts them with the other
+flops: each tile chain holds 920 flops, chains 16 to 18 hold 783 or 784, and chain 19 holds
+938. Their inputs are tied, their outputs open, and they draw leakage and, for the flops,
+clock power.
+The Specification (Spare cells) gives the plan and its cost.
+
+A fix is made as a metal-only change (Hand-off notes, Metal-only changes). For a change of
+the tile, the chip receives a new tile GDS and new timing views, netlist and parasitics, and
+the same LEF. The top is signed off again on the new views, the block's GDS is merged again,
+and the chip's fill and density check is run again on the changed layers. For a change of
+the top, only the top's views change. In both cases the base layers, the pins and the outline
+are as released.

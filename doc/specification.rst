@@ -460,6 +460,115 @@ enable on ``scan_en``. They gate the correlator bank in idle slots and while
 stopped, the energy pipeline outside the dump window, the noise update and
 the register file.
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a late fix can be made in
+metal and vias alone, without a new base mask set. The plan does not follow
+any expected change. It follows what the level's own netlist is made of and
+what a typical fix needs: a few gates around one or two new registers, a
+buffer for a long new net, delay cells for a hold miss on it, and diodes for
+an antenna fault on it.
+
+Every group holds the same 16 cells in two rows, 28.3 um wide:
+
+==================== ===== ===================================================
+Cell                 Count Reason
+==================== ===== ===================================================
+``sg13g2_inv_1``     2     inversion, and the most common cell of both levels
+``sg13g2_buf_2``     1     a stronger driver for a long new net
+``sg13g2_nand2_1``   2     the most common gate of the tile
+``sg13g2_nor2_1``    2     with NAND, any function
+``sg13g2_a22oi_1``   1     the AND-OR-invert that both netlists use most
+                           (tile 2,392 against 932 of ``a21oi``)
+``sg13g2_o21ai_1``   1     the OR-AND-invert that both netlists use most
+``sg13g2_mux2_1``    1     a select or a hold path
+``sg13g2_xor2_1``    1     the tile's exclusive-or (1,636 against 1,329
+                           ``xnor2``); the top takes ``sg13g2_xnor2_1``
+                           (391 against 141)
+``sg13g2_sdfrbpq_1`` 1     the scan flop with reset that both levels use
+``sg13g2_dlygate4sd3_1`` 2 hold repair of a new path, the delay cell that
+                           hold repair uses; delay cells stay reserved for
+                           hold
+``sg13g2_antennanp`` 2     antenna repair of a new net, left unconnected
+==================== ===== ===================================================
+
+The counts come from the routed netlists of release 1.2. The inputs of a
+spare are held by tie cells that follow the flow's tie bounds (at most 8
+loads, each within 50 um), shared with the logic nearby, and its outputs are
+open. No input is on a supply rail. The combinational spares are fixed in
+place and marked dont_touch, so that no repair sizes, moves, uses or removes
+them. A diode is left open until a change connects it.
+
+A spare flop has its clock pin on the level's clock root before the tree is
+built, so that the tree builder balances it with the other flops and a fix
+needs no tree edit. Its data input is tied low and its reset held inactive
+(tied high). Spare flops are stitched into the scan chains with the other
+flops of their clock. A spare flop taken into use is then already on a chain,
+and an unused one is shifted through, so the scan test covers its base
+layers too. At the top the spare flops are shared between ``clk`` and
+``hclk`` in proportion to each clock's flops (2,332 and 931 in release 1.2),
+in the groups where each clock's flops are densest, so that a fix on the bus
+side never needs an unsynchronized crossing.
+
+The groups are placed on a checkerboard grid of pitch ``SPARE_PITCH``.
+Every point lies within that distance (Manhattan) of a grid point, and a
+grid point gets a group when placed logic lies within that reach. Logic that
+is still out of reach gets a group of its own nearest to it. The clock tree is
+not counted, since a fix leaves it as it is. The distance is set from what a
+new net of that length costs at the slow corner. Wire on Metal2 to Metal5
+carries about 0.15 fF/um (the flow's wire table), so 175 um adds about 26 fF,
+which slows an ``sg13g2_inv_1`` by 0.14 ns and ``sg13g2_buf_2`` by 0.07 ns,
+and 300 um adds 45 fF, 0.22 ns and 0.11 ns. The wire's own RC delay is a few
+picoseconds. A fix routes at most two such nets, from its source to the group
+and from the group to its load, so the tile keeps 175 um and the top 300 um.
+Either costs under half of the level's routed setup slack (about 0.9 ns at the
+tile and 1.0 ns at the top), and the top's larger reach keeps its share
+within 2%, because its logic column is mostly empty.
+
+The share counts the spares and their part of the shared ties, over the
+standard-cell area with ties and diodes. It lies between 1% and 2%: under 1%
+leaves groups too far apart for a fix to reach, and over 2% costs area and
+leakage that a rare fix does not repay.
+
+============================== ============= ============= ===========
+Figure                         Tile          Top           Chip
+============================== ============= ============= ===========
+groups                         27            26            134
+spare flops by clock           27 ``clk``    19 ``clk``,
+                                             7 ``hclk``
+reach, at most                 175 um        300 um
+spare area with tie share      6,469 um2     6,347 um2     32,223 um2
+share of cell area             1.52%         1.87%         1.58%
+============================== ============= ============= ===========
+
+The tile's spares count four times in the chip, 25,876 um2 over the four
+tiles. With the spares and their ties in, the tile's utilization at global
+placement rises from 51.9% to 52.8%, within the floor-plan check's 52% and
+1.5 points. ``make check-spares`` holds both levels to the share and the
+reach. A check that leaves out spare cells does so only while the spare has
+no load, and says so in its output.
+
+Metal-only changes
+------------------
+
+A released change lives under ``eco/`` as an RTL patch, an optional bench
+patch, and the list of the registers that it adds or changes. The frozen
+RTL and scripts stay as they are, so that make rebuilds the release's
+database. ``make eco-NAME`` applies the patch to a copy of the RTL,
+synthesizes the copy once as the release does (the netlist that equivalence
+reads) and once mapped onto the spare cells' functions alone, cuts the next
+state of each listed register back to register outputs, ports and
+constants, and maps each gate and new register onto the nearest free spare
+of its kind. A signal is taken from the net of its register or from a net
+behind buffers on it, whichever is nearest with a load to spare. Gates that
+the change leaves without a load are tied off within the tie bounds. Only the
+changed nets lose their wires and are routed again. No cell is added, moved,
+removed or resized, fill included. The router mends antenna faults with metal
+bridges first, and a fault that is left takes a spare diode. A new register
+takes a spare flop of its own clock. Flops that a change frees stay on their
+chains.
+
 Throughput
 ----------
 
