@@ -92,6 +92,8 @@ proc in_use { inst } {
 set cell_area 0.0
 set spare_area 0.0
 set by_function [dict create]
+set area_of [dict create]
+set tie_share 0.0
 set groups [dict create]
 set logic {}
 set used {}
@@ -114,6 +116,7 @@ foreach inst [$block getInsts] {
       append function " on [clock_root [$inst findITerm CLK]]"
     }
     dict incr by_function $function
+    dict set area_of $function [expr { [dict exists $area_of $function] ? [dict get $area_of $function] + $area : $area }]
     set spare_area [expr { $spare_area + $area }]
     dict lappend groups $group $centre
     if { [in_use $inst] } {
@@ -140,6 +143,7 @@ foreach inst [$block getInsts] {
     }
     if { $loads > 0 } {
       set spare_area [expr { $spare_area + $area * $spares / double($loads) }]
+      set tie_share [expr { $tie_share + $area * $spares / double($loads) }]
     }
     continue
   }
@@ -185,8 +189,9 @@ set share [expr { $cell_area > 0 ? 100 * $spare_area / $cell_area : 0 }]
 puts [format "      %s: %d spare groups, %d cells, %.0f um2 with their share of the ties, of %.0f um2 of cells" \
   $design [dict size $groups] [tcl::mathop::+ 0 {*}[dict values $by_function]] $spare_area $cell_area]
 foreach function [lsort [dict keys $by_function]] {
-  puts [format "        %4d %s" [dict get $by_function $function] $function]
+  puts [format "        %4d %-32s %8.1f um2" [dict get $by_function $function] $function [dict get $area_of $function]]
 }
+puts [format "             %-32s %8.1f um2" "share of the ties" $tie_share]
 puts "      [llength $used] spares in use[expr { [llength $used] ? ": [join [lrange $used 0 9] {, }]" : "" }]"
 if { [llength $farthest_at] } {
   puts [format "      farthest logic cell from a group: %.1f um, at (%.0f, %.0f) um" $farthest \
