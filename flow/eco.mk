@@ -161,9 +161,10 @@ eco-gatesim: eco-build
 # SIGN-OFF OF THE CHANGE
 # The logic, timing, layout and deck checks with the change's configuration. The locked benches
 # test the released function, so the function checks and the top's levels are not run on a
-# change whose function differs.
+# change whose function differs, and nor are the goals, since the top's locked goals are the
+# bench's figures. The [frozen] check holds the cells, which the change's own goals repeat.
 ECO_CHECKS = frozen,equiv,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions, \
-             placement,macros,grid,routing,antenna,ir,drc,lvs,goals
+             placement,macros,grid,routing,antenna,ir,drc,lvs
 .PHONY: eco-signoff eco-checks
 
 eco-signoff: eco-build
