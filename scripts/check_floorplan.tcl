@@ -143,7 +143,8 @@ foreach inst $macros {
 judge [expr { [lsort $statistics_edges] == {north south} }] "statistics SRAMs on the [lsort $statistics_edges] edges, one each on north and south"
 
 # CELL STREAM STRIP
-# The registers that drive only a cell_* port lie in a strip along the west core edge.
+# The registers that drive only a cell_* port lie in a strip along the west core edge. The
+# ties of those registers are kept in the strip too, and are counted apart.
 judge [expr { $region != "NULL" }] "cell_stream region along the west edge"
 if { $region != "NULL" } {
   set strip [lindex [$region getBoundaries] 0]
@@ -151,9 +152,14 @@ if { $region != "NULL" } {
     "cell_stream strip [um [$strip dx]] um wide along the whole west core edge"
   set outside {}
   set held 0
+  set ties 0
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
-      incr held
+      if { [string match sg13g2_tie* [[$inst getMaster] getName]] } {
+        incr ties
+      } else {
+        incr held
+      }
       lassign [$inst getLocation] x y
       if { $x < [$strip xMin] || $x + [[$inst getMaster] getWidth] > [$strip xMax] } {
         lappend outside [$inst getName]
@@ -179,7 +185,7 @@ if { $region != "NULL" } {
     }
   }
   judge [expr { $held > 0 && $held == $port_registers && [llength $outside] == 0 }] \
-    "$held registers held in the strip, $port_registers drive only a cell_* port, [llength $outside] outside it"
+    "$held registers and $ties ties held in the strip, $port_registers registers drive only a cell_* port, [llength $outside] cells outside it"
 }
 
 # HALOS
