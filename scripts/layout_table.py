@@ -23,6 +23,8 @@ TIMING_REPAIR = re.compile(r"^(rebuffer|remap|split)\d+$")
 FLOW_NAME = re.compile(r"^(input|output|rebuffer|remap|split|fanout|wire|load_slew|max_cap|hold)\d+$"
                        r"|^(clkbuf|clkload|clock_|scan_in_buffer_|scan_out_buffer_|scan_enable_)|_clock_tap$")
 STEPS = [
+    ("spare cells", "spare_* from global placement, never in use in a release",
+     lambda name, master, stage: name.startswith("spare_")),
     ("synthesis", "names without a flow prefix, in the floor plan's netlist",
      lambda name, master, stage: stage == "2_floorplan" and not FLOW_NAME.search(name)),
     ("port buffers", "input*, output* from global placement",
@@ -45,7 +47,7 @@ STEPS = [
      lambda name, master, stage: stage == "5_1_grt" and DESIGN_REPAIR.match(name)),
 ]
 UNATTRIBUTED = ("unattributed", "none of the above")
-EARLY_STEPS = {"synthesis", "port buffers", "scan chains and scan_en tree", "timing-driven global placement",
+EARLY_STEPS = {"spare cells", "synthesis", "port buffers", "scan chains and scan_en tree", "timing-driven global placement",
                "placement design repair", "timing repair", "hold repair"}
 
 
