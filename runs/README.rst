@@ -85,6 +85,14 @@ release-3       both    5e3b590  make signoff, fresh   +0.916    0        +0.031
                                  own checks 0 of 11
                                  failed; hand-off;
                                  --release: PASS, PASS
+spares-1        both    6d184b2  whole sign-off with   +1.085    0        +0.031    0           0     425,196
+                        to       the spares, --record: +0.935             +0.063                      339,247
+                        fe6f16c  PASS, PASS
+eco-trial-1     both    58b752b  trial changes: sign-  +1.085    0        +0.031    0           0     425,196
+                        to       off of the logic,     +0.935             +0.063                      339,247
+                        b40f03f  timing, layout and
+                                 decks, own checks,
+                                 gate-level bench
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -117,3 +125,5 @@ Records
 - `Power recovery on slack <power-1.rst>`_
 - `Tie groups and the outlines of release 1.2 <outline-1.rst>`_
 - `Release 3 <release-3.rst>`_
+- `Spare cells at both levels <spares-1.rst>`_
+- `Trial of the metal-only change stage <eco-trial-1.rst>`_
