@@ -199,11 +199,11 @@ doc/acq_tile_spares.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
 # The tile is judged first, because the top's levels check reads the tile's whole run.
 .PHONY: signoff handoff
 
+# The released changes are built and judged even when an own check has failed.
 signoff:
 	$(MAKE) tile-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks
-	$(MAKE) eco
+	@status=0; $(MAKE) checks || status=1; $(MAKE) eco || status=1; exit $$status
 
 # HAND-OFF VIEWS
 # GDS, abstract, Liberty, netlist, parasitics and constraints of each level, from the signed-off
