@@ -12,7 +12,7 @@ The block
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             3,461.28 by 1,730.64 um (2:1), release 1.2
+outline             3,461.28 by 1,730.64 um (2:1), since release 1.2
 signal routing      Metal1 to TopMetal1
 supply              ``VDD`` and ``VSS`` straps on TopMetal2 over the whole
                     block (see Power)
@@ -65,12 +65,12 @@ tile's from its supply pins to its cells.
 ============ ===================================== =============== ===============
 Level        Drop measured                         Limit per rail  Worst rail
 ============ ===================================== =============== ===============
-top          top straps to tile pins and top cells 1.5% (18 mV)    0.081% (VSS)
-tile         tile supply pins to tile cells        1.5% (18 mV)    0.072% (VSS)
-engine       sum of both                           3%              0.15% (VSS)
+top          top straps to tile pins and top cells 1.5% (18 mV)    0.082% (VDD)
+tile         tile supply pins to tile cells        1.5% (18 mV)    0.067% (VSS)
+engine       sum of both                           3%              0.14% (VDD)
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (run release-3).
+The measured drops are estimates (run release-4).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
@@ -86,7 +86,7 @@ timing read.
 =================== ========================================================
 Item                Value
 =================== ========================================================
-outline             1,154.88 by 825.26 um (1.399:1), release 1.2
+outline             1,154.88 by 825.26 um (1.399:1), since release 1.2
 signal pins         201, all on the master's west edge, on Metal3
 clock pin           ``clk`` at the master's south-west corner
 supply pins         upright TopMetal1 straps across the tile, 2.2 um wide,
@@ -147,9 +147,9 @@ Clocking
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block. The
-routed block reaches its flops at 2.86 to 3.08 ns, a skew of 0.22 ns against
+routed block reaches its flops at 2.77 to 2.99 ns, a skew of 0.22 ns against
 the limit of 0.7 ns over every flop of the block (flat timing of both levels
-on each corner's parasitics, run release-3). SRAM clock pins are fed about 0.6
+on each corner's parasitics, run release-4). SRAM clock pins are fed about 0.6
 ns ahead of their flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
@@ -157,14 +157,14 @@ ns ahead of their flops.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run release-3, with
+by the hand-off's constraint sessions. On the layout of run release-4, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.795     1.762     1.195
-hclk    0.826     0.512     0.333
+clk     2.691     1.704     1.167
+hclk    0.802     0.505     0.335
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and

@@ -115,7 +115,15 @@ weak register and port buffer on short nets make a few tens of picoseconds of
 capacitance error a large share of such a short path. A per-layer table
 cannot hold that.
 
-On the tile of release 1.2 (run release-3) the comparison passes. None of the
+On the tile of release 1.3 (run release-4) the comparison misses again: 4 of the 500
+worst paths are beyond 5%, all ``cell_noise`` paths, the worst ``cell_noise[11]`` at
+-15.11%, while the 500 agree within 0.30% in total. The spares made the tile's slack flatter
+(+1.085 to +1.455 ns over the 500), so these paths are in the window again. Their nets run
+about 300 um bundled on Metal5 from the noise registers to the port buffers. A buffer beside
+each register, held at ``sg13g2_buf_4``, with twice the spacing on its net, left 2 paths
+beyond 5% in both forms that were tried, so it was not kept (``signoff/pending``).
+
+On the tile of release 1.2 (run release-3) the comparison passed. None of the
 500 worst paths is beyond 5% (worst -2.36%, -0.29% in total), since the
 ``cell_noise`` paths now have more slack than the 500th path (+1.271 ns).
 Further down the same kind of short net still misses: of the 3,000 worst
@@ -173,8 +181,10 @@ global route  0.311, 0.363   0.127, 0.108   0.118, 0.151   0.642          0.583,
 Each figure is the largest loss among the 500 worst endpoints of one run (Wire
 table and margins 3 and Global-route figure 1 give the runs; the top's last
 three are rc-5, gr-1b and gr-1). On the new outlines of release 1.2 (run
-release-3) the losses are 0.786, 0.317 and 0.160 ns on the tile and 0.592,
-0.488 and 0.508 ns at the top, all within the margins, which stay as they are.
+release-3) the losses were 0.786, 0.317 and 0.160 ns on the tile and 0.592,
+0.488 and 0.508 ns at the top, and with the spares of release 1.3 (run
+release-4) they are 0.567, 0.278 and 0.173 ns on the tile and 0.642, 0.568 and
+0.508 ns at the top, all within the margins, which stay as they are.
 Once the global-route step stopped over-repairing (gr-1a), the tile's
 placement loss rose to 0.820 ns, on paths with 1.4 to 1.8 ns of slack at
 placement that lose most of it to the clock tree, and the tile now repairs

@@ -354,8 +354,8 @@ column width     2,286.24 - 20.16 - 1,154.88                1,111.20
 
 The south margin is 20.20 um so that the mirrored tiles' pins land on the
 top's routing tracks, and the channel is rounded down to the same grid. The
-column is mostly empty. Its 315,586 um2 of placed cells, the two sample SRAMs
-and their halos fill about a fifth of it (run release-3).
+column is mostly empty. Its 321,826 um2 of placed cells, the two sample SRAMs
+and their halos fill about a fifth of it (run release-4).
 
 Routing layers
 ^^^^^^^^^^^^^^
@@ -374,12 +374,12 @@ branches reach the tile clock pins, and a local tree feeds the top's flops
 and sample SRAMs.
 
 ======================================= =========== ==============================
-Segment, slow corner                    Budget      Routed (release-3, checks)
+Segment, slow corner                    Budget      Routed (release-4, checks)
 ======================================= =========== ==============================
 corner pin to centre tap                2.0 ns      1.30 ns (release-1)
-centre tap to the four tile clock pins  0.5 ns      pins at 1.55 to 1.56 ns
-tile clock pin to tile flops            1.8 ns      1.31 to 1.52 ns, skew 0.21 ns
-corner pin to any flop                  4.3 ns      at most 3.08 ns, cap 5.1 ns
+centre tap to the four tile clock pins  0.5 ns      pins at 1.53 to 1.54 ns
+tile clock pin to tile flops            1.8 ns      at most 1.45 ns
+corner pin to any flop                  4.3 ns      at most 2.99 ns, cap 5.1 ns
 skew over every flop                    0.7 ns      0.22 ns (flat timing)
 ======================================= =========== ==============================
 
@@ -388,9 +388,10 @@ Two ``sg13g2_buf_16`` at the tap and one ``sg13g2_buf_8`` at each channel mouth 
 the tile clock pins. The tree builder makes only the local trees, and four
 ``sg13g2_buf_4`` ahead of the local root bring the top's flops to the tile flops'
 mean arrival, which the top's flow takes as the tile's pin arrival plus 1.27 ns
-(``TILE_CLOCK_INSERTION``, the mean of release 1.1's tile). Release 1.2's tile reaches
-its flops 1.31 to 1.52 ns after its pin, so the top's flops now stand about 0.1 ns
-ahead of the tile flops' mean, within the skew above.
+(``TILE_CLOCK_INSERTION``, the mean of release 1.1's tile). Release 1.2's tile reached
+its flops 1.31 to 1.52 ns after its pin, and release 1.3's tile has its mean arrival at
+1.35 ns, so the top's flops stand up to 0.1 ns ahead of the tile flops' mean, within the
+skew above.
 
 - The top's flops are balanced to the arrival at the tile flops, and the
   skew over every flop of the engine is at most 0.7 ns. Flat timing across
