@@ -93,6 +93,12 @@ eco-trial-1     both    58b752b  trial changes: sign-  +1.085    0        +0.031
                         b40f03f  timing, layout and
                                  decks, own checks,
                                  gate-level bench
+release-4       both    b40f03f  make signoff, fresh   +1.085    0        +0.031    0           0     425,196
+                                 clone: PASS, PASS;    +0.935             +0.063                      339,247
+                                 own checks 1 of 12
+                                 failed (rc-compare);
+                                 hand-off; --release:
+                                 PASS, PASS
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -127,3 +133,4 @@ Records
 - `Release 3 <release-3.rst>`_
 - `Spare cells at both levels <spares-1.rst>`_
 - `Trial of the metal-only change stage <eco-trial-1.rst>`_
+- `Release 4 <release-4.rst>`_
