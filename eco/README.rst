@@ -14,5 +14,6 @@ File              Content
 ================= ============================================================================
 
 ``make eco-NAME`` builds one change on the level's released layout, and ``make signoff``
-builds, signs off and checks every change here (Implementation flow, Metal-only changes). No change has
-been released. The trials that test the stage are in ``tests/eco/`` and are never released.
+builds, signs off and checks every change here (Implementation flow, Metal-only changes). No
+change has been released. The trials that test the stage are in ``tests/eco/`` and are never
+released.

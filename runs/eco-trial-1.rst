@@ -1,10 +1,10 @@
 Trial of the metal-only change stage
 ====================================
 
-The stage (Implementation flow, Metal-only changes) was tried at each level on one change that is not
-released. Each change lives under ``tests/eco/`` and runs from ``make eco-trial-NAME``. The
-runs took the release layouts of the working build folder, whose routed tile DEF is the one
-that run release-4 rebuilt from a fresh clone (the same SHA-256), at commits 58b752b to
+The stage (Implementation flow, Metal-only changes) was tried at each level on one change that
+is not released. Each change lives under ``tests/eco/`` and runs from ``make eco-trial-NAME``.
+The runs took the release layouts of the working build folder, whose routed tile DEF is the
+one that run release-4 rebuilt from a fresh clone (the same SHA-256), at commits 58b752b to
 b40f03f, on 4 threads beside other runs.
 
 The changes
