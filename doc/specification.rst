@@ -545,8 +545,9 @@ share of cell area             1.52%         1.87%         1.58%
 
 The tile's spares count four times in the chip, 25,876 um2 over the four
 tiles. With the spares and their ties in, the tile's utilization at global
-placement rises from 51.9% to 52.8%, within the floor-plan check's 52% and
-1.5 points. ``make check-spares`` holds both levels to the share and the
+placement is 52.9% against 52.0% without them, within the floor-plan check's
+52% and 1.5 points. The top's mostly empty column goes from 16.0% to 16.2%
+(run spares-1). ``make check-spares`` holds both levels to the share and the
 reach. A check that leaves out spare cells does so only while the spare has
 no load, and says so in its output.
 

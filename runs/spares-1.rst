@@ -38,7 +38,10 @@ the change's results. The ECO scripts are now left out of that list.
 Result
 ------
 
-From ``make check-spares`` and ``make tile-check`` on the routed layouts:
+From ``make check-spares`` and ``make tile-check`` on the routed layouts. The top's
+utilization is its cell area at global placement over the core less the tiles and the sample
+SRAMs with their halos (1,947,503 um2 less the SRAMs' 56,254 um2 that the halo blockages count
+again), measured once on that database, since the floor-plan check holds the tile alone:
 
 =================================== ===================== =====================
 Figure                              Tile                  Top
@@ -50,8 +53,8 @@ spare area with the ties' share     6,469 um2             6,347 um2
 share of cell area                  1.52%                 1.87%
 farthest logic from a group         174.5 um              299.3 um
 reach                               175 um                300 um
-utilization at global placement     52.9% (52.0% without  \-
-                                    the spares)
+utilization at global placement     52.9% (52.0% without  16.2% (16.0% without
+                                    the spares)           the spares)
 farthest tie load                   43.8 um               42.5 um
 =================================== ===================== =====================
 
