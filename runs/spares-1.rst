@@ -39,9 +39,10 @@ Result
 ------
 
 From ``make check-spares`` and ``make tile-check`` on the routed layouts. The top's
-utilization is its cell area at global placement over the core less the tiles and the sample
-SRAMs with their halos (1,947,503 um2 less the SRAMs' 56,254 um2 that the halo blockages count
-again), measured once on that database, since the floor-plan check holds the tile alone:
+utilization is its cell area at global placement (325,291 um2 with the spares, 5,425 um2 of
+them) over the core less the tiles and the halo blockages that hold the sample SRAMs
+(2,003,757 um2), measured once on that database, since the floor-plan check holds the tile
+alone:
 
 =================================== ===================== =====================
 Figure                              Tile                  Top
