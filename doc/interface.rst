@@ -49,7 +49,8 @@ Port              Dir   Width  Clock   Function
 ``ahb_hwdata``    in    32     hclk    write data
 ``ahb_hready``    in    1      hclk    bus ready
 ``ahb_hreadyout`` out   1      hclk    slave ready
-``ahb_hresp``     out   1      hclk    always 0 (OKAY)
+``ahb_hresp``     out   1      hclk    transfer response: 0 OKAY, 1 ERROR
+                                       (see `Bus errors`_)
 ``ahb_hrdata``    out   32     hclk    read data
 ``scan_en``       in    1              scan shift enable
 ``test_mode``     in    1              test mode
@@ -290,7 +291,10 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Only word accesses
-(``ahb_hsize = 2``) write. Reads of unused addresses return 0.
+(``ahb_hsize = 2``) write. From release 1.4 a read of an unused address, a
+write to a read-only register and a write that is not a word get the ERROR
+response (see `Bus errors`_); the base design answers them with OKAY, a read
+of an unused address returning 0 and such a write being dropped.
 
 ======= ============ ===== =========== ==========================================
 Address Name         Type  Reset       Content
@@ -333,6 +337,53 @@ STATUS bits: [0] running (initialising, running or stopping), [1] stopping,
 Counters are 32 bits and wrap. CLEAR sets them, LATENCY and the overrun flag
 to 0. The values read on ``hclk`` come from a snapshot that is at most 32
 ``hclk`` cycles and 32 ``clk`` cycles old.
+
+Bus errors
+----------
+
+Release 1.4 brings the ERROR response of AHB-Lite to the slave, as a change
+of the top's metal and vias alone on release 1.3's base layers. The base
+design, as its RTL stands, answers OKAY to every transfer and holds
+``ahb_hresp`` at 0.
+
+A transfer is taken in a cycle with ``ahb_hsel`` high, ``ahb_htrans`` NONSEQ
+or SEQ and ``ahb_hready`` high (its address phase). It gets the ERROR
+response when it is:
+
+- a read or a write of a word address that the register map above does not
+  hold (``ahb_haddr[11:2]`` other than 0x000 to 0x002 and 0x004 to 0x01A as
+  word addresses, that is byte addresses 0x00C, 0x034 to 0x03C, 0x06C to
+  0xFFC);
+- a write to a read-only register: ID, STATUS, or BLOCKS to LATENCY;
+- a write whose ``ahb_hsize`` is not 2 (a word), to any address.
+
+The ERROR response takes two cycles after the address phase, counted in
+``hclk`` cycles:
+
+=========== ================= ============= =====================================
+Cycle       ``ahb_hreadyout`` ``ahb_hresp`` Notes
+=========== ================= ============= =====================================
+first       0                 1             the master may cancel its next
+                                            transfer by driving IDLE
+second      1                 1             the address phase on the bus in
+                                            this cycle is taken as usual
+=========== ================= ============= =====================================
+
+- A write that gets ERROR changes no register, starts no transfer to
+  ``clk`` and gets no wait states, even while a configuration transfer is in
+  flight. A read that gets ERROR returns 0 on ``ahb_hrdata``.
+- A transfer that the master starts in the second cycle (NONSEQ or SEQ with
+  ``ahb_hready`` high) is served; one that it cancels there (IDLE) is not. A
+  further error in that cycle gives a new two-cycle ERROR at once.
+- Every other transfer behaves as in release 1.3 and gets OKAY
+  (``ahb_hresp`` 0) in every cycle of its data phase: a read of COMMAND
+  still returns 0, and a configuration or COMMAND write during a transfer
+  still gets its wait states until the transfer ends.
+- ``hresetn`` low ends a response at once: ``ahb_hresp`` falls to 0 and
+  ``ahb_hreadyout`` is 1 while it is low, and the transfer of that response
+  has no further effect.
+- An IDLE or BUSY transfer, or a cycle with ``ahb_hsel`` low, gets OKAY with
+  no wait states.
 
 Configuration transfer
 ----------------------

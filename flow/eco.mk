@@ -55,18 +55,23 @@ ECO_CELLS = $(ECO_SPARES) sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi sg13g2_slgcp
 ECO_DONT_USE = $(filter-out $(ECO_CELLS),$(shell grep -o 'cell *[$(open)] *"*sg13g2_[a-z0-9_]*' \
                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | grep -o 'sg13g2_[a-z0-9_]*' | sort -u))
 
+.PHONY: eco-sources
+eco-sources: $(ECO_OUT)/rtl/patched
+
 eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
 
-# PATCHED COPY OF THE RTL
+# PATCHED COPY OF THE SOURCES
+# The RTL, and the bench, model and specification that a change's design names
 $(ECO_OUT)/rtl.sha256: FORCE
-	$(call stamp,$(ECO_RELEASE_RTL) $(wildcard $(ECO_DIR)/*),true)
+	$(call stamp,$(ECO_RELEASE_RTL) $(wildcard $(ECO_DIR)/*) $(wildcard tb/*.sv tb/*.f model/*.py) doc/interface.rst,true)
 
 $(ECO_OUT)/rtl/patched: $(ECO_OUT)/rtl.sha256
 	rm -rf $(@D) && mkdir -p $(@D) && cp $(ECO_RELEASE_RTL) $(@D)/
 	cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/rtl.patch)
-	rm -rf $(ECO_OUT)/tb $(ECO_OUT)/tests
+	rm -rf $(ECO_OUT)/tb $(ECO_OUT)/doc $(ECO_OUT)/model && mkdir -p $(ECO_OUT)/doc
+	cp -r tb model $(ECO_OUT)/ && cp doc/interface.rst $(ECO_OUT)/doc/
 	if [ -f $(ECO_DIR)/bench.patch ]; then \
-	  cp -r tb tests $(ECO_OUT)/ && cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/bench.patch); \
+	  cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/bench.patch); \
 	fi
 	touch $@
 

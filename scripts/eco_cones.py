@@ -3,9 +3,13 @@
 
 Usage: eco_cones.py NETLIST LIBERTY[,LIBERTY...] REGISTERS OUT.tcl
 
-REGISTERS lists 'new NAME' and 'changed NAME' lines, NAME as the RTL's register. The cone of each
-register runs back from its D pin through logic to register outputs, ports, macro outputs and
-constants. OUT.tcl holds the registers, the gates and the leaves for the ECO stage.
+REGISTERS lists 'new NAME' and 'changed NAME' lines, NAME as the RTL's register, 'port NAME' for
+an output port that the change drives anew, and 'keep NET PORT' for a net of the patched design
+that carries the function which drives the output PORT in the release: the cone stops there and
+reads the release's own net in front of that port's buffer. The cone of each register and port
+runs back from its D pin or the port through logic to register outputs, ports, macro outputs,
+constants and kept nets. OUT.tcl holds the registers, the ports, the gates and the leaves for the
+ECO stage.
 """
 import re
 import sys
@@ -106,10 +110,23 @@ def main():
         cell = instances[name][0]
         return "Q" in outputs.get(cell, ()) and "D" in instances[name][1]
 
+    outputs_of_design = set()
+    for name in re.findall(r"\boutput\s*(?:\[\d+:\d+\])?\s*([^;]+);", open(netlist).read()):
+        outputs_of_design.update(net_name(item) for item in name.split(","))
     wanted = []
+    ports = []
+    kept = {}
     with open(registers_file) as handle:
         for line in handle:
             fields = line.split()
+            if len(fields) == 2 and fields[0] == "port":
+                if fields[1] not in outputs_of_design:
+                    sys.exit(f"{fields[1]}: not an output port of {netlist}")
+                ports.append(fields[1])
+                continue
+            if len(fields) == 3 and fields[0] == "keep":
+                kept[fields[1]] = fields[2]
+                continue
             if len(fields) != 2 or fields[0] not in ("new", "changed"):
                 if fields:
                     sys.exit(f"{registers_file}: cannot read '{line.strip()}'")
@@ -125,6 +142,8 @@ def main():
 
     def leaf_of(net):
         """Kind and source of a cone input, or None where the cone goes on."""
+        if net in kept:
+            return ("base_port", kept[net])
         if net in ("1'b0", "1'h0", "0"):
             return ("constant", "0")
         if net in ("1'b1", "1'h1", "1"):
@@ -208,6 +227,14 @@ def main():
         reset = reset_of(pins["RESET_B"]) if "RESET_B" in pins else ("constant", "1")
         registers.append((kind, name, data, clock, reset))
 
+    # An output port's cone starts at the net that drives the port, through buffers
+    port_ends = []
+    for port in ports:
+        port_ends.append((port, walk(port)))
+    for net, port in kept.items():
+        if net not in leaves:
+            sys.exit(f"kept net {net} is in no cone of the change")
+
     def quote(text):
         return "{" + text + "}"
 
@@ -216,6 +243,10 @@ def main():
         handle.write("set eco_registers {\n")
         for kind, name, data, clock, reset in registers:
             handle.write(f"  {{{kind} {quote(name)} {quote(data)} {quote(clock[1])} {{{reset[0]} {quote(reset[1])}}}}}\n")
+        handle.write("}\n")
+        handle.write("set eco_ports {\n")
+        for port, data in port_ends:
+            handle.write(f"  {{{quote(port)} {quote(data)}}}\n")
         handle.write("}\n")
         handle.write("set eco_gates {\n")
         for name, (cell, inputs_of, pin, net) in sorted(gates.items()):
@@ -228,7 +259,7 @@ def main():
                 kind = "new_register"
             handle.write(f"  {{{quote(net)} {kind} {quote(what)}}}\n")
         handle.write("}\n")
-    print(f"{len(registers)} registers, {len(gates)} gates, {len(leaves)} leaves")
+    print(f"{len(registers)} registers, {len(port_ends)} ports, {len(gates)} gates, {len(leaves)} leaves")
 
 
 if __name__ == "__main__":

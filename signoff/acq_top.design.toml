@@ -1,4 +1,6 @@
-design = "designs/acq_top.json"
+# Settings that the top's base design and its metal-only changes share. The design file and
+# the exceptions that hold for the base alone are in signoff/acq_top.base.toml, since included
+# files add up and none can override another.
 patience = 3
 
 # DECKS
@@ -92,11 +94,6 @@ to = ["u_ctrl.u_status_receiver.data_out"]
 reason = "status and counters, loaded when a transfer starts and held until it is acknowledged; hclk copies them on the synchronized request"
 
 # STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["ahb_hresp"]
-reason = "the slave never answers with an error, so HRESP is always OKAY (0)"
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]"]

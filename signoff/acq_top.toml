@@ -1,4 +1,4 @@
-include = ["signoff/acq_top.limits.toml", "signoff/acq_top.design.toml"]
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.design.toml", "signoff/acq_top.base.toml"]
 
 [files]
 synth = "build/acq_top/synth/acq_top.v"

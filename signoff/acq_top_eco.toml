@@ -1,4 +1,4 @@
-include = ["signoff/acq_top.limits.toml", "signoff/acq_top.design.toml"]
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.design.toml", "signoff/acq_top.base.toml"]
 name = "acq_top-eco-$change"
 
 # A metal-only change of the released top (flow/eco.mk), named with -D change=NAME

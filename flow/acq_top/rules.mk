@@ -117,7 +117,7 @@ top-signoff: $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json
 
 $(TOP)/flow/signoff.sha256: $(TOP_RESULTS)/6_final.gds FORCE
 	$(call stamp,$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds $(TOP)/synth/acq_top.v $(TILE_VIEWS)/acq_tile*.lib \
-	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.design.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
+	  $(TILE_LEF) signoff/acq_top.toml signoff/acq_top.design.toml signoff/acq_top.base.toml signoff/acq_top.limits.toml designs/acq_top.json $(TOP_SDC) $(RTL_FILES),true)
 
 $(BUILD)/signoff/acq_top-full-$(SIGNOFF_RUN)/report.json: $(TOP)/flow/signoff.sha256
 	signoff run signoff/acq_top.toml -j $(NUM_CORES) --out $(@D)
