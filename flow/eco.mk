@@ -35,6 +35,12 @@ $(addprefix eco-trial-,$(ECO_TRIALS)): eco-trial-%:
 	done; echo "$$failed of $(words $(ECO_TRIAL_STEPS)) steps of the trial $* failed"; [ $$failed -eq 0 ]
 
 ifneq ($(ECO_DIR),)
+# Hold margin of a changed register on estimated wires, at the fast corner. A change's own
+# settings.mk may set it, as the hold-repair trial does.
+CHANGE_HOLD_MARGIN = 0.05
+# Seeds of the search for spares. Each gives one choice, and the stage wires the best of them.
+CHANGE_SEEDS = 1 2 3 4 5 6
+-include $(ECO_DIR)/settings.mk
 ECO_NAME = $(notdir $(ECO_DIR))
 ECO_LEVEL = $(if $(filter tile_%,$(ECO_NAME)),acq_tile,$(if $(filter top_%,$(ECO_NAME)),acq_top))
 ECO_OUT = $(BUILD)/eco/$(ECO_NAME)
@@ -44,6 +50,7 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_OUT)/rtl/%,$(ECO_RELEASE_RTL))
 ECO_BASE = $(BUILD)/$(ECO_LEVEL)/flow/results/ihp-sg13g2/$(ECO_LEVEL)/base
 ECO_RESULTS = $(BUILD)/$(ECO_LEVEL)/flow/results/ihp-sg13g2/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_LOGS = $(BUILD)/$(ECO_LEVEL)/flow/logs/ihp-sg13g2/$(ECO_LEVEL)/$(ECO_VARIANT)
+ECO_REPORTS = $(BUILD)/$(ECO_LEVEL)/flow/reports/ihp-sg13g2/$(ECO_LEVEL)/$(ECO_VARIANT)
 ECO_FLOW = $(if $(filter acq_tile,$(ECO_LEVEL)),$(TILE_FLOW),$(TOP_FLOW) $(TOP_KEEP_NETLIST)) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SDC = $(if $(filter acq_tile,$(ECO_LEVEL)),$(TILE_SDC),$(TOP_SDC))
 ECO_MACRO_LIBS = $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_VIEWS)/acq_tile_slow.lib)
@@ -58,7 +65,7 @@ ECO_DONT_USE = $(filter-out $(ECO_CELLS),$(shell grep -o 'cell *[$(open)] *"*sg1
 .PHONY: eco-sources
 eco-sources: $(ECO_OUT)/rtl/patched
 
-eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
+eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(ECO_OUT)/timing.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
 
 # PATCHED COPY OF THE SOURCES
 # The RTL, and the bench, model and specification that a change's design names
@@ -99,13 +106,13 @@ $(ECO_OUT)/cones.tcl: $(ECO_OUT)/cones/$(ECO_LEVEL).v $(ECO_DIR)/registers.txt s
 # WIRING INTO THE SPARES
 # The release's routed database and constraints are the start, and the variant's 6_1_fill.odb
 # the end, from which the flow writes the final database, reports and GDS.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_apply.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_apply.tcl scripts/eco_assign.py $(wildcard $(ECO_DIR)/settings.mk)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
 	cp $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/1_2_yosys.sdc $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_CONES=$(abspath $<) > /dev/null
+	  ECO_CONES=$(abspath $<) ECO_ASSIGN=$(abspath scripts/eco_assign.py) CHANGE_HOLD_MARGIN=$(CHANGE_HOLD_MARGIN) CHANGE_SEEDS="$(CHANGE_SEEDS)" > /dev/null
 	grep -E 'FLW-095|Error' $(ECO_LOGS)/6_1_eco.log
 	test -f $@
 
@@ -119,6 +126,28 @@ $(ECO_OUT)/changes.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_report.py
 	grep -h 'FLW-095' $(ECO_LOGS)/6_1_eco.log >> $@.new
 	mv $@.new $@
 	head -3 $@
+
+# TIMING OF THE CHANGED ENDS
+# Setup and hold slack of each changed port and register at the slow and fast corners, on the
+# release's layout and on the change's, each in a session of its own. A new register's end in
+# the release is its spare flop, whose data input was tied.
+ECO_TIMING_LIBS_slow = $(SLOW_LIBS) $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_VIEWS)/acq_tile_slow.lib)
+ECO_TIMING_LIBS_fast = $(FAST_LIBS) $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_VIEWS)/acq_tile_fast.lib)
+ECO_SPEF_release = $(if $(filter acq_top,$(ECO_LEVEL)),$(TOP_PARASITICS),$(TILE_VIEWS))/$(if $(filter acq_top,$(ECO_LEVEL)),acq_top_)
+ECO_SPEF_change = $(if $(filter acq_top,$(ECO_LEVEL)),$(ECO_OUT)/parasitics/acq_top_,$(ECO_OUT)/abstract/)
+
+$(ECO_OUT)/timing.txt: $(ECO_RESULTS)/6_final.gds flow/scripts/eco_timing.tcl $(if $(filter acq_top,$(ECO_LEVEL)),$(ECO_OUT)/parasitics/acq_top_slow.spef $(TOP_CORNER_SPEFS),$(ECO_OUT)/abstract/acq_tile.lef)
+	rm -f $@.new
+	set -e; for layout in release change; do for corner in slow fast; do \
+	  if [ $$layout = release ]; then db=$(ECO_BASE)/6_final.odb; spef=$(ECO_SPEF_release)$$corner.spef; \
+	  else db=$(ECO_RESULTS)/6_final.odb; spef=$(ECO_SPEF_change)$$corner.spef; fi; \
+	  libs="$(ECO_TIMING_LIBS_slow)"; [ $$corner = fast ] && libs="$(ECO_TIMING_LIBS_fast)"; \
+	  env DB=$$db SPEF=$$spef CORNER=$$corner CORNER_LIB_FILES="$$libs" FLOW_SDC=$(ECO_SDC) \
+	    ENDS=$(ECO_REPORTS)/6_eco_ends.txt $(PNR) flow/scripts/eco_timing.tcl > $(ECO_OUT)/timing_$${layout}_$${corner}.log 2>&1; \
+	  grep '^end ' $(ECO_OUT)/timing_$${layout}_$${corner}.log | sed "s/^end/$$layout/" >> $@.new; \
+	done; done
+	python3 scripts/eco_timing_table.py $@.new > $@
+	cat $@
 
 # TILE VIEWS OF THE CHANGE
 # Written as the release's are, one corner a session, into the change's own folder. The LEF
@@ -164,16 +193,19 @@ eco-gatesim: eco-build
 	done
 
 # SIGN-OFF OF THE CHANGE
-# The logic, timing, layout and deck checks with the change's configuration. The locked benches
-# test the released function, so the function checks and the top's levels are not run on a
-# change whose function differs, and nor are the goals, since the top's locked goals are the
-# bench's figures. The [frozen] check holds the cells, which the change's own goals repeat.
+# A released change has a configuration of its own, signoff/acq_NAME.toml, whose design names the
+# patched sources, so every check runs, the function checks included. A trial is judged by the
+# stage's configuration on the logic, timing, layout and deck checks alone, since the locked
+# benches test the released function, and the top's locked goals are the bench's figures. The
+# [frozen] check holds the cells, which the configurations' own goals repeat.
+ECO_CONFIG = $(wildcard signoff/acq_$(ECO_NAME).toml)
 ECO_CHECKS = frozen,equiv,structure,crossings,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions, \
              placement,macros,grid,routing,antenna,ir,drc,lvs
 .PHONY: eco-signoff eco-checks
 
 eco-signoff: eco-build
-	signoff run signoff/$(ECO_LEVEL)_eco.toml -D change=$(ECO_NAME) --only $(subst $(space),,$(ECO_CHECKS)) \
+	$(if $(ECO_CONFIG),signoff run $(ECO_CONFIG), \
+	  signoff run signoff/$(ECO_LEVEL)_eco.toml -D change=$(ECO_NAME) --only $(subst $(space),,$(ECO_CHECKS))) \
 	  -j $(NUM_CORES) --out $(BUILD)/signoff/eco-$(ECO_NAME)
 
 # The project's own checks on the patched layout, with the release's layout at the other level

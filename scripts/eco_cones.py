@@ -4,9 +4,10 @@
 Usage: eco_cones.py NETLIST LIBERTY[,LIBERTY...] REGISTERS OUT.tcl
 
 REGISTERS lists 'new NAME' and 'changed NAME' lines, NAME as the RTL's register, 'port NAME' for
-an output port that the change drives anew, and 'keep NET PORT' for a net of the patched design
-that carries the function which drives the output PORT in the release: the cone stops there and
-reads the release's own net in front of that port's buffer. The cone of each register and port
+an output port that the change drives anew, 'keep NET PORT' for a net of the patched design that
+carries the function which drives the output PORT in the release, and 'next NET REGISTER' for a
+net that carries the next state of a register of the release: the cone stops there and reads
+the release's own net, in front of that port's buffer or on that register's D pin. The cone of each register and port
 runs back from its D pin or the port through logic to register outputs, ports, macro outputs,
 constants and kept nets. OUT.tcl holds the registers, the ports, the gates and the leaves for the
 ECO stage.
@@ -125,7 +126,10 @@ def main():
                 ports.append(fields[1])
                 continue
             if len(fields) == 3 and fields[0] == "keep":
-                kept[fields[1]] = fields[2]
+                kept[fields[1]] = ("base_port", fields[2])
+                continue
+            if len(fields) == 3 and fields[0] == "next":
+                kept[fields[1]] = ("base_next", fields[2])
                 continue
             if len(fields) != 2 or fields[0] not in ("new", "changed"):
                 if fields:
@@ -143,7 +147,7 @@ def main():
     def leaf_of(net):
         """Kind and source of a cone input, or None where the cone goes on."""
         if net in kept:
-            return ("base_port", kept[net])
+            return kept[net]
         if net in ("1'b0", "1'h0", "0"):
             return ("constant", "0")
         if net in ("1'b1", "1'h1", "1"):
@@ -231,7 +235,7 @@ def main():
     port_ends = []
     for port in ports:
         port_ends.append((port, walk(port)))
-    for net, port in kept.items():
+    for net in kept:
         if net not in leaves:
             sys.exit(f"kept net {net} is in no cone of the change")
 

@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_release.odb 6_0_release.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 source $::env(ECO_CONES)
 
 set block [ord::get_db_block]
@@ -40,6 +42,15 @@ proc driver { net } {
     }
   }
   return "NULL"
+}
+
+proc release_register { name } {
+  foreach inst [$::block getInsts] {
+    if { [lindex [split [$inst getName] $] 0] eq $name && [[$inst getMaster] isSequential] && [$inst findITerm D] != "NULL" } {
+      return $inst
+    }
+  }
+  utl::error FLW 953 "Register $name of the release is not in the layout."
 }
 
 # SPARES FREE FOR USE
@@ -105,7 +116,7 @@ proc take_spare { kind near } {
   }
   set inst [lindex $best 1]
   dict set ::free $kind [lsearch -all -inline -not -exact [dict get $::free $kind] $inst]
-  $inst setDoNotTouch 0
+  release $inst
   return $inst
 }
 
@@ -180,11 +191,49 @@ proc nearest_tie { value near } {
   return [lindex $best 1]
 }
 
+# Every connection that the wiring makes is logged, so that a trial wiring can be taken back.
+set journal {}
+set created {}
+set released {}
 proc reconnect { iterm net } {
   touch [$iterm getNet]
+  lappend ::journal [list $iterm [$iterm getNet]]
   $iterm disconnect
   $iterm connect $net
   touch $net
+}
+proc detach { iterm } {
+  lappend ::journal [list $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+proc new_net { name } {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::created $net
+  return $net
+}
+proc release { inst } {
+  if { [$inst isDoNotTouch] } {
+    lappend ::released $inst
+  }
+  $inst setDoNotTouch 0
+}
+proc take_back { } {
+  foreach entry [lreverse $::journal] {
+    lassign $entry iterm net
+    $iterm disconnect
+    if { $net != "NULL" } {
+      $iterm connect $net
+    }
+  }
+  foreach net $::created {
+    odb::dbNet_destroy $net
+  }
+  foreach inst $::released {
+    $inst setDoNotTouch 1
+  }
+  set ::journal {}
+  set ::created {}
+  set ::released {}
 }
 
 # PLACE OF THE CHANGE
@@ -210,24 +259,175 @@ foreach register $eco_registers {
     lappend anchors [place_of $inst]
   }
 }
-set centre [list [expr { [tcl::mathop::+ 0 {*}[lmap point $anchors { lindex $point 0 }]] / max(1, [llength $anchors]) }] \
-                 [expr { [tcl::mathop::+ 0 {*}[lmap point $anchors { lindex $point 1 }]] / max(1, [llength $anchors]) }]]
+proc pin_place { name } {
+  set box [[$::block findBTerm $name] getBBox]
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+foreach leaf $eco_leaves {
+  lassign $leaf net kind what
+  if { $kind in { port base_port } } {
+    lappend anchors [pin_place $what]
+  } elseif { $kind eq "base_next" } {
+    lappend anchors [place_of [release_register $what]]
+  }
+}
+foreach port $eco_ports {
+  lappend anchors [pin_place [lindex $port 0]]
+}
+proc centre_of { points } {
+  list [expr { [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / max(1, [llength $points]) }] \
+       [expr { [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / max(1, [llength $points]) }]
+}
+set centre [centre_of $anchors]
+
+# NETS OF THE RELEASE IN FRONT OF ITS PORTS
+# Read before any port is rewired, since the port's buffer then takes the change's net.
+proc port_driver { name } {
+  set net [[$::block findBTerm $name] getNet]
+  if { $net == "NULL" } {
+    return "NULL"
+  }
+  return [driver $net]
+}
+set base_net_of [dict create]
+foreach leaf $eco_leaves {
+  lassign $leaf net kind what
+  if { $kind ne "base_port" } {
+    continue
+  }
+  set source [port_driver $what]
+  if { $source == "NULL" || ![string match sg13g2_buf_* [[[$source getInst] getMaster] getName]] } {
+    utl::error FLW 959 "Port $what has no buffer whose input carries the release's function."
+  }
+  dict set base_net_of $what [[[$source getInst] findITerm A] getNet]
+}
+foreach leaf $eco_leaves {
+  lassign $leaf net kind what
+  if { $kind eq "base_next" } {
+    dict set base_net_of $what [[[release_register $what] findITerm D] getNet]
+  }
+}
 
 global_route -start_incremental
 
-# NEW REGISTERS ON SPARE FLOPS
-set flop_of [dict create]
-set used {}
+# NEW LOGIC
+# Each gate and new register of the change is a node: its kind of spare, inputs and output.
+set nodes [dict create]
 foreach register $eco_registers {
   lassign $register kind name data clock reset
-  if { $kind ne "new" } {
-    continue
+  if { $kind eq "new" } {
+    set q [lindex [lmap leaf $eco_leaves { expr { [lindex $leaf 2] eq $name ? [lindex $leaf 0] : [continue] } }] 0]
+    dict set nodes "flop $name" [list "flop $clock" [list $data] $q]
   }
-  set flop [take_spare "flop $clock" $centre]
-  dict set flop_of $name $flop
-  lappend used "[$flop getName] for $name"
 }
+foreach gate $eco_gates {
+  lassign $gate name master output net pins
+  dict set nodes "gate $name" [list $master [dict values $pins] $net]
+}
+set flop_of [dict create]
+set gate_of [dict create]
+set used {}
+set used_insts {}
 
+# SPARES CHOSEN BY TIMING
+# The gates, the new registers and the buffers of ports without one are given spares by a
+# search on a model of the changed paths (scripts/eco_assign.py): each net a star from its
+# driver, its delay growing with its wire, the leaves' arrivals and the ends' required times
+# taken from the release's timing at the slow corner. The timer then checks the result below.
+proc pin_arrival { pin } {
+  set paths [find_timing_paths -through $pin -corner slow -path_delay max -group_path_count 1]
+  foreach point [get_property [lindex $paths 0] points] {
+    if { [get_full_name [get_property $point pin]] eq [get_full_name $pin] } {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+proc end_required { object } {
+  set paths [find_timing_paths -to $object -corner slow -path_delay max -group_path_count 1]
+  get_property [lindex [get_property [lindex $paths 0] points] end] required
+}
+proc um { point } {
+  format "%.1f %.1f" [expr { [lindex $point 0] / double($::dbu) }] [expr { [lindex $point 1] / double($::dbu) }]
+}
+proc tilde { text } {
+  string map { " " ~ } $text
+}
+estimate_parasitics -placement
+set port_buffer [dict create]
+set problem_file $::env(REPORTS_DIR)/6_eco_assign.problem
+set problem [open $problem_file w]
+# A new register is held to the required time of the release's register that shares its reset,
+# one of its own clock's.
+foreach register $eco_registers {
+  lassign $register kind name data clock reset
+  if { $kind eq "new" } {
+    lassign $reset reset_kind reset_source
+    if { $reset_kind ne "like" } {
+      utl::error FLW 972 "New register $name has no register of the release beside it to take its timing from."
+    }
+    set required [end_required [get_pins [[$block findInst $reset_source] getName]/D]]
+    puts $problem "required [tilde "flop $name"] [format %.3f $required]"
+  }
+}
+dict for { kind insts } $free {
+  foreach inst $insts {
+    puts $problem "spare [$inst getName] [tilde $kind] [um [place_of $inst]]"
+  }
+}
+dict for { node what } $nodes {
+  lassign $what kind inputs output
+  puts $problem "node [tilde $node] [tilde $kind] $output [join $inputs]"
+}
+foreach leaf $eco_leaves {
+  lassign $leaf net kind what
+  switch -- $kind {
+    port {
+      set start [expr { [pin_arrival [get_ports $what]] + 0.35 }]
+      puts $problem "leaf $net [um [pin_place $what]] [format %.3f $start]"
+    }
+    base_port {
+      set buffer [[port_driver $what] getInst]
+      puts $problem "leaf $net [um [place_of $buffer]] [format %.3f [pin_arrival [get_pins [$buffer getName]/A]]]"
+    }
+    base_next {
+      set register [release_register $what]
+      puts $problem "leaf $net [um [place_of $register]] [format %.3f [pin_arrival [get_pins [$register getName]/D]]]"
+    }
+    register {
+      puts $problem "leaf $net [um [place_of [$block findInst $what]]] 1.50"
+    }
+    macro {
+      puts $problem "leaf $net [um [place_of [$block findInst [lindex [split $what /] 0]]]] 2.00"
+    }
+  }
+}
+set port_required [end_required [lindex [get_ports -filter "direction == output" ahb_*] 0]]
+foreach port $eco_ports {
+  lassign $port name data
+  set source [port_driver $name]
+  set master [expr { $source == "NULL" ? "" : [[[$source getInst] getMaster] getName] }]
+  if { [string match sg13g2_buf_* $master] && ![string match spare_* [[$source getInst] getName]] } {
+    puts $problem "end $data [um [place_of [$source getInst]]] [format %.3f [expr { $port_required - 0.35 }]]"
+  } else {
+    # The buffer is the free spare buffer nearest the pin, so that the port's own wire is short
+    set buffer [take_spare sg13g2_buf_2 [pin_place $name]]
+    dict set port_buffer $name $buffer
+    lappend used_insts $buffer
+    dict set nodes "buffer $name" [list sg13g2_buf_2 [list $data] "port:$name"]
+    puts $problem "node buffer~$name sg13g2_buf_2 port:$name $data"
+    puts $problem "fixed buffer~$name [um [place_of $buffer]]"
+    puts $problem "end port:$name [um [pin_place $name]] [format %.3f $port_required]"
+  }
+}
+foreach register $eco_registers {
+  lassign $register kind name data
+  if { $kind eq "changed" } {
+    set required [end_required [get_pins [[$block findInst $name] getName]/D]]
+    puts $problem "end $data [um [place_of [$block findInst $name]]] [format %.3f $required]"
+  }
+}
+close $problem
 # NETS OF THE CONES
 # Each cone net is a net of the layout: a leaf's own, or a new one for a gate's output.
 set net_of [dict create]
@@ -248,8 +448,7 @@ proc cone_net { name near } {
       new_register {
         set source [[dict get $::flop_of $what] findITerm Q]
         if { [$source getNet] == "NULL" } {
-          set fresh [odb::dbNet_create $::block "eco_[[$source getInst] getName]_q"]
-          $source connect $fresh
+          reconnect $source [new_net "eco_[[$source getInst] getName]_q"]
         }
         return [nearest_net [signal_nets [$source getNet]] $near]
       }
@@ -259,40 +458,30 @@ proc cone_net { name near } {
       constant {
         return [nearest_tie $what $near]
       }
+      base_port {
+        return [dict get $::base_net_of $what]
+      }
+      base_next {
+        return [nearest_net [signal_nets [dict get $::base_net_of $what]] $near]
+      }
       macro {
         lassign [split $what /] inst pin
         return [nearest_net [signal_nets [[[$::block findInst $inst] findITerm $pin] getNet]] $near]
       }
     }
   }
-  set fresh [odb::dbNet_create $::block "eco_$name"]
+  set fresh [new_net "eco_$name"]
   dict set ::net_of $name $fresh
   return $fresh
 }
 
-# GATES ON SPARE CELLS
-set gate_of [dict create]
-foreach gate $eco_gates {
-  lassign $gate name master output net pins
-  set spare [take_spare $master $centre]
-  dict set gate_of $name $spare
-  lappend used "[$spare getName] for $master $name"
-}
-foreach gate $eco_gates {
-  lassign $gate name master output net pins
-  set spare [dict get $gate_of $name]
-  set near [place_of $spare]
-  [$spare findITerm $output] connect [cone_net $net $near]
-  touch [[$spare findITerm $output] getNet]
-  foreach { pin input } $pins {
-    reconnect [$spare findITerm $pin] [cone_net $input $near]
-  }
-}
-
+# WIRING OF A CHOICE OF SPARES
+# The search gives several choices, one for each seed. Each is wired and timed on wires
+# estimated from the placement, and taken back, and the one with the best worst setup slack
+# at the slow corner is wired for good.
 # REGISTERS TAKE THEIR NEW NEXT STATE
 # A changed register's old next-state logic is left without a load. Its gates are tied off
 # from the inputs back, within the tie bounds, so that they draw nothing and load no net.
-set dead 0
 proc tie_off { net } {
   if { [loads $net] > 0 } {
     return
@@ -312,6 +501,44 @@ proc tie_off { net } {
       reconnect $iterm [nearest_tie 0 [place_of $inst]]
       tie_off $old
     }
+  }
+}
+
+set wire_change {
+set free $free_before
+set net_of [dict create]
+set flop_of [dict create]
+set gate_of [dict create]
+set used {}
+set used_insts $port_buffers
+set dead 0
+set freed_ties {}
+set ends {}
+set answer [open $answer_file]
+while { [gets $answer line] >= 0 } {
+  lassign $line word node name
+  set node [string map { ~ " " } $node]
+  set spare [$block findInst $name]
+  lassign [dict get $nodes $node] kind
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $spare]
+  release $spare
+  switch -glob -- $node {
+    "flop *" { dict set flop_of [lindex $node 1] $spare }
+    "gate *" { dict set gate_of [lindex $node 1] $spare }
+  }
+  lappend used "[$spare getName] for [lindex $node 0] [lindex $node 1]"
+  lappend used_insts $spare
+}
+close $answer
+
+# GATES ON SPARE CELLS
+foreach gate $eco_gates {
+  lassign $gate name master output net pins
+  set spare [dict get $gate_of $name]
+  set near [place_of $spare]
+  reconnect [$spare findITerm $output] [cone_net $net $near]
+  foreach { pin input } $pins {
+    reconnect [$spare findITerm $pin] [cone_net $input $near]
   }
 }
 
@@ -339,12 +566,202 @@ foreach register $eco_registers {
   }
 }
 
-# SPARE INPUTS LEFT ON TIES
-# The ties that held the spares now taken keep their other loads.
+# PORTS THAT THE CHANGE DRIVES
+# A port is driven through a buffer: the release's port buffer takes the change's net, and a
+# port without one (a constant output, held by a tie) gets the spare buffer chosen for it by
+# timing. A tie left without a load that way is named for the tie check.
+set freed_ties {}
+set ends {}
+foreach port $eco_ports {
+  lassign $port name data
+  set source [port_driver $name]
+  set master [expr { $source == "NULL" ? "" : [[[$source getInst] getMaster] getName] }]
+  if { [string match sg13g2_buf_* $master] && ![string match spare_* [[$source getInst] getName]] } {
+    set buffer [$source getInst]
+    reconnect [$buffer findITerm A] [cone_net $data [place_of $buffer]]
+    lappend used "[$buffer getName] (the port's own buffer) for port $name"
+  } else {
+    set pin [pin_place $name]
+    set buffer [dict get $port_buffer $name]
+    set net [[$block findBTerm $name] getNet]
+    if { $source != "NULL" } {
+      touch $net
+      detach $source
+      if { [string match sg13g2_tie* $master] } {
+        lappend freed_ties [[$source getInst] getName]
+      }
+    }
+    reconnect [$buffer findITerm X] $net
+    reconnect [$buffer findITerm A] [cone_net $data [place_of $buffer]]
+    set gap [expr { [distance $pin [place_of $buffer]] / double($dbu) }]
+    lappend used [format "%s for the buffer of port %s, %.0f um from its pin" [$buffer getName] $name $gap]
+  }
+  lappend ends [list port $name $name]
+}
+foreach register $eco_registers {
+  lassign $register kind name
+  set inst [expr { $kind eq "new" ? [dict get $flop_of $name] : [$block findInst $name] }]
+  lappend ends [list pin [$inst getName]/D $name]
+}
+}
+
+proc end_slack { end corner kind } {
+  lassign $end what name
+  set object [expr { $what eq "port" ? [get_ports $name] : [get_pins $name] }]
+  set paths [find_timing_paths -to $object -corner $corner -path_delay $kind -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    return ""
+  }
+  get_property [lindex $paths 0] slack
+}
+proc worst_setup { } {
+  estimate_parasitics -placement
+  set worst ""
+  foreach end $::ends {
+    set slack [end_slack $end slow max]
+    if { $slack ne "" && ($worst eq "" || $slack < $worst) } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set free_before $free
+set touched_before $::touched
+set released {}
+set port_buffers [dict values $port_buffer]
+set seeds $::env(CHANGE_SEEDS)
+utl::info FLW 971 [exec python3 $::env(ECO_ASSIGN) $problem_file $::env(REPORTS_DIR)/6_eco_assign.answer [join $seeds ,]]
+set best ""
+foreach seed $seeds {
+  set answer_file $::env(REPORTS_DIR)/6_eco_assign.answer.$seed
+  eval $wire_change
+  set worst [worst_setup]
+  utl::info FLW 973 [format "ECO choice of seed %s: worst setup slack %.3f ns on estimated wires" $seed $worst]
+  if { $best eq "" || $worst > [lindex $best 0] } {
+    set best [list $worst $seed]
+  }
+  take_back
+  set ::touched $touched_before
+}
+set answer_file $::env(REPORTS_DIR)/6_eco_assign.answer.[lindex $best 1]
+eval $wire_change
+utl::info FLW 974 "ECO wires the choice of seed [lindex $best 1]"
+foreach tie $freed_ties {
+  utl::info FLW 966 "ECO frees tie $tie, whose only load was a port that the change drives"
+}
+
 foreach line $used {
   utl::info FLW 954 "ECO uses $line"
 }
 utl::info FLW 955 "ECO ties off $dead gates left without a load"
+
+# TIMING ON THE CHOSEN SPARES
+# Each changed path is timed before any wire is drawn, on wires estimated from the placement:
+# setup at the slow corner and hold at the fast one. A setup miss stops the stage, since only a
+# new design of the change may mend it. A hold miss is repaired below with spare delay cells.
+proc time_ends { title } {
+  estimate_parasitics -placement
+  set report [open $::env(REPORTS_DIR)/6_eco_timing.rpt a]
+  puts $report "$title, estimated wires: slack in ns, setup at the slow corner, hold at the fast one"
+  set misses 0
+  foreach end $::ends {
+    lassign $end what name label
+    set setup [end_slack $end slow max]
+    set hold [end_slack $end fast min]
+    if { $setup eq "" || $hold eq "" } {
+      utl::error FLW 967 "No timed path ends at $name ($label)."
+    }
+    puts $report [format "  %-40s %-36s setup %7.3f  hold %7.3f" $name $label $setup $hold]
+    if { $setup < 0 } {
+      incr misses
+    }
+  }
+  close $report
+  if { $misses > 0 } {
+    foreach end $::ends {
+      lassign $end what name
+      set object [expr { $what eq "port" ? [get_ports $name] : [get_pins $name] }]
+      report_checks -to $object -corner slow -path_delay max -fields { capacitance slew fanout } -digits 3 \
+        >> $::env(REPORTS_DIR)/6_eco_timing.rpt
+    }
+  }
+  return $misses
+}
+file delete $::env(REPORTS_DIR)/6_eco_timing.rpt
+if { [time_ends "Changed ends on their spares"] > 0 } {
+  utl::error FLW 968 "A changed path misses setup on its chosen spares (6_eco_timing.rpt): the change needs a new design."
+}
+
+# HOLD REPAIR WITH SPARE DELAY CELLS
+# A register fed from the bus inputs, with their 0 ns minimum delay, may miss hold. The nearest
+# free spare delay cell goes in front of its D pin, one at a time, until the estimate holds the
+# margin. No cell is added and none is resized.
+set hold_margin $::env(CHANGE_HOLD_MARGIN)
+set delays 0
+foreach end $ends {
+  lassign $end what name label
+  if { $what ne "pin" } {
+    continue
+  }
+  lassign [split $name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  for { set step 0 } { $step < 4 } { incr step } {
+    estimate_parasitics -placement
+    set hold [end_slack $end fast min]
+    if { $hold >= $hold_margin } {
+      break
+    }
+    set delay [take_spare sg13g2_dlygate4sd3_1 [place_of $inst]]
+    lappend used_insts $delay
+    set pin [$inst findITerm $pin_name]
+    set old [$pin getNet]
+    set fresh [new_net "eco_hold_[$delay getName]"]
+    reconnect [$delay findITerm A] $old
+    reconnect [$delay findITerm X] $fresh
+    reconnect $pin $fresh
+    incr delays
+    utl::info FLW 969 [format "ECO puts spare %s in front of %s (%s): hold slack %.3f ns, margin %.3f ns" \
+      [$delay getName] $name $label $hold $hold_margin]
+  }
+}
+utl::info FLW 970 "ECO hold repair: $delays spare delay cells"
+if { $delays > 0 && [time_ends "Changed ends after hold repair"] > 0 } {
+  utl::error FLW 968 "Hold repair left a setup miss (6_eco_timing.rpt): the change needs a new design."
+}
+
+# SPARES FOR THE REPORTS
+# Each spare taken, with its place and its longest connection to another cell of its nets
+set channel [open $::env(REPORTS_DIR)/6_eco_spares.txt w]
+foreach inst [lsort -unique $used_insts] {
+  set reach 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] in { POWER GROUND CLOCK RESET SCAN } || [$iterm getMTerm] == "NULL"
+         || [[$iterm getMTerm] getName] in { SCD SCE CLK RESET_B } } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] != $inst } {
+        set reach [expr { max($reach, [distance [place_of $inst] [place_of [$other getInst]]]) }]
+      }
+    }
+  }
+  lassign [place_of $inst] x y
+  puts $channel [format "%-28s %-22s at %7.1f %7.1f um, longest connection %6.1f um" [$inst getName] \
+    [[$inst getMaster] getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [expr { $reach / double($dbu) }]]
+}
+close $channel
+
+# ENDS FOR THE REPORTS
+set channel [open $::env(REPORTS_DIR)/6_eco_ends.txt w]
+foreach end $ends {
+  puts $channel [join $end " "]
+}
+foreach tie $freed_ties {
+  puts $channel "freed_tie $tie"
+}
+close $channel
 
 # ROUTES OF THE CHANGED NETS
 # Only the nets whose pins changed lose their wires. Every cell keeps its place, fill too.
