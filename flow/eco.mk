@@ -211,9 +211,11 @@ eco-signoff: eco-build
 # The project's own checks on the patched layout, with the release's layout at the other level
 ECO_CHECK_LAYOUTS = $(if $(filter acq_tile,$(ECO_LEVEL)), \
   CHECK_TILE_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHECK_TILE_VIEWS=$(ECO_OUT)/abstract, \
-  CHECK_TOP_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHECK_TOP_PARASITICS=$(ECO_OUT)/parasitics)
+  CHECK_TOP_DB=$(abspath $(ECO_RESULTS)/6_final.odb) CHECK_TOP_PARASITICS=$(ECO_OUT)/parasitics \
+  CHECK_TOP_CHANGE_REPORT=$(abspath $(ECO_REPORTS)/6_eco_ends.txt))
 
 eco-checks: eco-build $(if $(filter acq_top,$(ECO_LEVEL)),$(ECO_OUT)/parasitics/acq_top_slow.spef)
 	$(MAKE) --no-print-directory CHECKS=$(ECO_OUT)/checks $(ECO_CHECK_LAYOUTS) \
-	  check-scan check-ties check-flat-timing check-flat-shift check-clock-tree check-hold-buffers check-spares
+	  check-scan check-ties check-flat-timing check-flat-shift check-clock-tree check-hold-buffers check-spares \
+	  $(if $(filter acq_top,$(ECO_LEVEL)),check-ties-fault)
 endif

@@ -293,6 +293,33 @@ foreach name $unloaded {
 if { $freed != {} } {
   puts "      [llength $freed] ties freed by spares in use, without a load: [some $freed]"
 }
+
+# A change that drives a port which a tie held frees that tie. The change's report names it
+# with the port, and it is listed apart while the port is driven by a buffer.
+if { [info exists ::env(CHANGE_REPORT)] && $::env(CHANGE_REPORT) ne "" } {
+  set report [open $::env(CHANGE_REPORT)]
+  set named {}
+  while { [gets $report line] >= 0 } {
+    if { [lindex $line 0] eq "freed_tie" } {
+      lassign $line word tie port
+      set net [[$block findBTerm $port] getNet]
+      set source ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set source [[[$iterm getInst] getMaster] getName]
+        }
+      }
+      if { $tie ni $left || ![string match sg13g2_buf* $source] } {
+        fail "ties freed by the change" "$tie for port $port is not an unloaded tie beside a port buffer" {}
+        continue
+      }
+      set left [lsearch -all -inline -not -exact $left $tie]
+      lappend named "$tie (port $port)"
+    }
+  }
+  close $report
+  puts "      [llength $named] ties freed by the change's ports, without a load: [some $named]"
+}
 if { $left != {} } {
   fail "unloaded ties" "[llength $left] of $tie_count" $left
 }
@@ -304,7 +331,7 @@ if { $undriven != {} } {
 }
 
 if { $failed } {
-  puts "FAIL $design ties: $failed of 7 rules broken"
+  puts "FAIL $design ties: $failed of 8 rules broken"
   exit 1
 }
 puts "PASS $design ties: every tie within $max_fanout loads and $max_distance um, no input on a rail"

@@ -10,6 +10,8 @@ SIMULATOR_HOOK ?= tools/simulate.sh
 latest_stage = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_3_fillcell.odb 5_2_route.odb 5_1_grt.odb 4_cts.odb)) $(1)/3_place.odb)
 CHECK_TILE_DB ?= $(call latest_stage,$(TILE_RESULTS))
 CHECK_TOP_DB ?= $(call latest_stage,$(TOP_RESULTS))
+# The report of a change whose layout CHECK_TOP_DB is, naming the ties that it frees
+CHECK_TOP_CHANGE_REPORT ?=
 CHECK_TILE_PLACEMENT ?= $(TILE_RESULTS)/3_3_place_gp.odb
 CHECK_TILE_VIEWS ?= $(TILE_VIEWS)
 CHECK_RC ?= $(PLATFORM_DIR)/setRC.tcl

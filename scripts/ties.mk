@@ -9,13 +9,16 @@ check-ties:
 	@mkdir -p $(CHECKS)
 	@failed=0; for level in tile top; do \
 	  if [ $$level = tile ]; then db=$(CHECK_TILE_DB); else db=$(CHECK_TOP_DB); fi; \
-	  echo "     $$db"; DB=$$db $(TIES_RUN) > $(CHECKS)/ties_$$level.log 2>&1 || failed=1; \
+	  report=; if [ $$level = top ]; then report=$(CHECK_TOP_CHANGE_REPORT); fi; \
+	  echo "     $$db"; DB=$$db CHANGE_REPORT=$$report $(TIES_RUN) > $(CHECKS)/ties_$$level.log 2>&1 || failed=1; \
 	  grep -E "^(PASS|FAIL|      )|rror" $(CHECKS)/ties_$$level.log; \
 	  grep -q "^PASS acq_$$level ties" $(CHECKS)/ties_$$level.log || failed=1; \
 	done; [ $$failed -eq 0 ]
 
-# Both faults are planted in the tile. The rail fault takes one load from a tie, and the fanout
-# fault removes the ties that it empties, so that each breaks its own rule alone.
+# The rail and fanout faults are planted in the tile. The rail fault takes one load from a tie,
+# and the fanout fault removes the ties that it empties, so that each breaks its own rule alone.
+# The unloaded fault empties a tie of the top far from any spare, with a change's report read
+# where there is one, so that the ties that a change frees hide no other.
 check-ties-fault:
 	@mkdir -p $(CHECKS)
 	@! DB=$(CHECK_TILE_DB) FAULT=tests/faults/tie_rail.tcl $(TIES_RUN) > $(CHECKS)/ties_rail_fault.log 2>&1
@@ -24,3 +27,7 @@ check-ties-fault:
 	@! DB=$(CHECK_TILE_DB) FAULT=tests/faults/tie_fanout.tcl $(TIES_RUN) > $(CHECKS)/ties_fanout_fault.log 2>&1
 	@grep "^fault:" $(CHECKS)/ties_fanout_fault.log
 	$(call seen_failing,$(CHECKS)/ties_fanout_fault.log,^FAIL acq_tile tie fanout)
+	@! DB=$(CHECK_TOP_DB) CHANGE_REPORT=$(CHECK_TOP_CHANGE_REPORT) FAULT=tests/faults/tie_unloaded.tcl $(TIES_RUN) \
+	  > $(CHECKS)/ties_unloaded_fault.log 2>&1
+	@grep "^fault:" $(CHECKS)/ties_unloaded_fault.log
+	$(call seen_failing,$(CHECKS)/ties_unloaded_fault.log,^FAIL acq_top unloaded ties)

@@ -588,7 +588,7 @@ foreach port $eco_ports {
       touch $net
       detach $source
       if { [string match sg13g2_tie* $master] } {
-        lappend freed_ties [[$source getInst] getName]
+        lappend freed_ties [list [[$source getInst] getName] $name]
       }
     }
     reconnect [$buffer findITerm X] $net
@@ -648,7 +648,7 @@ set answer_file $::env(REPORTS_DIR)/6_eco_assign.answer.[lindex $best 1]
 eval $wire_change
 utl::info FLW 974 "ECO wires the choice of seed [lindex $best 1]"
 foreach tie $freed_ties {
-  utl::info FLW 966 "ECO frees tie $tie, whose only load was a port that the change drives"
+  utl::info FLW 966 "ECO frees tie [lindex $tie 0], whose only load was port [lindex $tie 1], which the change drives"
 }
 
 foreach line $used {
@@ -759,7 +759,7 @@ foreach end $ends {
   puts $channel [join $end " "]
 }
 foreach tie $freed_ties {
-  puts $channel "freed_tie $tie"
+  puts $channel "freed_tie [join $tie]"
 }
 close $channel
 
