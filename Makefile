@@ -210,7 +210,40 @@ signoff:
 # layouts, and the generated technology set-up with its cell lists, wire table and margins.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(BUILD)/handoff_logs
+
+# A released metal-only change of the top gives the top's views from its layout, and the tile's
+# stay the release's. At most one change of each level is released at a time.
+RELEASED_TOP = $(notdir $(patsubst %/,%,$(dir $(wildcard eco/top_*/rtl.patch))))
+ifneq ($(word 2,$(RELEASED_TOP)),)
+$(error more than one released change of the top: $(RELEASED_TOP))
+endif
+ifneq ($(wildcard eco/tile_*/rtl.patch),)
+$(error a released change of the tile needs its views in the hand-off, which is not written)
+endif
+HANDOFF_TOP_RESULTS = $(if $(RELEASED_TOP),$(TOP)/flow/results/ihp-sg13g2/acq_top/eco_$(RELEASED_TOP),$(TOP_RESULTS))
+HANDOFF_TOP_SPEFS = $(if $(RELEASED_TOP),$(foreach corner,slow typ fast,$(BUILD)/eco/$(RELEASED_TOP)/parasitics/acq_top_$(corner).spef), \
+                      $(TOP_CORNER_SPEFS))
 HANDOFF_SETUP = config.mk dont_use.txt setRC.tcl make_tracks.tcl fastroute.tcl route_layers.tcl SHA256SUMS
+
+# TILE VIEWS AGAINST AN EARLIER RELEASE
+# A release that keeps the tile shows that its tile views equal an earlier hand-off's: the LEF,
+# Liberty, netlist and parasitics by hash, and the GDS by a layout XOR, since the GDS writer
+# stamps the time. make compare-tile-views TILE_REFERENCE=FOLDER, a hand-off folder. The fault
+# moves one shape of the reference's GDS, which only the XOR can catch.
+.PHONY: compare-tile-views compare-tile-views-fault
+
+compare-tile-views:
+	@test -d "$(TILE_REFERENCE)/acq_tile" || { echo "TILE_REFERENCE: no hand-off folder with acq_tile/"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_views.py $(TILE_REFERENCE) $(HANDOFF) > $(BUILD)/tile_views.txt; \
+	  status=$$?; cat $(BUILD)/tile_views.txt; exit $$status
+
+compare-tile-views-fault:
+	@test -d "$(TILE_REFERENCE)/acq_tile" || { echo "TILE_REFERENCE: no hand-off folder with acq_tile/"; exit 1; }
+	rm -rf $(BUILD)/tile_views_fault
+	$(PYTHON_EXE) tests/faults/compare_views_moved_shape.py $(TILE_REFERENCE) $(BUILD)/tile_views_fault
+	! $(PYTHON_EXE) scripts/compare_views.py $(TILE_REFERENCE) $(BUILD)/tile_views_fault > $(BUILD)/tile_views_fault.txt
+	grep -A1 '^acq_tile.gds *differs' $(BUILD)/tile_views_fault.txt
+	grep -q '^VIEWS DIFFER' $(BUILD)/tile_views_fault.txt
 
 # Libraries of each corner. $(1) stem of the timing views of a macro that the level holds, if any.
 handoff_libs = LIBS_slow="$(SLOW_LIBS) $(if $(1),$(1)_slow.lib)" LIBS_typ="$(TYP_LIBS) $(if $(1),$(1)_typ.lib)" \
@@ -233,12 +266,16 @@ define mode_sdcs
 endef
 
 handoff: tile-views tile-views-shift top-final
+	$(if $(RELEASED_TOP),$(MAKE) --no-print-directory eco-build $(BUILD)/eco/$(RELEASED_TOP)/parasitics/acq_top_slow.spef \
+	  ECO_DIR=eco/$(RELEASED_TOP))
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/acq_tile $(HANDOFF)/acq_top $(HANDOFF)/flow/platform $(HANDOFF_LOGS)
 
 # The commit that the views come from
 	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', with changes to tracked files')" \
 	  > $(HANDOFF)/commit.txt
+	echo "top: $(if $(RELEASED_TOP),the released layout with the metal-only change $(RELEASED_TOP),the released layout)" \
+	  >> $(HANDOFF)/commit.txt
 
 # LAYOUTS, ABSTRACT, TIMING VIEWS AND NETLISTS
 	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/acq_tile/acq_tile.gds
@@ -246,8 +283,10 @@ handoff: tile-views tile-views-shift top-final
 	cp $(TILE_LEF) $(TILE_VIEWS)/acq_tile_slow.lib $(TILE_VIEWS)/acq_tile_typ.lib $(TILE_VIEWS)/acq_tile_fast.lib \
 	  $(HANDOFF)/acq_tile/
 	cp $(addprefix $(TILE_SHIFT_VIEW_DIR)/acq_tile_shift_,slow.lib typ.lib fast.lib) $(HANDOFF)/acq_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/acq_top/acq_top.v
+	cp $(HANDOFF_TOP_RESULTS)/6_final.gds $(HANDOFF)/acq_top/acq_top.gds
+	cp $(HANDOFF_TOP_RESULTS)/6_final.v $(HANDOFF)/acq_top/acq_top.v
+	$(if $(RELEASED_TOP),cp $(BUILD)/eco/$(RELEASED_TOP)/changes.txt $(HANDOFF)/acq_top/$(RELEASED_TOP)_changes.txt)
+	$(if $(RELEASED_TOP),cp $(BUILD)/eco/$(RELEASED_TOP)/timing.txt $(HANDOFF)/acq_top/$(RELEASED_TOP)_timing.txt)
 
 # PARASITICS
 # The tile's copies come from its views and the top's from top-parasitics, each scaled for its
@@ -256,11 +295,11 @@ handoff: tile-views tile-views-shift top-final
 	cp $(TILE_VIEWS)/typ.spef $(HANDOFF)/acq_tile/acq_tile_typ.spef
 	cp $(TILE_VIEWS)/fast.spef $(HANDOFF)/acq_tile/acq_tile_fast.spef
 	$(MAKE) --no-print-directory top-parasitics
-	cp $(TOP_CORNER_SPEFS) $(HANDOFF)/acq_top/
+	cp $(HANDOFF_TOP_SPEFS) $(HANDOFF)/acq_top/
 
 # CONSTRAINTS
 	$(call mode_sdcs,acq_tile,$(TILE_RESULTS)/6_final.odb,$(TILE_SDC))
-	$(call mode_sdcs,acq_top,$(TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/acq_tile)
+	$(call mode_sdcs,acq_top,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(TOP_SDC),$(TILE_VIEWS)/acq_tile)
 
 # FLOW
 	cp $(addprefix $(PLATFORM_DIR)/,$(HANDOFF_SETUP)) $(HANDOFF)/flow/platform/

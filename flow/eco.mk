@@ -119,11 +119,15 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/s
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_FLOW) do-6_final.sdc do-6_report do-gds
 
-# The nets rerouted and their wire by layer, against the release's DEF. Any cell added, removed
-# or moved fails the step.
+# The nets rerouted and their wire by layer, against the release's DEF, the stage's messages on
+# the spares, seeds, hold repair and antennas, and the spares taken. Any cell added, removed or
+# moved fails the step.
 $(ECO_OUT)/changes.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_report.py
 	python3 scripts/eco_report.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def > $@.new || { cat $@.new; exit 1; }
-	grep -h 'FLW-095' $(ECO_LOGS)/6_1_eco.log >> $@.new
+	echo "stage messages:" >> $@.new
+	grep -h -E 'FLW-09(5[4-7]|6[69]|7[0-4])|GRT-0012|ANT-000[12]' $(ECO_LOGS)/6_1_eco.log | sed 's/^/  /' >> $@.new
+	echo "spares taken, with their places and longest connections:" >> $@.new
+	sed 's/^/  /' $(ECO_REPORTS)/6_eco_spares.txt >> $@.new
 	mv $@.new $@
 	head -3 $@
 

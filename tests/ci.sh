@@ -42,6 +42,17 @@ function_checks() {
 }
 step function function_checks
 
+# RELEASED CHANGES
+# Each released change's bench on its patched sources.
+change_bench() {
+    make eco-sources ECO_DIR="eco/$1" && signoff run "signoff/acq_$1.toml" --only design,bench -j 8 --out "build/signoff/ci-$1"
+}
+for change in eco/*/rtl.patch; do
+    [ -e "$change" ] || continue
+    name=$(basename "$(dirname "$change")")
+    step "$name-bench" change_bench "$name"
+done
+
 # TILE FLOW THROUGH GLOBAL PLACEMENT
 step tile-global-place make tile-global-place
 step tile-equivalence make tile-equivalence
