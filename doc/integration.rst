@@ -246,6 +246,15 @@ Software writes 32-bit words only (``ahb_hsize = 2``). A write to COMMAND or
 to a configuration register may get wait states while a transfer is in
 flight, so no polling is needed between the steps below.
 
+From release 1.4 ``ahb_hresp`` is driven, and the fabric must take it. A read
+of an unused address, a write to a read-only register and a write of a byte
+or halfword get the two-cycle ERROR response of AHB-Lite, and such a write
+changes nothing (Interface and behaviour, Bus errors). The master sees the
+first ERROR cycle with ``ahb_hreadyout`` low and may cancel its next transfer
+there. Up to release 1.3, and in the base design's RTL, ``ahb_hresp`` is held
+at 0 and such accesses complete with OKAY, a read returning 0. A fabric that
+ties off HRESP from this slave must be changed for release 1.4.
+
 ==== ============================== =========================================
 Step Access                         Effect
 ==== ============================== =========================================

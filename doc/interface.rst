@@ -351,8 +351,8 @@ or SEQ and ``ahb_hready`` high (its address phase). It gets the ERROR
 response when it is:
 
 - a read or a write of a word address that the register map above does not
-  hold (``ahb_haddr[11:2]`` other than 0x000 to 0x002 and 0x004 to 0x01A as
-  word addresses, that is byte addresses 0x00C, 0x034 to 0x03C, 0x06C to
+  hold (``ahb_haddr[11:2]`` other than 0x000 to 0x002, 0x004 to 0x00C and
+  0x010 to 0x01A, that is byte addresses 0x00C, 0x034 to 0x03C and 0x06C to
   0xFFC);
 - a write to a read-only register: ID, STATUS, or BLOCKS to LATENCY;
 - a write whose ``ahb_hsize`` is not 2 (a word), to any address.

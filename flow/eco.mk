@@ -63,18 +63,25 @@ ECO_DONT_USE = $(filter-out $(ECO_CELLS),$(shell grep -o 'cell *[$(open)] *"*sg1
                  $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib | grep -o 'sg13g2_[a-z0-9_]*' | sort -u))
 
 .PHONY: eco-sources
-eco-sources: $(ECO_OUT)/rtl/patched
+eco-sources: $(ECO_OUT)/rtl/patched $(ECO_OUT)/tb/patched
 
-eco-build: $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(ECO_OUT)/timing.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
+eco-build: $(ECO_OUT)/tb/patched $(ECO_OUT)/synth/$(ECO_LEVEL).v $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/changes.txt $(ECO_OUT)/timing.txt $(if $(filter acq_tile,$(ECO_LEVEL)),$(ECO_OUT)/abstract/acq_tile.lef)
 
 # PATCHED COPY OF THE SOURCES
-# The RTL, and the bench, model and specification that a change's design names
+# The RTL, and apart from it the bench, model and specification that a released change's design
+# names, so that a change of the bench or the documents leaves the layout as it is.
 $(ECO_OUT)/rtl.sha256: FORCE
-	$(call stamp,$(ECO_RELEASE_RTL) $(wildcard $(ECO_DIR)/*) $(wildcard tb/*.sv tb/*.f model/*.py) doc/interface.rst,true)
+	$(call stamp,$(ECO_RELEASE_RTL) $(ECO_DIR)/rtl.patch,true)
 
 $(ECO_OUT)/rtl/patched: $(ECO_OUT)/rtl.sha256
 	rm -rf $(@D) && mkdir -p $(@D) && cp $(ECO_RELEASE_RTL) $(@D)/
 	cd $(ECO_OUT) && patch -p1 --no-backup-if-mismatch < $(abspath $(ECO_DIR)/rtl.patch)
+	touch $@
+
+$(ECO_OUT)/bench.sha256: FORCE
+	$(call stamp,$(wildcard tb/*.sv tb/*.f model/*.py $(ECO_DIR)/bench.patch) doc/interface.rst,true)
+
+$(ECO_OUT)/tb/patched: $(ECO_OUT)/bench.sha256
 	rm -rf $(ECO_OUT)/tb $(ECO_OUT)/doc $(ECO_OUT)/model && mkdir -p $(ECO_OUT)/doc
 	cp -r tb model $(ECO_OUT)/ && cp doc/interface.rst $(ECO_OUT)/doc/
 	if [ -f $(ECO_DIR)/bench.patch ]; then \
