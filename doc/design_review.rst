@@ -9,7 +9,9 @@ in the same way, and a third the first full pass, routed and signed off at
 both levels. A further table holds the cases found in release 1.1's layout
 and fixed in release 1.2, and the last one the findings of a review of the
 spare-cell and metal-only change plan of release 1.3 (U1 to U5), with the
-plan's own cases for the mix, share and spread of the spares (S1 to S3).
+plan's own cases for the mix, share and spread of the spares (S1 to S3), and
+the last the findings of a review of release 1.4's functional change plan
+(V1 to V6).
 Each finding is listed below with its failing
 case, its severity, the fix now in the specification or the reason for none,
 and the test or run that covers it.
@@ -536,3 +538,84 @@ Spare cells and metal-only changes
        the weakest spare at the slow corner.
      - ``make check-spares`` (reach at both levels). Run eco-trial-1:
        setup and hold before and after.
+
+Functional change in metal (release 1.4)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Cover
+   * - V1
+     - The cone tool cut only at registers, ports, constants and macros,
+       so the ``ahb_hreadyout`` cone would be rebuilt whole on spares,
+       with levels 300 to 600 um apart around one centre. A bus budget
+       leaves about 4 ns for input paths and 5 ns for clock to output, and
+       no new or resized cell may mend a miss.
+     - critical
+     - The stage maps only new logic onto spares and reads the release's
+       nets for the logic that the change keeps (``keep`` and ``next``
+       leaves). It chooses spares by a timing search over several seeds,
+       times each choice on its spares before any wire is drawn, wires
+       the best, and stops on a setup miss. The change takes its decision
+       in the address phase into five ``hclk`` spare flops, so the data
+       phase answers through three or four gates.
+     - Run eco-bus-error-1: the first design (one decision flop fed from
+       the bus) missed by 6.9 ns, and the final one meets every changed
+       end (worst +0.576 ns extracted at the slow corner). Run release-5:
+       ``timing.txt`` and sign-off's slack in both modes.
+   * - V2
+     - ``ahb_hresp`` is driven by a tie with no port buffer, and the cone
+       tool walked through buffers, so the change would leave a spare gate
+       on the pin, which the electrical check fails.
+     - major
+     - An output port that the change drives is a cone's end and is
+       driven through a buffer: ``ahb_hreadyout`` keeps its port buffer
+       and ``ahb_hresp`` gets the free spare buffer nearest its pin
+       (96 um), both named in the change's report.
+     - Run release-5: the electrical check of the change's sign-off.
+   * - V3
+     - The tie that held ``ahb_hresp`` loses its only load, and no spare
+       in use need lie within 50 um of it, so the tie check would fail on
+       an unloaded tie.
+     - minor
+     - The tie check lists apart a tie that the change's report names
+       with the port that it held, and only while a buffer drives that
+       port. A planted unloaded tie far from the spares still fails, with
+       the change's report read.
+     - ``make eco-checks ECO_DIR=eco/top_bus_error``: ``check-ties`` and
+       ``check-ties-fault``. Run release-5.
+   * - V4
+     - The mutant draw comes from each expression's text over all
+       modules, so the new logic may draw no mutant, and choosing a seed
+       that draws it would be choosing the test.
+     - major
+     - The draw falls as it falls with the release bars. The change's
+       configuration plants five faults in the new logic, each of which
+       must fail ``bench``.
+     - The faults check of the change's sign-off. Run release-5.
+   * - V5
+     - The GDS writer stamps the time, so a rebuilt tile GDS differs by
+       hash with equal shapes, and release 1.3's MANIFEST was kept only in
+       its build folder.
+     - minor
+     - Each release's MANIFEST goes into its run record. The tile's LEF,
+       Liberty, netlist and parasitics are compared by hash and its GDS by
+       a layout XOR (``make compare-tile-views``), which a moved shape
+       fails (``make compare-tile-views-fault``).
+     - Run release-5 against release-4's hand-off.
+   * - V6
+     - The change's configuration would include the base's design file,
+       with the base design and the constant-``ahb_hresp`` exception, and
+       included files cannot override one another.
+     - major
+     - The top's shared settings stay in ``acq_top.design.toml``, the base
+       design and its exception move to ``acq_top.base.toml``, which the
+       release and the trials include, and the change's configuration
+       names a design of the patched sources.
+     - The change's ``design`` and ``structure`` checks. Run release-5.
