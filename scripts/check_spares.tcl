@@ -95,6 +95,8 @@ set by_function [dict create]
 set area_of [dict create]
 set tie_share 0.0
 set groups [dict create]
+set free_groups [dict create]
+set used_area 0.0
 set logic {}
 set used {}
 set unplaced {}
@@ -117,11 +119,15 @@ foreach inst [$block getInsts] {
     }
     dict incr by_function $function
     dict set area_of $function [expr { [dict exists $area_of $function] ? [dict get $area_of $function] + $area : $area }]
-    set spare_area [expr { $spare_area + $area }]
     dict lappend groups $group $centre
+    # A spare that a change has taken counts as logic, and the share and reach are the free ones'
     if { [in_use $inst] } {
       lappend used [$inst getName]
+      set used_area [expr { $used_area + $area }]
+      continue
     }
+    set spare_area [expr { $spare_area + $area }]
+    dict lappend free_groups $group $centre
     continue
   }
   # The ties that hold a spare's inputs count with the spares
@@ -163,9 +169,12 @@ foreach inst [$block getInsts] {
 }
 
 # SPREAD
-# Each group's place is the centre of its cells
+# Each group that still holds a free cell counts, at the centre of all its cells
 set centres {}
 dict for { group points } $groups {
+  if { ![dict exists $free_groups $group] } {
+    continue
+  }
   set x [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] }]
   set y [expr { [tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] }]
   lappend centres [list $x $y]
@@ -186,13 +195,14 @@ set farthest [expr { $farthest / $micron }]
 
 # REPORT
 set share [expr { $cell_area > 0 ? 100 * $spare_area / $cell_area : 0 }]
-puts [format "      %s: %d spare groups, %d cells, %.0f um2 with their share of the ties, of %.0f um2 of cells" \
+puts [format "      %s: %d spare groups, %d cells, %.0f um2 free with their share of the ties, of %.0f um2 of cells" \
   $design [dict size $groups] [tcl::mathop::+ 0 {*}[dict values $by_function]] $spare_area $cell_area]
 foreach function [lsort [dict keys $by_function]] {
   puts [format "        %4d %-32s %8.1f um2" [dict get $by_function $function] $function [dict get $area_of $function]]
 }
 puts [format "             %-32s %8.1f um2" "share of the ties" $tie_share]
-puts "      [llength $used] spares in use[expr { [llength $used] ? ": [join [lrange $used 0 9] {, }]" : "" }]"
+puts [format "      %d spares in use, %.0f um2, left out of the share and the reach%s" [llength $used] $used_area \
+  [expr { [llength $used] ? ": [join [lrange $used 0 9] {, }][expr { [llength $used] > 10 ? ", ..." : "" }]" : "" }]]
 if { [llength $farthest_at] } {
   puts [format "      farthest logic cell from a group: %.1f um, at (%.0f, %.0f) um" $farthest \
     [expr { [lindex $farthest_at 0] / $micron }] [expr { [lindex $farthest_at 1] / $micron }]]
