@@ -125,8 +125,14 @@ Metal-only changes
 Both levels carry spare cells (Specification, Spare cells), so that a fix after the base masks
 changes metal and vias alone. A released change is a folder under ``eco/``, and ``make
 signoff`` builds it on the level's release, signs it off with its own configuration
-(``signoff/acq_tile_eco.toml`` or ``signoff/acq_top_eco.toml``, with a ``[frozen]`` table
-against the release's routed layout) and runs the project's checks on the patched layout.
+(``signoff/acq_NAME.toml``, whose design names the patched sources and whose ``[frozen]``
+table holds the release's routed layout) and runs the project's checks on the patched layout.
+With a released change of the top, ``make handoff`` takes the top's GDS, netlist, parasitics
+and constraints from the change's layout, adds the change's report and the slack of its
+changed ends (``acq_top/NAME_changes.txt``, ``acq_top/NAME_timing.txt``), and keeps the
+tile's views. ``make compare-tile-views TILE_REFERENCE=FOLDER`` shows the tile's views equal
+to an earlier hand-off's, by hash and, for the GDS, by a layout XOR, since the GDS writer
+stamps the time.
 
 A change of the tile reaches the chip as follows:
 
@@ -141,9 +147,15 @@ A change of the tile reaches the chip as follows:
   that the change touched, because the new wires change the local densities.
 
 A change of the top changes the top's GDS, netlist, parasitics and constraints, and the tile
-views stay. In either case only the metal and via masks are made again. No change has been
-released yet. The stage was tried at both levels on a change that is not released (run
-eco-trial-1).
+views stay. In either case only the metal and via masks are made again.
+
+Release 1.4 is release 1.3's tile and release 1.3's top with one released change,
+``eco/top_bus_error``, which gives the AHB slave its ERROR response (Interface and behaviour,
+Bus errors). It takes 5 of the top's 7 ``hclk`` spare flops, 30 spare gates and one spare
+buffer, which drives ``ahb_hresp`` from 96 um beside its pin, and it frees the tie that held
+that port at 0. Its design and its slack before and after are in run eco-bus-error-1. The
+stage was tried before at both levels on changes that are not released (runs eco-trial-1 and
+eco-trial-2).
 
 Estimates
 ---------

@@ -29,7 +29,7 @@ def main():
             if (column[0], column[1], name, column[2]) not in slack:
                 sys.exit(f"no {column[0]} {column[1]} {column[2]} slack for {name}")
     print("Slack in ns of each changed end, release (before) and change (after), on extracted wires")
-    print(f"{"end":28s} {"register or port":40s} " + " ".join(f"{l[:3]}-{c}-{k:5s}" for l, c, k in columns))
+    print(f"{'end':28s} {'register or port':40s} " + " ".join(f"{l[:3]}-{c}-{k:5s}" for l, c, k in columns))
     for name, label in ends:
         values = [slack[(l, c, name, k)] for l, c, k in columns]
         print(f"{name:28s} {label:40s} " + " ".join(f"{v:>14s}" for v in values))
