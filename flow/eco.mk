@@ -157,7 +157,8 @@ $(ECO_OUT)/timing.txt: $(ECO_RESULTS)/6_final.gds flow/scripts/eco_timing.tcl $(
 	    ENDS=$(ECO_REPORTS)/6_eco_ends.txt $(PNR) flow/scripts/eco_timing.tcl > $(ECO_OUT)/timing_$${layout}_$${corner}.log 2>&1; \
 	  grep '^end ' $(ECO_OUT)/timing_$${layout}_$${corner}.log | sed "s/^end/$$layout/" >> $@.new; \
 	done; done
-	python3 scripts/eco_timing_table.py $@.new > $@
+	python3 scripts/eco_timing_table.py $@.new > $@.table
+	mv $@.table $@
 	cat $@
 
 # TILE VIEWS OF THE CHANGE
