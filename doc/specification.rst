@@ -559,17 +559,32 @@ patch, and the list of the registers that it adds or changes. The frozen
 RTL and scripts stay as they are, so that make rebuilds the release's
 database. ``make eco-NAME`` applies the patch to a copy of the RTL,
 synthesizes the copy once as the release does (the netlist that equivalence
-reads) and once mapped onto the spare cells' functions alone, cuts the next
-state of each listed register back to register outputs, ports and
-constants, and maps each gate and new register onto the nearest free spare
-of its kind. A signal is taken from the net of its register or from a net
-behind buffers on it, whichever is nearest with a load to spare. Gates that
-the change leaves without a load are tied off within the tie bounds. Only the
-changed nets lose their wires and are routed again. No cell is added, moved,
-removed or resized, fill included. The router mends antenna faults with metal
-bridges first, and a fault that is left takes a spare diode. A new register
-takes a spare flop of its own clock. Flops that a change frees stay on their
-chains.
+reads) and once mapped onto the spare cells' functions alone, and cuts the
+next state of each listed register, and the function of each listed output
+port, back to register outputs, ports, constants and the release's own nets
+that the list names (what drives a port, or a register's next state), so
+that only new logic goes onto spares. A search on a model of the changed
+paths gives several choices of spares, each is timed on its spares before any
+wire is drawn, and the best is wired. A setup miss of a changed end stops the
+stage, since only a new design of the change may mend it, and a hold miss of a
+changed register takes spare delay cells in front of its D pin. A signal is
+taken from the net of its register or from a net behind buffers on it,
+whichever is nearest with a load to spare. An output port that the change
+drives keeps its port buffer, or gets the spare buffer nearest its pin where a
+tie held it. Gates that the change leaves without a load are tied off within
+the tie bounds. Only the changed nets lose their wires and are routed again.
+No cell is added, moved, removed or resized, fill included. The router mends
+antenna faults with metal bridges first, and a fault that is left takes a
+spare diode. A new register takes a spare flop of its own clock. Flops that a
+change frees stay on their chains.
+
+Release 1.4 holds one released change of the top, ``eco/top_bus_error``, the
+AHB slave's ERROR response (Interface and behaviour, Bus errors). The bus
+budgets leave about 4 ns for an input path and 5 ns from clock to output, and
+the top's spare groups lie 300 um apart with two cells of each simple function,
+so the change takes its decision in the address phase into five ``hclk`` spare
+flops and answers in the data phase through three or four gates (run
+eco-bus-error-1).
 
 Throughput
 ----------
