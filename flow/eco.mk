@@ -155,7 +155,7 @@ $(ECO_OUT)/timing.txt: $(ECO_RESULTS)/6_final.gds flow/scripts/eco_timing.tcl $(
 	  libs="$(ECO_TIMING_LIBS_slow)"; [ $$corner = fast ] && libs="$(ECO_TIMING_LIBS_fast)"; \
 	  env DB=$$db SPEF=$$spef CORNER=$$corner CORNER_LIB_FILES="$$libs" FLOW_SDC=$(ECO_SDC) \
 	    ENDS=$(ECO_REPORTS)/6_eco_ends.txt $(PNR) flow/scripts/eco_timing.tcl > $(ECO_OUT)/timing_$${layout}_$${corner}.log 2>&1; \
-	  grep '^end ' $(ECO_OUT)/timing_$${layout}_$${corner}.log | sed "s/^end/$$layout/" >> $@.new; \
+	  grep -E '^(end|clock) ' $(ECO_OUT)/timing_$${layout}_$${corner}.log | sed "s/^/$$layout /" >> $@.new; \
 	done; done
 	python3 scripts/eco_timing_table.py $@.new > $@.table
 	mv $@.table $@

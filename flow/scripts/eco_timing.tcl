@@ -16,6 +16,14 @@ proc slack_to { object kind } {
   format %.3f [get_property [lindex $paths 0] slack]
 }
 
+proc slack_to_group { group kind } {
+  set paths [find_timing_paths -path_group $group -path_delay $kind -group_path_count 1]
+  if { [llength $paths] == 0 } {
+    return "unconstrained"
+  }
+  format %.3f [get_property [lindex $paths 0] slack]
+}
+
 set ends [open $::env(ENDS)]
 while { [gets $ends line] >= 0 } {
   lassign $line what name label
@@ -27,3 +35,9 @@ while { [gets $ends line] >= 0 } {
   puts "end $::env(CORNER) $name $label setup [slack_to $object max] hold [slack_to $object min]"
 }
 close $ends
+
+# WORST OF EACH CLOCK
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  puts "clock $::env(CORNER) $name setup [slack_to_group $name max] hold [slack_to_group $name min]"
+}
