@@ -146,3 +146,45 @@ The spare flops are sinks of each level's tree, so the trees grew with them and 
 of the added power. The ties grew by the spares' inputs (729 more pins at the tile, 702 at the
 top). The rest of the cell area moved by under 0.5% in both directions between the steps of
 repair.
+
+Hand-off list
+-------------
+
+The ``MANIFEST`` that ``make handoff`` wrote for release 1.3 in this run's build folder, kept
+here since the later releases compare their views with it (SHA-256 and path of each file):
+
+.. code-block:: text
+
+   c37a81593dcb8ce995069fdcbc39bdf0c708cb2e31b386be9570d82c865881f0  acq_tile/acq_tile.gds
+   f4aac73988ea21927a0d9a62e6aff8bb11205ffd28936cbb20294942096c4880  acq_tile/acq_tile.lef
+   f27d1d301e4fa948cbc470a214adb97453257707637e76fb95ecd1d3002cd622  acq_tile/acq_tile.v
+   29c765118e19bd9efea5e9054d5f659b847e311723e18c01d7157f5e127746a5  acq_tile/acq_tile_fast.lib
+   2d7d217e8dda8f612dbe8d95d120f55808e9818619c2406015a425e85f8a107b  acq_tile/acq_tile_fast.spef
+   94a5721ef8d0cd7692f620318e1e311c91357b6bf9a7d959c4ce2b288a319710  acq_tile/acq_tile_func.sdc
+   853c7209d1ec8cf89ba8c0bb5e6243ade1ed7aed86e0d5b05fb84e5e986fd149  acq_tile/acq_tile_shift.sdc
+   aa7f68bea16fc3ab74e377b83e3fbf16d494011c10ddfa7b4b6b039a640ecd24  acq_tile/acq_tile_shift_fast.lib
+   a518c32933fec3c7787f9a25dd91badba36cc92bf654d41111968fc9c95711e9  acq_tile/acq_tile_shift_slow.lib
+   8470de1a8742035c463deca12f71f5eaae40cb48ac42bfe81d3de5a28fc4b108  acq_tile/acq_tile_shift_typ.lib
+   1d0271b6376a3b5c4c350d076fe94e44e25ac9726113404faa03d5cec1e55539  acq_tile/acq_tile_slow.lib
+   fcb9425766f9627bc9ca367950bb60ec510d34d06e4ab363c0ffbfa071a0ac7c  acq_tile/acq_tile_slow.spef
+   abfa3d92367d1da1b6a27f98de3d9f5018eed83c287d045c0a83aa1ea17c2995  acq_tile/acq_tile_typ.lib
+   a7c89da13433c1b7b5d429ce2fbcc36d3629e7076c2e2f32f2c21b4780c87125  acq_tile/acq_tile_typ.spef
+   f8c23f102646247c772d859e4f383e5ff3debe9a21f6d86d2a87284b04dd1f7f  acq_top/acq_top.gds
+   1f784b3faac8bf270de72d21a80591dd0ea6f9a8c96a8f17c46cfa82642e62fa  acq_top/acq_top.v
+   a9bc89aa3ddcd18ed1fff51485630c4bf244b26cbf20dce3b270501884956ab2  acq_top/acq_top_fast.spef
+   4c8006a70498c71715d438641f53c8ff51be8ee9dce103e3a943b802bf8c335c  acq_top/acq_top_func.sdc
+   148a6747ccdbe2a1d96953c0d601d4874c1c28dba873c4fb90041644466642cc  acq_top/acq_top_shift.sdc
+   0aa978b25a50cc3bad4074f5e1da3c367ff7017456280829c1518a79dfb4abc9  acq_top/acq_top_slow.spef
+   0222702b15900d218e0d8d09392dc5d1a95fe1ab043d5aa46b46507bb9041d23  acq_top/acq_top_typ.spef
+   ec2465dccfa1bdf1a831ba3679d1ecc3364d5ca29147f6e482097475da0fd7a7  commit.txt
+   4f7a6a00bcedd6cbe9f85522a26c89aa141d3b18d2ade97b63424569bc59fd4d  flow/cells.txt
+   e14524f3f5a58ab5b20d2eb57dc0def7a5260719c7505226f78f2152593f5882  flow/layer_rc.tcl
+   cf600683a2b185b9f1a2996a7640d37105a7c9372b2cacb53d50befde15deb81  flow/margins.rst
+   eeb7a4a28b91fe68634c209165642f571fc6287de744e78c230737c1dd1c4560  flow/platform/SHA256SUMS
+   5cbec01a4ff670bddda6b55227095ff1757f4cc62541a72d046a947b71e47cc9  flow/platform/config.mk
+   20f04c293a2f99b83a433013d2e6d882d9afcd87573960f0c3dd54ee808ed06e  flow/platform/dont_use.txt
+   7c7914759408a32e9dc81c9ec22d2febf9d5020535f247ee51be93da1a2e7fe0  flow/platform/fastroute.tcl
+   e75e3fbb4cf26109f83ccd4250f0ffe52130023cef560d2b5e7e280cf66f5ba1  flow/platform/make_tracks.tcl
+   362bee8ca3fdd51510944c83dac2ce7a74c971866498dc5797ca3e189d46b5bd  flow/platform/route_layers.tcl
+   e14524f3f5a58ab5b20d2eb57dc0def7a5260719c7505226f78f2152593f5882  flow/platform/setRC.tcl
+   78e98b52eab93c035aeee3de08f0b6c783713f3d9d0eba0c6782fc59c301ab9e  flow/stage_margin.tcl
