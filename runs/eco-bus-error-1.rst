@@ -81,14 +81,18 @@ spares taken                        5 ``hclk`` flops (groups 03, 04, 07, 10, 11)
                                     from its pin
 release nets read                   ``ready_base`` (input of the port buffer
                                     ``output1953``), the D inputs of four phase registers
-nets rerouted                       106, 84 with changed connections, 30 new
+nets rerouted                       107, 85 with changed connections, 31 new (one of
+                                    them the freed tie's own net, which has no load and
+                                    no wire)
 wire of the rerouted nets, um       Metal2 868 to 1,499, Metal3 1,033 to 2,980, Metal4
 (release, change)                   3,716 to 10,363, Metal5 515 to 7,983, TopMetal1 643
                                     to 2,926
 antenna faults                      5 after the global route, none after the detailed
                                     route (metal bridges); no spare diode used
 hold repair                         none needed (every changed register above 0.05 ns)
-tie freed                           ``_21422__1``, which held ``ahb_hresp``
+tie freed                           ``_21422__1``, which held ``ahb_hresp``; it keeps its
+                                    output on a net of its own, since sign-off's cell
+                                    count takes a cell with no connection as removed
 =================================== ==================================================
 
 Slack of the changed ends on the extracted wires, release (before) and change (after), ns:

@@ -31,3 +31,20 @@ acq_top,setup_slack_ns,0.934857
 acq_top,synth_cells,13715
 acq_top,timed_endpoints,17914
 acq_top,wire_length_um,1.36197e+06
+acq_top-bus_error,bench_cells_per_block,1024
+acq_top-bus_error,bench_cells_per_block_nnc1,1024
+acq_top-bus_error,bench_latency_cycles,79
+acq_top-bus_error,bench_replays_per_block,8
+acq_top-bus_error,cell_area_um2,339247
+acq_top-bus_error,core_area_um2,5.90396e+06
+acq_top-bus_error,die_area_um2,5.99023e+06
+acq_top-bus_error,excepted_endpoints,5968
+acq_top-bus_error,exceptions,11
+acq_top-bus_error,hold_slack_ns,0.06349
+acq_top-bus_error,max_delays_ns,47.14
+acq_top-bus_error,period_ns,7.14
+acq_top-bus_error,power_mw,123.852
+acq_top-bus_error,setup_slack_ns,0.736775
+acq_top-bus_error,synth_cells,13692
+acq_top-bus_error,timed_endpoints,17933
+acq_top-bus_error,wire_length_um,1.38095e+06

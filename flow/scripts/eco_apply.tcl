@@ -402,9 +402,20 @@ foreach leaf $eco_leaves {
     }
   }
 }
-set port_required [end_required [lindex [get_ports -filter "direction == output" ahb_*] 0]]
+# A port that the release holds constant has no timed path, and takes the required time of an
+# output of its own interface, named with the same prefix.
+proc port_required { name } {
+  set prefix [lindex [split $name _] 0]
+  foreach port [concat [get_ports $name] [get_ports -filter "direction == output" ${prefix}_*]] {
+    if { [llength [find_timing_paths -to $port -corner slow -path_delay max -group_path_count 1]] > 0 } {
+      return [end_required $port]
+    }
+  }
+  utl::error FLW 975 "No output of the interface of $name has a timed path to take its required time from."
+}
 foreach port $eco_ports {
   lassign $port name data
+  set port_required [port_required $name]
   set source [port_driver $name]
   set master [expr { $source == "NULL" ? "" : [[[$source getInst] getMaster] getName] }]
   if { [string match sg13g2_buf_* $master] && ![string match spare_* [[$source getInst] getName]] } {
@@ -584,11 +595,14 @@ foreach port $eco_ports {
     set pin [pin_place $name]
     set buffer [dict get $port_buffer $name]
     set net [[$block findBTerm $name] getNet]
+    # A freed tie keeps its output on a net of its own, with no load and no wire, so that the
+    # netlist still holds the cell, which stays in place.
     if { $source != "NULL" } {
       touch $net
       detach $source
       if { [string match sg13g2_tie* $master] } {
         lappend freed_ties [list [[$source getInst] getName] $name]
+        $source connect [new_net "eco_freed_[[$source getInst] getName]"]
       }
     }
     reconnect [$buffer findITerm X] $net
