@@ -473,26 +473,26 @@ an antenna fault on it.
 
 Every group holds the same 16 cells in two rows, 28.3 um wide:
 
-==================== ===== ===================================================
-Cell                 Count Reason
-==================== ===== ===================================================
-``sg13g2_inv_1``     2     inversion, and the most common cell of both levels
-``sg13g2_buf_2``     1     a stronger driver for a long new net
-``sg13g2_nand2_1``   2     the most common gate of the tile
-``sg13g2_nor2_1``    2     with NAND, any function
-``sg13g2_a22oi_1``   1     the AND-OR-invert that both netlists use most
-                           (tile 2,392 against 932 of ``a21oi``)
-``sg13g2_o21ai_1``   1     the OR-AND-invert that both netlists use most
-``sg13g2_mux2_1``    1     a select or a hold path
-``sg13g2_xor2_1``    1     the tile's exclusive-or (1,636 against 1,329
-                           ``xnor2``); the top takes ``sg13g2_xnor2_1``
-                           (391 against 141)
-``sg13g2_sdfrbpq_1`` 1     the scan flop with reset that both levels use
-``sg13g2_dlygate4sd3_1`` 2 hold repair of a new path, the delay cell that
-                           hold repair uses; delay cells stay reserved for
-                           hold
-``sg13g2_antennanp`` 2     antenna repair of a new net, left unconnected
-==================== ===== ===================================================
+======================== ===== ===================================================
+Cell                     Count Reason
+======================== ===== ===================================================
+``sg13g2_inv_1``         2     inversion, and the most common cell of both levels
+``sg13g2_buf_2``         1     a stronger driver for a long new net
+``sg13g2_nand2_1``       2     the most common gate of the tile
+``sg13g2_nor2_1``        2     with NAND, any function
+``sg13g2_a22oi_1``       1     the AND-OR-invert that both netlists use most
+                               (tile 2,392 against 932 of ``a21oi``)
+``sg13g2_o21ai_1``       1     the OR-AND-invert that both netlists use most
+``sg13g2_mux2_1``        1     a select or a hold path
+``sg13g2_xor2_1``        1     the tile's exclusive-or (1,636 against 1,329
+                               ``xnor2``); the top takes ``sg13g2_xnor2_1``
+                               (391 against 141)
+``sg13g2_sdfrbpq_1``     1     the scan flop with reset that both levels use
+``sg13g2_dlygate4sd3_1`` 2     hold repair of a new path, the delay cell that
+                               hold repair uses; delay cells stay reserved for
+                               hold
+``sg13g2_antennanp``     2     antenna repair of a new net, left unconnected
+======================== ===== ===================================================
 
 The counts come from the routed netlists of release 1.2. The inputs of a
 spare are held by tie cells that follow the flow's tie bounds (at most 8
