@@ -135,6 +135,26 @@ Each delay cell raised the estimated hold slack to 0.528 and 0.603 ns and cost 0
 setup, with no cell added, removed or moved. That trial is a test of the stage and is not
 released.
 
+Sign-off before the release
+---------------------------
+
+The change's configuration ran whole once before the release (run signoff-6, commit 627b188
+with its layout, 6 threads beside other runs), and renewed ``runs/signoff.csv`` with
+``--record``. 31 checks passed, among them bench, gate simulation, coverage, mutants (90.0%
+and 75.0%), the five planted faults, ``[frozen]``, equivalence, structure, timing in both
+modes, the electrical check, DRC and LVS. One failed, the change's own goal on removed cells:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail cells_removed: 1 (at most 0)
+
+The cell was the freed tie. Sign-off counts a cell with no connection as removed, although it
+stays in place and ``[frozen]`` showed no change. The stage now keeps a freed tie's output on a
+net of its own, with no load and no wire (commit 4d5c04f). A partial run on that layout gave
+``cells_removed`` 0 and passed ``[frozen]``, structure, equivalence, timing, the electrical
+check, routing, antennas and LVS. The recorded figures are unchanged by it.
+
 What was not run
 ----------------
 
