@@ -568,7 +568,7 @@ Functional change in metal (release 1.4)
      - Run eco-bus-error-1: the first design (one decision flop fed from
        the bus) missed by 6.9 ns, and the final one meets every changed
        end (worst +0.576 ns extracted at the slow corner). Run release-5:
-       ``timing.txt`` and sign-off's slack in both modes.
+       the change's sign-off passes, worst setup +0.737 ns.
    * - V2
      - ``ahb_hresp`` is driven by a tie with no port buffer, and the cone
        tool walked through buffers, so the change would leave a spare gate
@@ -578,7 +578,8 @@ Functional change in metal (release 1.4)
        driven through a buffer: ``ahb_hreadyout`` keeps its port buffer
        and ``ahb_hresp`` gets the free spare buffer nearest its pin
        (96 um), both named in the change's report.
-     - Run release-5: the electrical check of the change's sign-off.
+     - Run release-5: the electrical check of the change's sign-off, 19
+       of 19.
    * - V3
      - The tie that held ``ahb_hresp`` loses its only load, and no spare
        in use need lie within 50 um of it, so the tie check would fail on
@@ -589,7 +590,8 @@ Functional change in metal (release 1.4)
        port. A planted unloaded tie far from the spares still fails, with
        the change's report read.
      - ``make eco-checks ECO_DIR=eco/top_bus_error``: ``check-ties`` and
-       ``check-ties-fault``. Run release-5.
+       ``check-ties-fault``. Run release-5: the tie is listed apart and the
+       planted fault fails.
    * - V4
      - The mutant draw comes from each expression's text over all
        modules, so the new logic may draw no mutant, and choosing a seed
@@ -598,7 +600,8 @@ Functional change in metal (release 1.4)
      - The draw falls as it falls with the release bars. The change's
        configuration plants five faults in the new logic, each of which
        must fail ``bench``.
-     - The faults check of the change's sign-off. Run release-5.
+     - The faults check of the change's sign-off. Run release-5: 5 of 5
+       fail the bench; mutants 27 of 30 and 15 of 20.
    * - V5
      - The GDS writer stamps the time, so a rebuilt tile GDS differs by
        hash with equal shapes, and release 1.3's MANIFEST was kept only in
@@ -608,7 +611,8 @@ Functional change in metal (release 1.4)
        Liberty, netlist and parasitics are compared by hash and its GDS by
        a layout XOR (``make compare-tile-views``), which a moved shape
        fails (``make compare-tile-views-fault``).
-     - Run release-5 against release-4's hand-off.
+     - Run release-5 against release-4's hand-off: every view equal, and
+       the moved shape fails the comparison.
    * - V6
      - The change's configuration would include the base's design file,
        with the base design and the constant-``ahb_hresp`` exception, and
@@ -618,4 +622,5 @@ Functional change in metal (release 1.4)
        design and its exception move to ``acq_top.base.toml``, which the
        release and the trials include, and the change's configuration
        names a design of the patched sources.
-     - The change's ``design`` and ``structure`` checks. Run release-5.
+     - The change's ``design`` and ``structure`` checks. Run release-5: 14
+       of 14 and 7 of 7, with no constant-output exception.

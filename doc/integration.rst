@@ -70,7 +70,7 @@ tile         tile supply pins to tile cells        1.5% (18 mV)    0.067% (VSS)
 engine       sum of both                           3%              0.14% (VDD)
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (run release-4).
+The measured drops are estimates (run release-5, the top with its change).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
@@ -149,7 +149,7 @@ insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block. The
 routed block reaches its flops at 2.77 to 2.99 ns, a skew of 0.22 ns against
 the limit of 0.7 ns over every flop of the block (flat timing of both levels
-on each corner's parasitics, run release-4). SRAM clock pins are fed about 0.6
+on each corner's parasitics, run release-5). SRAM clock pins are fed about 0.6
 ns ahead of their flops.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
@@ -157,14 +157,14 @@ ns ahead of their flops.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run release-4, with
+by the hand-off's constraint sessions. On the layout of run release-5, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.691     1.704     1.167
-hclk    0.802     0.505     0.335
+clk     2.696     1.707     1.169
+hclk    0.809     0.510     0.338
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and
@@ -320,7 +320,10 @@ flops are clocked by the trees and sit on the scan chains, 27 on ``clk`` in each
 flops: each tile chain holds 920 flops, chains 16 to 18 hold 783 or 784, and chain 19 holds
 938. Their inputs are tied, their outputs open, and they draw leakage and, for the flops,
 clock power.
-The Specification (Spare cells) gives the plan and its cost.
+The Specification (Spare cells) gives the plan and its cost. Release 1.4's change of the top
+took 36 of the top's spares (5 ``hclk`` flops, 30 gates and a buffer), so the top has 380
+left, 2 of them ``hclk`` flops, at 1.69% of its cell area and within 300 um of every logic
+cell (run release-5).
 
 A fix is made as a metal-only change (Hand-off notes, Metal-only changes). For a change of
 the tile, the chip receives a new tile GDS and new timing views, netlist and parasitics, and
