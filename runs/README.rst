@@ -99,6 +99,26 @@ release-4       both    b40f03f  make signoff, fresh   +1.085    0        +0.031
                                  failed (rc-compare);
                                  hand-off; --release:
                                  PASS, PASS
+eco-bus-error-1 top     ba6662c  change designs taken  +0.278    0        \-        \-          \-   339,247
+                        to       to the timing check   (est.)
+                        7e1d6a8  on their spares
+signoff-6       top     627b188  whole sign-off of the +0.737    0        +0.063    0           0     339,247
+                change           change, --record:
+                                 FAIL on its own goal
+                                 cells_removed (freed
+                                 tie), 31 passed
+eco-trial-2     both    4d5c04f  trials with the new   \-        \-       \-        \-          \-   \-
+                        to       stage: all steps
+                        d9891d6  passed; hold repair
+                                 trial
+release-5       both    d9891d6  make signoff, fresh   +1.085    0        +0.031    0           0     425,196
+                                 clone: PASS, PASS,    +0.737             +0.063                      339,247
+                                 change PASS; own
+                                 checks 1 of 12
+                                 failed (rc-compare);
+                                 hand-off, tile views
+                                 equal; --release:
+                                 PASS, change PASS
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -134,3 +154,6 @@ Records
 - `Spare cells at both levels <spares-1.rst>`_
 - `Trial of the metal-only change stage <eco-trial-1.rst>`_
 - `Release 4 <release-4.rst>`_
+- `Bus errors in metal, the design of the change <eco-bus-error-1.rst>`_
+- `Trial of the metal-only change stage, second pass <eco-trial-2.rst>`_
+- `Release 5 <release-5.rst>`_
