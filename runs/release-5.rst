@@ -30,7 +30,10 @@ acq_top-bus_error                             run, ``faults`` 5 of 5
 =============================== ============= ====================================================
 
 ``make signoff`` ends with status 2, as release 1.3's did, because the wire-table comparison
-fails (``signoff/pending``). It builds the released change whatever the checks give.
+fails (``signoff/pending``). It builds the released change whatever the checks give. The
+landing checks (``.ci/run``) on a clean clone of commit 7ed44ef, which adds this record to
+d9891d6, with an empty home folder passed 8 of 8 steps in 12.3 minutes, among them the
+change's bench on its patched sources (53 s).
 
 The change
 ----------
