@@ -12,7 +12,9 @@ TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(OPENROAD_EXE) -version; $(EQUIVAL
 # $(1) design, $(2) output folder. Inputs come through the environment (tools/synth.tcl).
 define synthesize
 	mkdir -p $(2)
-	DESIGN_NAME=$(1) SYNTH_DIR=$(2) $(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	DESIGN_NAME=$(1) SYNTH_DIR=$(2) DESIGN_HOME=$(abspath designs) $(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || (tail -20 $(2)/synth.log; exit 1)
+	! grep -m 5 'SDC-002' $(2)/synth.log
 	grep -E '^(Note|Warning|Error)' $(2)/synth.log | grep -v BASE- || true
 endef
 
