@@ -4,7 +4,19 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCK
-set period [dict get {func 7.14 shift 40.0} $mode]
+# The func period is the design file's. The flow reads a copy of this file from its results
+# folder, which finds the design file through DESIGN_FILE.
+set design_file [file join [file dirname [file normalize [info script]]] .. designs acq_tile.json]
+if {![file isfile $design_file]} {
+    set design_file $::env(DESIGN_FILE)
+}
+set channel [open $design_file]
+set design_text [read $channel]
+close $channel
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $design_text -> clk_func_period]} {
+    error "acq_tile.sdc: no clk period_ns in $design_file"
+}
+set period [dict get [list func $clk_func_period shift 40.0] $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -4,8 +4,23 @@ if {$mode ni {func shift}} {
 }
 
 # CLOCKS
-set clk_period [dict get {func 7.14 shift 40.0} $mode]
-set hclk_period [dict get {func 10.0 shift 40.0} $mode]
+# The func periods are the design file's. The flow reads a copy of this file from its results
+# folder, which finds the design file through DESIGN_FILE.
+set design_file [file join [file dirname [file normalize [info script]]] .. designs acq_top.json]
+if {![file isfile $design_file]} {
+    set design_file $::env(DESIGN_FILE)
+}
+set channel [open $design_file]
+set design_text [read $channel]
+close $channel
+if {![regexp {"port": "clk",\s*"period_ns": ([0-9.]+)} $design_text -> clk_func_period]} {
+    error "acq_top.sdc: no clk period_ns in $design_file"
+}
+if {![regexp {"port": "hclk",\s*"period_ns": ([0-9.]+)} $design_text -> hclk_func_period]} {
+    error "acq_top.sdc: no hclk period_ns in $design_file"
+}
+set clk_period [dict get [list func $clk_func_period shift 40.0] $mode]
+set hclk_period [dict get [list func $hclk_func_period shift 40.0] $mode]
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]

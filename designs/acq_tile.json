@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.14,
-      "target_ns": 7.14
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {

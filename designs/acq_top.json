@@ -31,8 +31,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.14,
-      "target_ns": 7.14
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "hclk",
@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=fast",
       "+test=resets",
-      "+test=control"
+      "+test=control",
+      "+test=bus_error"
     ]
   },
   "spec": "doc/interface.rst",

@@ -15,7 +15,7 @@ Modes and clocks
 ====== ========= ========= ========================== ============
 Mode   ``clk``   ``hclk``  ``scan_en``, ``test_mode`` Ports timed
 ====== ========= ========= ========================== ============
-func   7.14 ns   10 ns     0                          functional
+func   6.25 ns   10 ns     0                          functional
 shift  40 ns     40 ns     1                          scan
 ====== ========= ========= ========================== ============
 
@@ -58,22 +58,25 @@ Tile port budgets
 
 Every functional tile input and output is registered at the tile edge, and
 the top registers the other end too. A path across the tile edge therefore
-runs from register to register within one ``clk`` period. Of the 7.14 ns,
-0.2 ns is setup uncertainty, and the remaining 6.94 ns are split between the
+runs from register to register within one ``clk`` period. Of the 6.25 ns,
+0.2 ns is setup uncertainty, and the remaining 6.05 ns are split between the
 two sides.
 
 The top's side holds the launch register's clock to output, the wire from the
 centre column to the tile pins (up to four tiles for a broadcast net), and
 the skew between the top's registers and the tile's, which may reach 0.7 ns.
 It gets 4.5 ns. The tile's side is only a port buffer and the edge register,
-which gets the remaining 2.44 ns including setup. Outputs are split the same
-way, with the tile's register and output buffer in its 2.44 ns and the wire,
-skew and the top register's setup in the top's 4.5 ns.
+which gets the remaining 1.55 ns including setup. Outputs are split the same
+way, with the tile's register and output buffer in its 1.55 ns and the wire,
+skew and the top register's setup in the top's 4.5 ns. The top's share is
+made of wire, skew and cell delays, which do not shrink with the period, so it
+stays 4.5 ns at 160 MHz and the tile's share shrinks from the 2.44 ns of the
+140 MHz grade.
 
 ``rst_n`` reaches the tile from the top's ``reset_sync`` through the
 ``test_mode`` bypass and fans out to every tile register. The top's side
 (clock to output, bypass, wire to four tiles and skew) gets 3.5 ns, which
-leaves 3.44 ns for the tile's reset tree and the recovery time. The same
+leaves 2.55 ns for the tile's reset tree and the recovery time. The same
 numbers hold in shift mode on the 40 ns clock, where they also cover
 ``rst_n`` passed straight through from the pin.
 

@@ -150,14 +150,11 @@ A change of the tile reaches the chip as follows:
 A change of the top changes the top's GDS, netlist, parasitics and constraints, and the tile
 views stay. In either case only the metal and via masks are made again.
 
-Release 1.4 is release 1.3's tile and release 1.3's top with one released change,
-``eco/top_bus_error``, which gives the AHB slave its ERROR response (Interface and behaviour,
-Bus errors). It takes 5 of the top's 7 ``hclk`` spare flops, 30 spare gates and one spare
-buffer, which drives ``ahb_hresp`` from 96 um beside its pin, and it frees the tie that held
-that port at 0. Its design and its slack before and after are in run eco-bus-error-1, and its
-release in run release-5. The
-stage was tried before at both levels on changes that are not released (runs eco-trial-1 and
-eco-trial-2).
+Release 1.4 was release 1.3's tile and release 1.3's top with one released change,
+``top_bus_error``, which gave the AHB slave its ERROR response (Interface and behaviour, Bus
+errors), in run release-5. Release 2.0 is a new mask set with that response in the RTL, so
+both levels are built again and it holds no released change. The stage was tried at both
+levels on changes that are not released (runs eco-trial-1 and eco-trial-2).
 
 Estimates
 ---------

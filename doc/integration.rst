@@ -230,10 +230,12 @@ released in either order.
   engine is stopped and requests the held set. Writes to COMMAND and to the
   configuration registers get wait states until that reload ends.
 - ``rst_n`` must stay low for at least 3 ``hclk`` cycles less 2 ``clk``
-  cycles, 15.7 ns with both clocks at speed, so that the slave drops a
-  transfer in flight before the engine can take it. A reset generator that
-  holds ``rst_n`` for 2 ``hclk`` cycles (20 ns) keeps the rule with room for
-  the flops' own delays. ``hresetn`` must stay low for at least one ``hclk``
+  cycles, 17.5 ns with both clocks at speed (100 and 160 MHz), so that the
+  slave drops a transfer in flight before the engine can take it. Release 1.4
+  at 140 MHz needed 15.7 ns, so a generator sized to that figure is too short
+  for release 2.0. A reset generator that holds ``rst_n`` for 2 ``hclk``
+  cycles (20 ns) keeps the rule with 2.5 ns of room for the flops' own
+  delays. ``hresetn`` must stay low for at least one ``hclk``
   cycle.
 
 No SRAM is cleared by reset, and none needs to be. Samples are ignored and
@@ -246,14 +248,15 @@ Software writes 32-bit words only (``ahb_hsize = 2``). A write to COMMAND or
 to a configuration register may get wait states while a transfer is in
 flight, so no polling is needed between the steps below.
 
-From release 1.4 ``ahb_hresp`` is driven, and the fabric must take it. A read
+``ahb_hresp`` is driven, and the fabric must take it. A read
 of an unused address, a write to a read-only register and a write of a byte
 or halfword get the two-cycle ERROR response of AHB-Lite, and such a write
 changes nothing (Interface and behaviour, Bus errors). The master sees the
 first ERROR cycle with ``ahb_hreadyout`` low and may cancel its next transfer
-there. Up to release 1.3, and in the base design's RTL, ``ahb_hresp`` is held
-at 0 and such accesses complete with OKAY, a read returning 0. A fabric that
-ties off HRESP from this slave must be changed for release 1.4.
+there. Release 1.4 gave this response by a metal-only change, and from release
+2.0 the RTL drives ``ahb_hresp``. Up to release 1.3 it was held at 0 and such
+accesses completed with OKAY, a read returning 0, so a fabric that ties off
+HRESP from this slave must be changed.
 
 ==== ============================== =========================================
 Step Access                         Effect

@@ -11,7 +11,7 @@ Clocks, resets and modes
 =========== ========================================= ===========================
 Name        Function                                  Notes
 =========== ========================================= ===========================
-``clk``     engine clock, 140 MHz (7.14 ns)           25 MHz in ``shift`` mode
+``clk``     engine clock, 160 MHz (6.25 ns)           25 MHz in ``shift`` mode
 ``hclk``    AHB-Lite fabric clock, 100 MHz (10 ns)    asynchronous to ``clk``,
                                                       25 MHz in ``shift`` mode
 ``rst_n``   engine reset, active low                  asserted asynchronously,
@@ -100,7 +100,8 @@ Reset behaviour
 - A transfer in the first cycle after either reset ends is served normally.
 
 In ``func`` mode ``rst_n`` must stay low for at least 3 ``hclk`` cycles less
-2 ``clk`` cycles, which is 15.7 ns at 100 and 140 MHz. The slave needs up to
+2 ``clk`` cycles, which is 17.5 ns at 100 and 160 MHz (15.7 ns at 140 MHz, up
+to release 1.4). The slave needs up to
 3 ``hclk`` cycles to see the engine reset and drop a request in flight, and
 the engine first samples the request on the third ``clk`` edge after
 ``rst_n`` rises. A shorter pulse during a transfer can let the engine
@@ -291,10 +292,9 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Only word accesses
-(``ahb_hsize = 2``) write. From release 1.4 a read of an unused address, a
-write to a read-only register and a write that is not a word get the ERROR
-response (see `Bus errors`_); the base design answers them with OKAY, a read
-of an unused address returning 0 and such a write being dropped.
+(``ahb_hsize = 2``) write. A read of an unused address, a write to a
+read-only register and a write that is not a word get the ERROR response (see
+`Bus errors`_).
 
 ======= ============ ===== =========== ==========================================
 Address Name         Type  Reset       Content
@@ -341,10 +341,10 @@ to 0. The values read on ``hclk`` come from a snapshot that is at most 32
 Bus errors
 ----------
 
-Release 1.4 brings the ERROR response of AHB-Lite to the slave, as a change
-of the top's metal and vias alone on release 1.3's base layers. The base
-design, as its RTL stands, answers OKAY to every transfer and holds
-``ahb_hresp`` at 0.
+The slave gives the two-cycle ERROR response of AHB-Lite. Release 1.4
+brought it as a change of the top's metal and vias alone on release 1.3's
+base layers, and from release 2.0 the RTL gives it. Up to release 1.3 the
+slave answered OKAY to every transfer and held ``ahb_hresp`` at 0.
 
 A transfer is taken in a cycle with ``ahb_hsel`` high, ``ahb_htrans`` NONSEQ
 or SEQ and ``ahb_hready`` high (its address phase). It gets the ERROR

@@ -10,7 +10,7 @@ phases. The squared dumps are accumulated over several blocks into cell
 statistics, compared with an adaptive CFAR threshold, and confirmed by a Tong
 multiple-dwell test before a detection record leaves for the tracking loops.
 
-We build it in IHP SG13G2 for 140 MHz on ``clk`` (7.14 ns). Configuration and
+We build it in IHP SG13G2 for 160 MHz on ``clk`` (6.25 ns). Configuration and
 status use a 32-bit AHB-Lite slave on ``hclk`` (100 MHz, asynchronous to
 ``clk``). The tile ``acq_tile`` is hardened once and placed four times
 (``u_tile0`` to ``u_tile3``) under the top level ``acq_top``. Ports,
@@ -196,7 +196,7 @@ Clocks, resets and modes
 ========= ============ ========================= =============================
 Mode      ``clk``      ``hclk``                  Case analysis
 ========= ============ ========================= =============================
-``func``  7.14 ns      10.0 ns, asynchronous     ``scan_en = 0``,
+``func``  6.25 ns      10.0 ns, asynchronous     ``scan_en = 0``,
                                                  ``test_mode = 0``
 ``shift`` 40 ns        40 ns, asynchronous       ``scan_en = 1``,
                                                  ``test_mode = 1``
@@ -578,13 +578,14 @@ antenna faults with metal bridges first, and a fault that is left takes a
 spare diode. A new register takes a spare flop of its own clock. Flops that a
 change frees stay on their chains.
 
-Release 1.4 holds one released change of the top, ``eco/top_bus_error``, the
-AHB slave's ERROR response (Interface and behaviour, Bus errors). The bus
-budgets leave about 4 ns for an input path and 5 ns from clock to output, and
-the top's spare groups lie 300 um apart with two cells of each simple function,
-so the change takes its decision in the address phase into five ``hclk`` spare
-flops and answers in the data phase through three or four gates (run
-eco-bus-error-1).
+Release 1.4 held one released change of the top, ``top_bus_error``, the AHB
+slave's ERROR response (Interface and behaviour, Bus errors). The bus budgets
+leave about 4 ns for an input path and 5 ns from clock to output, and the
+top's spare groups lie 300 um apart with two cells of each simple function, so
+the change took its decision in the address phase into five ``hclk`` spare
+flops and answered in the data phase through three or four gates (run
+eco-bus-error-1). Release 2.0 has a new mask set and the response is in the
+RTL, with the same address-phase flags, so it holds no released change.
 
 Throughput
 ----------

@@ -24,12 +24,7 @@ builds, signs off and checks every change here (Implementation flow, Metal-only 
 released change has its own sign-off configuration, ``signoff/acq_NAME.toml``, whose design
 names the patched sources.
 
-============================ ======= =============================================================
-Change                       Release What it does
-============================ ======= =============================================================
-``top_bus_error``            1.4     the AHB slave's two-cycle ERROR response to an unused
-                                     address, a write to a read-only register and a write
-                                     that is not a word
-============================ ======= =============================================================
+Release 2.0 holds no released change. Release 1.4's change ``top_bus_error`` went into the
+RTL with 2.0's new mask set, and its patches stay in release 1.4's commit (run release-5).
 
 The trials that test the stage are in ``tests/eco/`` and are never released.

@@ -189,17 +189,19 @@ $(ECO_OUT)/parasitics/acq_top_slow.spef: $(ECO_RESULTS)/6_final.gds
 
 # GATE-LEVEL SIMULATION
 # The change's own bench on the patched netlist shows the new behaviour, and with +expect_old
-# on the release's netlist the old one. The top's netlists take the release's tile.
+# on the release's netlist the old one. The top's netlists take the release's tile. The bench has
+# no period of its own and stops without +period_ns, which comes from the level's design file.
 ECO_TILE_NETLIST = $(if $(filter acq_top,$(ECO_LEVEL)),$(TILE_RESULTS)/6_final.v)
 .PHONY: eco-gatesim
 
 eco-gatesim: eco-build
 	@mkdir -p $(ECO_OUT)/gatesim
-	@set -e; for netlist in patched release; do \
+	@set -e; period=$$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' designs/$(ECO_LEVEL).json); \
+	for netlist in patched release; do \
 	  if [ $$netlist = patched ]; then design=$(ECO_RESULTS)/6_final.v; plusargs=; \
 	  else design=$(ECO_BASE)/6_final.v; plusargs=+expect_old; fi; \
 	  $(NETLIST_HOOK) trial_tb $(ECO_OUT)/gatesim/cache_$$netlist $(CHECK_THREADS) $(ECO_DIR)/trial_tb.sv \
-	    $$design $(ECO_TILE_NETLIST) $(CELL_MODELS) $$plusargs > $(ECO_OUT)/gatesim/$$netlist.log 2>&1 || true; \
+	    $$design $(ECO_TILE_NETLIST) $(CELL_MODELS) $$plusargs +period_ns=$$period > $(ECO_OUT)/gatesim/$$netlist.log 2>&1 || true; \
 	  grep -E "^TRIAL (PASS|FAIL)" $(ECO_OUT)/gatesim/$$netlist.log | sed "s/^/$(ECO_NAME) $$netlist netlist: /"; \
 	  grep -q "^TRIAL PASS" $(ECO_OUT)/gatesim/$$netlist.log; \
 	done

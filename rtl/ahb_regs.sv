@@ -69,6 +69,9 @@ module ahb_regs #(
   logic       phase_word;
   logic       phase_hold;                      // a write that waits while a transfer is busy
   logic [9:0] phase_address;
+  logic       write_error;                     // a write other than a held word write
+  logic       address_high;                    // above the 32 words of the map
+  logic       address_gap;                     // a gap among the 32 words
   logic [9:0] address_word;
   logic       address_held;
 
@@ -82,12 +85,21 @@ module ahb_regs #(
       phase_word <= 1'b0;
       phase_hold <= 1'b0;
       phase_address <= '0;
+      write_error <= 1'b0;
+      address_high <= 1'b0;
+      address_gap <= 1'b0;
     end else if (ahb_hready) begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
       phase_write <= ahb_hwrite;
       phase_word <= (ahb_hsize == 3'd2);
       phase_hold <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && address_held;
       phase_address <= address_word;
+      write_error <= ahb_hsel && ahb_htrans[1] && ahb_hwrite && !(address_held && (ahb_hsize == 3'd2));
+      address_high <= address_word[9:5] != 5'd0;
+      if (address_word[4])
+        address_gap <= address_word[3:0] > ADDRESS_LATENCY[3:0];
+      else
+        address_gap <= (address_word[3:0] == 4'h3) || (address_word[3:0] > ADDRESS_NOISE_INIT[3:0]);
     end
   end
 
@@ -96,9 +108,24 @@ module ahb_regs #(
   logic write_enable;
 
   assign stall = phase_hold && transfer_busy;
-  assign ahb_hreadyout = !stall;
-  assign ahb_hresp = 1'b0;
   assign write_enable = phase_valid && phase_write && phase_word && !stall;
+
+  // BUS ERRORS
+  // The decision is taken in the address phase, so the data phase answers through a few gates.
+  logic error_now;
+  logic error_second;
+
+  assign error_now = write_error || (phase_valid && !phase_write && (address_high || address_gap));
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn)
+      error_second <= 1'b0;
+    else
+      error_second <= error_now && !error_second;
+  end
+
+  assign ahb_hreadyout = error_second || (!error_now && !stall);
+  assign ahb_hresp = error_now || error_second;
 
   // STAGING SET
   logic [31:0] staging_freq_start;

@@ -10,6 +10,8 @@ export SYNTH_NETLIST_FILES = $(BUILD)/acq_tile/synth/acq_tile.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(ROOT)/constraints/acq_tile.sdc
 export FLOW_SDC = $(SDC_FILE)
+# A copy of the SDC in the results folder finds the clock periods here.
+export DESIGN_FILE = $(ROOT)/designs/acq_tile.json
 # Wire estimates from every stage take the per-layer values fitted to this tile's extraction.
 export LAYER_PARASITICS_FILE = $(ROOT)/flow/rc/layer_rc.tcl
 

@@ -11,6 +11,8 @@ export SYNTH_NETLIST_FILES = $(BUILD)/acq_top/synth/acq_top.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE ?= $(ROOT)/constraints/acq_top.sdc
 export FLOW_SDC = $(SDC_FILE)
+# A copy of the SDC in the results folder finds the clock periods here.
+export DESIGN_FILE = $(ROOT)/designs/acq_top.json
 
 # MACROS
 # The tile comes as its abstract, one timing view a corner and its GDS, from the tile's own

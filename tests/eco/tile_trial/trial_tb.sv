@@ -2,7 +2,6 @@
 
 module trial_tb;
 
-  localparam real PERIOD_NS = 7.14;
   localparam int  CELLS = 32;
   localparam int  SLOT_SAMPLES = 8;
   localparam int  DUMP_WAIT = 120;
@@ -10,11 +9,22 @@ module trial_tb;
   localparam logic [15:0] NOISE_INIT = 16'h0123;
 
   // CLOCK
+  // Read in the declaration, so that the period is set before any initial block starts.
+  function automatic real period_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0) begin
+      $display("TRIAL FAIL no +period_ns= given");
+      $fatal(1, "no +period_ns= given");
+    end
+    return period;
+  endfunction
+
+  real  period_ns = period_plusarg();
   logic clk;
 
   initial begin
     clk = 1'b0;
-    forever #(PERIOD_NS / 2.0) clk = ~clk;
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // DEVICE UNDER TEST
@@ -116,7 +126,7 @@ module trial_tb;
   end
 
   initial begin
-    #(PERIOD_NS * 5000.0);
+    #(period_ns * 5000.0);
     $display("TRIAL FAIL watchdog expired");
     $finish;
   end
@@ -125,7 +135,7 @@ module trial_tb;
   // Inputs change a little after a rising edge, as from the top's registers.
   task automatic tick();
     @(posedge clk);
-    #(PERIOD_NS / 10.0);
+    #(period_ns / 10.0);
   endtask
 
   task automatic idle_inputs();

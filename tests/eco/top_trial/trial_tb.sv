@@ -25,18 +25,28 @@ module trial_tb;
   localparam int LOSS     = 5;
   localparam int QUEUED   = 7;
 
-  localparam real CLK_PERIOD_NS  = 7.14;
   localparam real HCLK_PERIOD_NS = 10.0;
   localparam int  SAMPLE_GAP = 8;
   localparam int  LOSS_LIMIT_CYCLES = 60000;
 
   // CLOCKS
+  // Read in the declaration, so that the period is set before any initial block starts.
+  function automatic real period_plusarg();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0) begin
+      $display("TRIAL FAIL no +period_ns= given");
+      $fatal(1, "no +period_ns= given");
+    end
+    return period;
+  endfunction
+
+  real  clk_period_ns = period_plusarg();
   logic clk;
   logic hclk;
 
   initial begin
     clk = 1'b0;
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   // The odd offset keeps hclk edges away from clk edges.
@@ -117,7 +127,7 @@ module trial_tb;
   endtask
 
   initial begin
-    #((LOSS_LIMIT_CYCLES + 20000) * CLK_PERIOD_NS);
+    #((LOSS_LIMIT_CYCLES + 20000) * clk_period_ns);
     fail("watchdog expired");
     finish_run();
   end
@@ -192,7 +202,7 @@ module trial_tb;
   task automatic wait_status(input int index, input logic value, input int limit_cycles, input string what);
     logic [31:0] status;
     real         limit_ns;
-    limit_ns = $realtime + limit_cycles * CLK_PERIOD_NS;
+    limit_ns = $realtime + limit_cycles * clk_period_ns;
     status = '0;
     while ($realtime < limit_ns) begin
       reg_read(ADDR_STATUS, status);
@@ -240,7 +250,7 @@ module trial_tb;
     #1;
     hresetn = 1'b1;
     repeat (3) @(negedge clk);
-    #(CLK_PERIOD_NS * 0.3);
+    #(clk_period_ns * 0.3);
     rst_n = 1'b1;
 
     // reload after rst_n, then the fast configuration and START
@@ -256,7 +266,7 @@ module trial_tb;
     // no data is lost and STATUS[5] is 0.
     wait_status(QUEUED, 1'b1, LOSS_LIMIT_CYCLES, "first record");
     lost = '0;
-    limit_ns = $realtime + LOSS_LIMIT_CYCLES * CLK_PERIOD_NS;
+    limit_ns = $realtime + LOSS_LIMIT_CYCLES * clk_period_ns;
     while (lost == 0 && $realtime < limit_ns) begin
       reg_read(ADDR_STATUS, status);
       reg_read(ADDR_LOST, lost);
