@@ -47,9 +47,9 @@ CELL_MODELS = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
         check-clock-tree check-clock-tree-fault \
         check-outline check-outline-fault check-hold-buffers check-hold-buffers-fault \
         check-ir-drop check-ir-drop-fault check-stage-margins check-stage-margins-fault \
-        check-rc-compare check-rc-compare-fault
+        check-rc-compare check-rc-compare-fault check-period check-period-fault
 
-CHECK_NAMES = scan unknowns flat-timing flat-shift clock-tree outline hold-buffers ir-drop stage-margins rc-compare
+CHECK_NAMES = scan unknowns flat-timing flat-shift clock-tree outline hold-buffers ir-drop stage-margins rc-compare period
 
 # Every check runs, and the count of failed ones comes last.
 checks:
@@ -69,6 +69,16 @@ define seen_failing
 	@grep -q "$(2)" $(1) && echo "PASS the planted fault fails the check ($(1))" || \
 	  { echo "FAIL the planted fault did not fail the check as expected ($(1))"; exit 1; }
 endef
+
+# CLOCK PERIOD IN ONE PLACE
+# Each level's period stands in its design file. A period of the 140 MHz grade left in a tracked
+# file outside run records and release notes fails.
+check-period:
+	@python3 scripts/check_period.py
+
+check-period-fault:
+	@mkdir -p $(CHECKS)
+	@tests/faults/period_left.sh $(CHECKS)/period_fault
 
 # SCAN SHIFT ON THE NETLISTS
 SCAN_RUN = PNR="$(CHECK_PNR)" NETSIM=$(NETLIST_HOOK) THREADS=$(CHECK_THREADS) CELL_MODELS="$(CELL_MODELS)" \

@@ -42,6 +42,10 @@ function_checks() {
 }
 step function function_checks
 
+# CLOCK PERIOD
+step period make check-period
+step period-fault make check-period-fault
+
 # RELEASED CHANGES
 # Each released change's bench on its patched sources.
 change_bench() {
