@@ -19,44 +19,64 @@ module detection_queue (
   output logic [31:0] cnt_lost
 );
 
-  logic [7:0]       sequence_number;
-  logic [3:0]       entry_valid;
-  logic [3:0][63:0] entry_data;
-  logic             pop;
-  logic [3:0]       kept_valid;
-  logic [3:0][63:0] kept_data;
-  logic             lost;
-  logic             lost_seen;
-  logic             store;
-  logic [63:0]      record;
+  logic [7:0]            sequence_number;
+  logic [3:0]            entry_valid;
+  logic [3:0][63:0]      entry_data;
+  logic                  pop;
+  logic [1:0][3:0]       kept_valid;  // by det_ready
+  logic [1:0][3:0][63:0] kept_data;   // by det_ready
+  logic [1:0]            store;       // by det_ready
+  logic [1:0]            loss;        // by det_ready
+  logic [1:0][3:0]       next_valid;  // by det_ready
+  logic [1:0][3:0][63:0] next_data;   // by det_ready
+  logic                  lost;
+  logic                  lost_seen;
+  logic [63:0]           record;
 
+  // ENTRIES KEPT
   // The head entry is the port register, so the queue shifts towards it on a pop.
-  assign pop = entry_valid[0] && det_ready;
-
+  // Build the next state for both values of det_ready from the registers and the record, and let
+  // det_ready pick one just before the flops, because it arrives late from outside the chip.
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      if (pop) begin
-        kept_valid[i] = i < 3 ? entry_valid[(i + 1) % 4] : 1'b0;
-        kept_data[i]  = entry_data[(i + 1) % 4];
-      end else begin
-        kept_valid[i] = entry_valid[i];
-        kept_data[i]  = entry_data[i];
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (r == 1 && entry_valid[0]) begin
+          kept_valid[r][i] = i < 3 ? entry_valid[(i + 1) % 4] : 1'b0;
+          kept_data[r][i]  = entry_data[(i + 1) % 4];
+        end else begin
+          kept_valid[r][i] = entry_valid[i];
+          kept_data[r][i]  = entry_data[i];
+        end
       end
     end
   end
 
-  assign lost   = record_valid && kept_valid[3];
-  assign store  = record_valid && !kept_valid[3];
   assign record = {sequence_number, record_bin, record_phase, record_stat, record_noise};
+
+  // NEXT ENTRIES
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      loss[r]  = record_valid && kept_valid[r][3];
+      store[r] = record_valid && !kept_valid[r][3];
+      for (int i = 0; i < 4; i++) begin
+        next_valid[r][i] = kept_valid[r][i] || (store[r] && (i == 0 || kept_valid[r][(i + 3) % 4]));
+        if (store[r] && !kept_valid[r][i] && (i == 0 || kept_valid[r][(i + 3) % 4])) begin
+          next_data[r][i] = record;
+        end else begin
+          next_data[r][i] = kept_data[r][i];
+        end
+      end
+    end
+  end
+
+  assign lost = loss[det_ready];
 
   // ENTRIES
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        entry_valid[i] <= kept_valid[i] || (store && (i == 0 || kept_valid[(i + 3) % 4]));
-      end
+      entry_valid <= next_valid[det_ready];
     end
   end
 
@@ -64,13 +84,7 @@ module detection_queue (
     if (!rst_n) begin
       entry_data <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (store && !kept_valid[i] && (i == 0 || kept_valid[(i + 3) % 4])) begin
-          entry_data[i] <= record;
-        end else begin
-          entry_data[i] <= kept_data[i];
-        end
-      end
+      entry_data <= next_data[det_ready];
     end
   end
 
@@ -98,7 +112,11 @@ module detection_queue (
   end
 
   // QUEUE CHECKS
+  assign pop = entry_valid[0] && det_ready;
+
+  /* verilator lint_off SYNCASYNCNET */
   entries_packed : assert property (@(posedge clk) disable iff (!rst_n) entry_valid inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
   no_overflow    : assert property (@(posedge clk) disable iff (!rst_n) !(record_valid && entry_valid == 4'b1111 && !pop && !lost));
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
