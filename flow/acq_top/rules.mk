@@ -11,7 +11,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) SDC_FILE=$(abspath $(T
 TOP_RESULTS = $(TOP)/flow/results/ihp-sg13g2/acq_top/base
 # Later steps keep the netlist that the flow took over, whatever the dates of the platform files.
 TOP_KEEP_NETLIST = -o $(abspath $(TOP_RESULTS)/1_2_yosys.v) -o $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
-TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
+TOP_SCRIPTS = $(foreach step,macros rows pdn pins global_place scan_stitch reset_branch clock_plan place_repair,flow/scripts/top_$(step).tcl) \
               flow/scripts/scan_swap.tcl flow/scripts/spare_cells.tcl flow/scripts/tie_groups.tcl flow/scripts/recover_power.tcl \
               flow/scripts/place_checks.tcl flow/scripts/place_reports.tcl flow/rc/stage_margin.tcl flow/tie_cells.mk
 TILE_VIEWS = $(BUILD)/acq_tile/abstract
@@ -44,7 +44,7 @@ top-global-place: $(TOP_RESULTS)/3_3_place_gp.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 
 $(TOP)/flow.sha256: $(TOP)/synth/acq_top.v FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_VIEWS)/acq_tile_*.lib $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_SCRIPTS) $(TILE_LEF) $(TILE_VIEWS)/acq_tile_*.lib $(TILE_VIEWS)/clock_insertion.txt $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP)/flow.sha256
 	rm -rf $(TOP)/flow
