@@ -66,7 +66,8 @@ $(TILE_VIEW_DIR)/acq_tile.lef: $(TILE)/views.sha256
 	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/typ.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(TYP_LIBS)" \
 	  VIEW=$(@D)/acq_tile_typ.lib $(PNR) flow/scripts/abstract.tcl > $(@D)/typ.log
 	DB=$(TILE_RESULTS)/6_final.odb SPEF=$(@D)/slow.spef FLOW_SDC=$(TILE_SDC) VIEW_LIB_FILES="$(SLOW_LIBS)" \
-	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+	  VIEW=$(@D)/acq_tile_slow.lib LEF=$@ INSERTION=$(@D)/clock_insertion.txt $(PNR) flow/scripts/abstract.tcl > $(@D)/slow.log
+	grep '^tile clock insertion' $(@D)/slow.log
 
 # TILE VIEWS IN SHIFT MODE
 # The func views leave out the scan inputs, which func mode holds false. These are written the

@@ -8,11 +8,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_TRUNK_STEP = 300
 export CLOCK_SRAM_LEAD = 0.6
-# Tile clock pin to the tile's registers at the slow corner: their mean in release 1.1's tile.
-# Release 1.2's tile reaches its registers 1.309 to 1.522 ns after its pin. With their mean,
-# 1.38 ns, the top's own spread put its latest registers 0.05 ns beyond the tiles' latest and
-# the skew over every flop rose from 0.220 to 0.270 ns (run outline-1), so 1.27 stays.
-export TILE_CLOCK_INSERTION = 1.27
+# Tile clock pin to the tile's flops at the slow corner: their mean in the tile that the top
+# holds, measured on its routed layout when its views are written.
+export TILE_CLOCK_INSERTION = $(file < $(BUILD)/acq_tile/abstract/clock_insertion.txt)
 # Hold in shift mode is repaired with a smaller margin, since every link of a chain is a
 # register to register path with little skew.
 export SHIFT_HOLD_MARGIN = 0.05
