@@ -167,8 +167,18 @@ if { $region != "NULL" } {
     }
   }
   # The port buffers of global placement stand between a register and its pin, and the scan
-  # chain's next flop reads the register too.
-  set port_registers 0
+  # chain reads the register too, at the next flop's SCD or, for a chain's last flop, at the
+  # scan_out buffer.
+  set port_buffers {}
+  foreach bterm [$block getBTerms] {
+    if { [string match cell_* [$bterm getName]] || [string match scan_out* [$bterm getName]] } {
+      set driver [[lindex [[$bterm getNet] getITerms] 0] getInst]
+      if { [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        lappend port_buffers [$driver getName]
+      }
+    }
+  }
+  set port_registers {}
   foreach bterm [$block getBTerms] {
     if { ![string match cell_* [$bterm getName]] } {
       continue
@@ -177,15 +187,16 @@ if { $region != "NULL" } {
     set driver [[lindex $iterms 0] getInst]
     if { [llength $iterms] == 1 && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
       set iterms [lsearch -all -inline -not [lmap iterm [[[$driver findITerm A] getNet] getITerms] {
-        expr { [[$iterm getMTerm] getName] == "SCD" ? "" : $iterm } }] ""]
-      set driver [[lindex [lsearch -all -inline -not [lmap iterm $iterms { expr { [$iterm isOutputSignal] ? $iterm : "" } }] ""] 0] getInst]
+        expr { [[$iterm getMTerm] getName] == "SCD" || [[$iterm getInst] getName] in $port_buffers ? "" : $iterm } }] ""]
+      set driver [[lindex $iterms 0] getInst]
     }
-    if { [llength $iterms] <= 2 && [[$driver getMaster] isSequential] } {
-      incr port_registers
+    if { [llength $iterms] == 1 && [[$driver getMaster] isSequential] } {
+      lappend port_registers [$driver getName]
     }
   }
+  set port_registers [llength [lsort -unique $port_registers]]
   judge [expr { $held > 0 && $held == $port_registers && [llength $outside] == 0 }] \
-    "$held registers and $ties ties held in the strip, $port_registers registers drive only a cell_* port, [llength $outside] cells outside it"
+    "$held registers and $ties ties held in the strip, $port_registers registers drive only cell_* ports, [llength $outside] cells outside it"
 }
 
 # HALOS
