@@ -66,7 +66,7 @@ tile-place: $(TILE_RESULTS)/3_place.odb
 # The back end's scripts have stamps of their own (flow/acq_tile/backend.mk).
 TILE_PLACE_SCRIPTS = $(filter-out flow/scripts/top_% flow/scripts/tile_% flow/scripts/eco_% flow/scripts/cts.tcl flow/scripts/abstract.tcl, \
                        $(wildcard flow/scripts/*.tcl)) flow/scripts/tile_floorplan.tcl flow/scripts/tile_global_place_skip_io.tcl flow/scripts/tile_global_place.tcl \
-                       flow/scripts/tile_place_repair.tcl
+                       flow/scripts/tile_place_repair.tcl flow/scripts/tile_clock_plan.tcl
 
 $(TILE)/flow.sha256: $(TILE)/synth/acq_tile.v FORCE
 	$(call stamp,$< $(TILE_SDC) flow/acq_tile/config.mk flow/tie_cells.mk $(TILE_PLACE_SCRIPTS) flow/rc/layer_rc.tcl flow/rc/stage_margin.tcl $(PLATFORM_DIR)/SHA256SUMS,$(TOOL_VERSIONS))

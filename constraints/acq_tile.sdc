@@ -22,10 +22,6 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
-} else {
-    # The clock-tree step clocks each SRAM 0.8 ns ahead of the flops. The ideal clock carries
-    # that advance, so that synthesis and placement repair time the SRAM paths as built.
-    set_clock_latency -0.8 [get_pins -hierarchical */A_CLK]
 }
 
 # DERATES

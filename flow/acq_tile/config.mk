@@ -52,6 +52,9 @@ export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCKS = clk
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/tile_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/tile_place_repair.tcl
+# The SRAMs are clocked this far ahead of the flops, in ns, which placement times and the
+# clock-tree step builds. At 6.25 ns their read paths need 0.8 (runs grade-1 and grade-2).
+export SRAM_CLOCK_ADVANCE = 0.8
 export TNS_END_PERCENT = 100
 
 # CTS

@@ -28,6 +28,8 @@ RC_SDC = $(TILE_SDC)
 RC_LIBS = $(SLOW_LIBS)
 RC_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
 RC_TOP_LAYER = Metal5
+RC_FLOW_VARS = $(TILE)/flow/objects/ihp-sg13g2/acq_tile/base/vars.tcl
+RC_CLOCK_PLAN = FLOW_VARS=$(RC_FLOW_VARS) CLOCK_PLAN_TCL=flow/scripts/tile_clock_plan.tcl
 endif
 RC_OUT = $(RC)/$(RC_LEVEL)
 
@@ -94,11 +96,11 @@ RC_STAGES = placement:3_place.odb cts:4_cts.odb global_route:5_1_grt.odb
 
 rc-margins: $(RC_OUT)/slow.spef
 	mkdir -p $(RC_OUT)/margins
-	$(if $(RC_FLOW_VARS),$(TOP_FLOW) vars > /dev/null)
+	$(if $(filter top,$(RC_LEVEL)),$(TOP_FLOW),$(TILE_FLOW)) vars > /dev/null
 	for entry in $(RC_STAGES) extracted:6_final.odb; do \
 	  $(RC_TIMING) $(RC_CLOCK_PLAN) STAGE=$${entry%%:*} DB=$(RC_SOURCE)/$${entry#*:} SPEF=$< RC_TABLE=$(RC_TABLE) \
 	    OUT=$(RC_OUT)/margins/$${entry%%:*}.rpt $(RC_PNR) flow/rc/stage_timing.tcl > $(RC_OUT)/margins/$${entry%%:*}.log 2>&1 \
 	    || { tail -20 $(RC_OUT)/margins/$${entry%%:*}.log; exit 1; }; \
 	done
-	python3 flow/rc/derive_margins.py --folder $(RC_OUT)/margins > $(RC_OUT)/margins/summary.txt
+	python3 flow/rc/derive_margins.py --folder $(RC_OUT)/margins --level acq_$(RC_LEVEL) > $(RC_OUT)/margins/summary.txt
 	cat $(RC_OUT)/margins/summary.txt

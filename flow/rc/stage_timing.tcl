@@ -12,7 +12,7 @@ source $::env(RC_TABLE)
 if { $::env(STAGE) eq "placement" && [info exists ::env(CLOCK_PLAN_TCL)] } {
   set stream [open $::env(FLOW_VARS)]
   foreach line [split [read $stream] "\n"] {
-    if { [regexp {^set env\((CLOCK_\w+|TILE_CLOCK_INSERTION)\) "(.*)"$} $line -> name value] } {
+    if { [regexp {^set env\((CLOCK_\w+|TILE_CLOCK_INSERTION|SRAM_CLOCK_ADVANCE)\) "(.*)"$} $line -> name value] } {
       set ::env($name) $value
     }
   }

@@ -22,11 +22,11 @@ lassign [flop_arrivals] earliest latest flop_mean
 utl::info FLW 921 [format "Flop clock arrival %.3f to %.3f ns, mean %.3f ns" $earliest $latest $flop_mean]
 
 # SRAM CLOCK TAPS
-# Each SRAM is clocked 0.8 ns ahead of the flops' mean arrival, which buys read time and cuts
-# hold repair on its inputs. Its clock pin gets a buffer of its own beside it, fed from the
+# Each SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the flops' mean arrival, which buys read time
+# and cuts hold repair on its inputs. Its clock pin gets a buffer of its own beside it, fed from the
 # ungated tree cell that brings it nearest that arrival. Only cells with a free fanout slot
 # are tried, the six nearest first.
-set advance 0.8
+set advance $::env(SRAM_CLOCK_ADVANCE)
 set tap_buffer sg13g2_buf_8
 set target [expr { $flop_mean - $advance }]
 set block [ord::get_db_block]

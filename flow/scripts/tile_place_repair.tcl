@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] tile_clock_plan.tcl]
+
 # SETUP REPAIR AT PLACEMENT
-# Repair aims at the stage's written setup margin, on ideal clocks.
+# Repair aims at the stage's written setup margin, on ideal clocks with the SRAMs' advance.
 source [file join [file dirname [info script]] .. rc stage_margin.tcl]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [dict get $::stage_margins acq_tile placement] \
