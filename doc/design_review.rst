@@ -624,3 +624,72 @@ Functional change in metal (release 1.4)
        names a design of the patched sources.
      - The change's ``design`` and ``structure`` checks. Run release-5: 14
        of 14 and 7 of 7, with no constant-output exception.
+
+Speed grade of 160 MHz (release 2.0)
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - Once the lock's bench carries the bus-error patch and the RTL is
+       merged, CI's step for each released change fails on a patch that is
+       already applied, ``make signoff`` and ``make handoff`` still build the
+       change, the locked bench's ``bus_error`` run is never run, and the
+       change's planted faults patch a copy that no longer exists.
+     - critical
+     - The first landing retires the change from ``eco/`` and the build,
+       adds ``+test=bus_error`` to the top's design, drops the
+       constant-output exception on ``ahb_hresp``, and plants the five
+       faults on the project's RTL from the top's own configuration.
+     - CI on that landing. Run signoff-7: the top's bench 15 of 15 and
+       faults 5 of 5 failing the bench.
+   * - W2
+     - Margins scaled by the ratio of the periods fall below losses measured
+       (tile placement 0.744 against 0.820 ns lost in run gr-1, top clock
+       tree 0.657 against 0.736 ns), so a stage that keeps its margin could
+       end with negative extracted slack.
+     - major
+     - The margins stay at least their release 1.4 values in ns and are
+       derived again from release 2.0's layouts, the larger kept.
+     - ``make check-stage-margins`` at 6.25 ns (6 of 6 met, run grade-3)
+       and the margins note's table from release 2.0's layouts (run
+       margins-2).
+   * - W3
+     - The tile has about 4,600 um2 of room under the floor-plan check's
+       bound, and one register stage on the correlators' partial terms
+       would overflow it.
+     - major
+     - The first 6.25 ns synthesis is counted against the room, and each
+       RTL change states its area. No register stage was added in the
+       tile: its misses were fixed at the clock (the SRAM advance timed at
+       placement), and the two RTL changes are at the top.
+     - The floor-plan check in CI: 52.9% at global placement, as at release
+       1.4 (run grade-3). The list of changes in the specification gives
+       each change's area.
+   * - W4
+     - The least ``rst_n`` pulse, 3 ``hclk`` less 2 ``clk`` cycles, grows
+       from 15.7 to 17.5 ns, so a reset generator sized to release 1.4's
+       figure breaks release 2.0's rule.
+     - minor
+     - The interface and integration notes and the list of changes give
+       17.5 ns, and the integration notes' reset generator of 2 ``hclk``
+       cycles (20 ns) keeps it with 2.5 ns of room.
+     - The bench's reset runs at 6.25 ns (run signoff-7, bench 15 of 15)
+       and the notes' figure.
+   * - W5
+     - The four-state check, the bench script and the trial benches set
+       the 140 MHz period themselves, so each would pass at release 2.0 without
+       testing the grade.
+     - major
+     - Each level's period stands in its design file, and the constraints,
+       the four-state check, the bench script and the trial benches read it
+       there. A check fails on a 140 MHz period left in a tracked file
+       outside run records and release notes.
+     - ``make check-period`` and ``make check-period-fault`` in CI.

@@ -683,3 +683,73 @@ top      0, 0 to 3,461.28, 1,730.64      2.88, 11.34 to 3,458.40, 1,719.90
 
 The setup margins of placement, clock tree synthesis and global routing are derived in
 the margins note (Wire parasitics and setup margins) and recorded with each run.
+
+Release 2.0, 160 MHz
+--------------------
+
+Release 2.0 runs ``clk`` at 160 MHz (6.25 ns) in ``func`` mode. ``hclk`` stays at
+10 ns and the scan shift at 40 ns. It keeps release 1.4's outlines, pins, pin order
+and port budgets in nanoseconds, so that it drops into the same slot, and it is a new
+mask set, so the slave's ERROR response is in the RTL. Every cycle count is as
+before: at most one sample in eight cycles, 256 cycles a replay, and the dwell loop
+in 10 of its 14 cycles with the candidate's compare and counter update in one cycle.
+
+=================================== =================== ===================
+Figure                              140 MHz (1.4)       160 MHz (2.0)
+=================================== =================== ===================
+sample rate, at most                17.5 Msample/s      20 Msample/s
+block period (2,048 cycles)         14.6 us             12.8 us
+cells tested per block period       1,024               1,024
+dwell loop (10 cycles)              71 ns               62.5 ns
+worst candidate latency (79 cycles) 564 ns              494 ns
+least ``rst_n`` pulse               15.7 ns             17.5 ns
+=================================== =================== ===================
+
+The least ``rst_n`` pulse is 3 ``hclk`` cycles less 2 ``clk`` cycles, so it grows
+with the faster ``clk``. A reset generator sized to release 1.4's figure is too short.
+
+Changes for the grade
+^^^^^^^^^^^^^^^^^^^^^
+
+The RTL freeze ends for release 2.0 only as far as the grade needs. Each change below
+names the placed path that called for it. None changes a cycle count, a port of the
+block or its function, and the top and tile benches pass unchanged.
+
+========================= =========================================== ==========================
+Change                    Path behind it (slow corner, placement)     Area
+========================= =========================================== ==========================
+ERROR response merged     none, the response of release 1.4 (Bus      3 flags and the
+into ``ahb_regs``         errors); the address flags load with the    second-cycle flop
+                          phase registers on ``ahb_hready``
+``detection_queue``:      ``det_ready`` to ``u_queue.entry_data[71]``  +67 cells, +321 um2
+``det_ready`` selects     +0.808 ns, 256 ends under the top's
+the next state last       1.00 ns margin (run grade-1)
+``cfar_threshold``:       ``u_cfar.in_mode`` to ``threshold[*]``      +32 flops, +1,516 um2
+alpha selected a cycle    through the alpha mux into the multiply,
+early into a register     +0.94 ns, 38 ends (run grade-2)
+========================= =========================================== ==========================
+
+The tile needed no RTL change. Its first placement at 6.25 ns kept +0.306 ns, on the
+statistics SRAMs' read paths, which have no logic: the SRAM's clock to output is
+5.4 ns at the slow corner. The flow changes that closed both levels are:
+
+- The tile's SRAMs are clocked 0.8 ns ahead of its flops (0.6 ns up to 1.4), and
+  placement times that advance before the tree is built (runs grade-2 and grade-4).
+- The tile reset pins get a branch of their own from a buffer at their centre,
+  after global placement of the top (run grade-2).
+- The top balances its registers to the tile's clock insertion measured on the
+  routed tile, not to release 1.1's 1.27 ns (run grade-3).
+
+Own targets at 160 MHz
+^^^^^^^^^^^^^^^^^^^^^^
+
+- The stage setup margins stay at 0.85, 0.45 and 0.40 ns on the tile and 1.00, 0.75
+  and 0.65 ns at the top. They are losses in nanoseconds, and release 2.0's layouts
+  derive margins within them (run margins-2).
+- No own target was a share of the period. The skew limit (0.7 ns), the insertion
+  cap (5.1 ns) and the tree's segment budgets are the specification's figures in
+  nanoseconds and stay. The tile's share of a path across its edge follows from the
+  top's 4.5 ns, which is wire and skew, and shrinks from 2.44 to 1.55 ns (Timing
+  constraints, Tile port budgets).
+- The spares keep 1% to 2% of the cell area at their reach, and the top keeps its
+  seven ``hclk`` spare flops.
