@@ -103,6 +103,58 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The repairs after placement put repeaters on long nets from the ports, such as the sample
+# inputs through the channel between the tiles, where no logic stands yet. Points one pitch
+# apart on the way from each port to its nearest load count as logic too, except where a
+# block lies, since the wire crosses a block on its top layers and its repeaters stand beside,
+# and a point where no group fits is dropped, since no repeater fits there either.
+proc spare_on_block { x y } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set route_points {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in { POWER GROUND CLOCK } } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  if { !$found } {
+    continue
+  }
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+      set nearest [list $distance $x $y]
+    }
+  }
+  if { $nearest eq "" || [lindex $nearest 0] <= $pitch } {
+    continue
+  }
+  lassign $nearest distance load_x load_y
+  for { set along $pitch } { $along < $distance } { incr along $pitch } {
+    set run_x [expr { min($along, abs($load_x - $pin_x)) }]
+    set x [expr { $pin_x + ($load_x >= $pin_x ? $run_x : -$run_x) }]
+    set run_y [expr { $along - $run_x }]
+    set y [expr { $pin_y + ($load_y >= $pin_y ? $run_y : -$run_y) }]
+    set x [expr { min(max($x, [$core xMin]), [$core xMax]) }]
+    set y [expr { min(max($y, [$core yMin]), [$core yMax]) }]
+    if { ![spare_on_block $x $y] } {
+      lappend route_points [list $x $y]
+    }
+  }
+}
+set route_points [lsort -unique $route_points]
+
 lappend ::taken {*}$fences
 
 # Row segments by their bottom edge
@@ -149,7 +201,7 @@ for { set i 0 } { $i <= $columns } { incr i } {
     }
     set x [expr { [$core xMin] + $i * $pitch }]
     set y [expr { [$core yMin] + $j * $pitch }]
-    foreach point $logic {
+    foreach point [concat $logic $route_points] {
       if { abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $pitch } {
         lappend points [list $x $y]
         break
@@ -211,9 +263,11 @@ foreach point $points {
   }
 }
 set unplaced {}
+set dropped 0
 while { 1 } {
   set uncovered {}
-  foreach point $logic distance [spare_reach $logic [spare_centres $places]] {
+  set targets [concat $logic $route_points]
+  foreach point $targets distance [spare_reach $targets [spare_centres $places]] {
     if { $distance > $pitch && $point ni $unplaced } {
       lappend uncovered $point
     }
@@ -223,13 +277,18 @@ while { 1 } {
   }
   set point [lindex [lsort -integer -index 0 $uncovered] 0]
   set fit [spare_place {*}$point]
-  if { $fit eq "" } {
+  if { $fit eq "" && $point in $route_points } {
+    lappend unplaced $point
+    incr dropped
+  } elseif { $fit eq "" } {
     utl::warn FLW 941 "No place for a spare group near ([expr { [lindex $point 0] / $dbu }], [expr { [lindex $point 1] / $dbu }]) um"
     lappend unplaced $point
   } else {
     lappend places $fit
   }
 }
+
+utl::info FLW 944 "[llength $route_points] points on the way from ports to their loads covered, $dropped of them where no group fits"
 
 # CLOCK OF EACH SPARE FLOP
 # Flops are counted by the clock port at the root of their clock pin. Each clock gets spare
