@@ -198,6 +198,28 @@ every stage fall on the detection outputs (``det_data[38]``, 0.798 ns at
 placement in run rc-5), whose nets run about 1.2 mm through the east channel
 to the east edge.
 
+At release 2.0 (6.25 ns) the 500 worst extracted endpoints of the top take in the
+crossing senders' payload registers, whose slack the clock-tree step's repair spends for
+area down to its own margin (from +3.8 to +1.8 ns, 2.4 ns "lost" between placement and the
+routed layout). No margin at placement could or need cover such a loss, since the later
+margins hold those endpoints. An endpoint therefore counts for a stage's margin only where
+its slack at the stage lies within the stage's written margin of the stage's worst slack
+(``flow/rc/derive_margins.py``). Release 2.0's layouts (run margins-2, on the layouts of run
+grade-4 with the top's later spares) then give:
+
+============= ============== ============== ============== ==============
+Stage         Tile loss, ns  Top loss, ns   Derived,       Margin, ns
+                                            tile, top      tile, top
+============= ============== ============== ============== ==============
+placement     0.492          0.442          0.50, 0.45     0.85, 1.00
+clock tree    0.296          0.233          0.30, 0.25     0.45, 0.75
+global route  0.137          0.259          0.15, 0.30     0.40, 0.65
+============= ============== ============== ============== ==============
+
+Every derived figure lies within the written margin, so the margins stay as they are, the
+larger kept. The figures of the earlier runs above were derived with every one of the 500
+worst endpoints counted, and were not derived again with the window.
+
 Run gr-1 gives these figures against the margins:
 
 ============= ============ ========== ============ ==========
