@@ -2,7 +2,8 @@ Runs
 ====
 
 One line per run that decided something. Slack is at the slow corner (1.08 V, 125 C) with
-5% derates and 0.2 ns setup uncertainty on ``clk`` at 7.14 ns, from the flow's own timer
+5% derates and 0.2 ns setup uncertainty on ``clk`` at 7.14 ns up to run release-5 and at
+6.25 ns from run grade-1 on, from the flow's own timer
 with placement parasitics and ideal clocks unless the record says otherwise. Hold before
 the clock tree is read with ideal clocks and is not a sign-off figure.
 
@@ -119,6 +120,18 @@ release-5       both    d9891d6  make signoff, fresh   +1.085    0        +0.031
                                  hand-off, tile views
                                  equal; --release:
                                  PASS, change PASS
+grade-1         both    294296e  detailed placement at +0.306    0        \-        not routed  \-   \-
+                        + edits  6.25 ns               +0.748
+grade-2         both    294296e  tile global route,    +0.615    0        \-        \-          \-   \-
+                        + edits  top detailed          +0.843
+                                 placement
+grade-3         both    6172cf8  routed, own checks    +0.58     0        +0.057    \-          \-   \-
+                                 (flow's figures)      +0.79              +0.050
+grade-4         both    745e152  routed, stage         +0.574    0        \-        \-          \-   \-
+                                 sessions timed alone  +0.925
+                                 and extracted
+margins-2       both    9dd8c8f  stage margins         \-        \-       \-        \-          \-   \-
+                                 derived again
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -157,3 +170,8 @@ Records
 - `Bus errors in metal, the design of the change <eco-bus-error-1.rst>`_
 - `Trial of the metal-only change stage, second pass <eco-trial-2.rst>`_
 - `Release 5 <release-5.rst>`_
+- `Grade 160 MHz, placement 1 <grade-1.rst>`_
+- `Grade 160 MHz, placement 2 <grade-2.rst>`_
+- `Grade 160 MHz, placement 3 and the first full build <grade-3.rst>`_
+- `Grade 160 MHz, the SRAM advance leaking past placement <grade-4.rst>`_
+- `Stage margins at 160 MHz <margins-2.rst>`_
