@@ -471,7 +471,7 @@ what a typical fix needs: a few gates around one or two new registers, a
 buffer for a long new net, delay cells for a hold miss on it, and diodes for
 an antenna fault on it.
 
-Every group holds the same 16 cells in two rows, 28.3 um wide:
+Every group of a level holds the same cells in two rows, 16 at the tile and 15 at the top:
 
 ======================== ===== ===================================================
 Cell                     Count Reason
@@ -490,7 +490,7 @@ Cell                     Count Reason
 ``sg13g2_sdfrbpq_1``     1     the scan flop with reset that both levels use
 ``sg13g2_dlygate4sd3_1`` 2     hold repair of a new path, the delay cell that
                                hold repair uses; delay cells stay reserved for
-                               hold
+                               hold; the top's groups hold one from release 2.0
 ``sg13g2_antennanp``     2     antenna repair of a new net, left unconnected
 ======================== ===== ===================================================
 

@@ -50,11 +50,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 export PLACE_DENSITY = 0.60
 export PRE_IO_PLACEMENT_TCL = $(SCRIPTS)/top_pins.tcl
 # SPARE CELLS
-# One group within 300 um of every logic cell, about 1.6% of the cell area, with spare flops
-# on clk and hclk in proportion to their flops (Spare cells).
+# One group within 300 um of every logic cell and of the way from each port to its load, about
+# 1.9% of the cell area, with spare flops on clk and hclk in proportion to their flops (Spare
+# cells). The groups on the ways of the ports took the share to 2.03%, so the top's groups
+# hold one delay cell.
 export SPARE_PITCH = 300
 export SPARE_CELLS = sg13g2_inv_1:2 sg13g2_buf_2:1 sg13g2_nand2_1:2 sg13g2_nor2_1:2 sg13g2_a22oi_1:1 sg13g2_o21ai_1:1 \
-                     sg13g2_mux2_1:1 sg13g2_xnor2_1:1 sg13g2_dlygate4sd3_1:2 sg13g2_antennanp:2
+                     sg13g2_mux2_1:1 sg13g2_xnor2_1:1 sg13g2_dlygate4sd3_1:1 sg13g2_antennanp:2
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCKS = clk hclk
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_global_place.tcl
