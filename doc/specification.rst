@@ -515,7 +515,9 @@ side never needs an unsynchronized crossing.
 The groups are placed on a checkerboard grid of pitch ``SPARE_PITCH``.
 Every point lies within that distance (Manhattan) of a grid point, and a
 grid point gets a group when placed logic lies within that reach. Logic that
-is still out of reach gets a group of its own nearest to it. The clock tree is
+is still out of reach gets a group of its own nearest to it. Points one pitch
+apart on the way from each port to its nearest load count as logic too, since
+the repairs after placement put repeaters there (release 2.0). The clock tree is
 not counted, since a fix leaves it as it is. The distance is set from what a
 new net of that length costs at the slow corner. Wire on Metal2 to Metal5
 carries about 0.15 fF/um (the flow's wire table), so 175 um adds about 26 fF,
@@ -751,5 +753,9 @@ Own targets at 160 MHz
   nanoseconds and stay. The tile's share of a path across its edge follows from the
   top's 4.5 ns, which is wire and skew, and shrinks from 2.44 to 1.55 ns (Timing
   constraints, Tile port budgets).
-- The spares keep 1% to 2% of the cell area at their reach, and the top keeps its
-  seven ``hclk`` spare flops.
+- The spares keep 1% to 2% of the cell area at their reach. At 6.25 ns the repairs put
+  repeaters on the long nets from the top's ports, such as the sample inputs through
+  the channel between the west tiles, so the top's groups also cover the way from each
+  port to its load. That gives the top 28 groups with 8 ``hclk`` spare flops, and its
+  groups hold one delay cell, so that the share stays under 2% (1.91%, reach 299.3 um;
+  the tile 1.50%, 174.5 um).
