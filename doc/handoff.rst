@@ -5,11 +5,11 @@ The engine leaves us as the routed layouts of its two levels, the tile ``acq_til
 top ``acq_top``, with the views that chip integration times and checks them with. The flow
 that made them goes with it, for the next block. ``make handoff`` builds all of it into
 ``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
-release-5 (35 files), for release 1.4, whose outlines are release 1.2's: the tile is 1,154.88
-by 825.26 um and the top 3,461.28 by 1,730.64 um. Both levels carry spare cells for metal-only
-changes, and release 1.4's top is release 1.3's with one such change (Metal-only changes,
-below). Its tile views equal release 1.3's. The integration notes give their pins,
-supplies and clock arrivals.
+release-6, for release 2.0, the 160 MHz grade (``clk`` at 6.25 ns) in a new mask set. Its
+outlines are release 1.2's: the tile is 1,154.88 by 825.26 um and the top 3,461.28 by
+1,730.64 um, and its pins, pin order and port budgets in nanoseconds are release 1.4's. Both
+levels carry spare cells for metal-only changes (Metal-only changes, below), and none is in
+use. The integration notes give their pins, supplies and clock arrivals.
 
 Views
 -----
@@ -154,7 +154,8 @@ Release 1.4 was release 1.3's tile and release 1.3's top with one released chang
 ``top_bus_error``, which gave the AHB slave its ERROR response (Interface and behaviour, Bus
 errors), in run release-5. Release 2.0 is a new mask set with that response in the RTL, so
 both levels are built again and it holds no released change. The stage was tried at both
-levels on changes that are not released (runs eco-trial-1 and eco-trial-2).
+levels on changes that are not released (runs eco-trial-1 and eco-trial-2, and on release 2.0's
+layouts eco-trial-3).
 
 Estimates
 ---------
@@ -165,21 +166,21 @@ the scaled parasitics. Each run has its record in the Runs table.
 =================================== ==================== ===================================
 Figure                              Run                  Estimate because
 =================================== ==================== ===================================
-top setup and hold slack            release-5            the tiles are timed by their
+top setup and hold slack            release-6            the tiles are timed by their
                                                          Liberty views, which leave out the
                                                          paths inside them
-slack of either level at slow and   release-5            parasitics scaled from the nominal
+slack of either level at slow and   release-6            parasitics scaled from the nominal
 fast                                                     extraction
-flat timing across the levels       release-5            parasitics scaled from the nominal
+flat timing across the levels       release-6            parasitics scaled from the nominal
                                                          extraction, as the hand-off writes
                                                          them for each corner
-power on the workload               release-5            typical corner only, and at the top
+power on the workload               release-6            typical corner only, and at the top
                                                          each tile as its own run's total
-IR drop of each level               release-5            typical power, fed at every strap
+IR drop of each level               release-6            typical power, fed at every strap
                                                          of the level; at the top each tile
                                                          draws its power at its abstract's
                                                          supply pins
-clock slew                          release-5            typical corner only
+clock slew                          release-6            typical corner only
 =================================== ==================== ===================================
 
 Rebuilding the views

@@ -13,11 +13,19 @@ The block
 Item                Value
 =================== ========================================================
 outline             3,461.28 by 1,730.64 um (2:1), since release 1.2
+clocks              ``clk`` 160 MHz (6.25 ns) from release 2.0, 140 MHz
+                    up to release 1.4; ``hclk`` 100 MHz
 signal routing      Metal1 to TopMetal1
 supply              ``VDD`` and ``VSS`` straps on TopMetal2 over the whole
                     block (see Power)
 keep-out            the whole outline, on every layer up to TopMetal2
 =================== ========================================================
+
+Release 2.0 is the 160 MHz grade of release 1.4 in a new mask set. Its pins,
+pin order and port budgets in nanoseconds are release 1.4's, so it drops into
+the same slot. Two things at the ports differ: ``ahb_hresp`` is driven by the
+RTL (see Programming sequence), and the least ``rst_n`` pulse grows to 17.5 ns
+(see Resets).
 
 The block's own wiring spreads over the whole outline on every signal layer,
 and its supply straps cover it on TopMetal2, so the chip routes nothing across
@@ -65,16 +73,21 @@ tile's from its supply pins to its cells.
 ============ ===================================== =============== ===============
 Level        Drop measured                         Limit per rail  Worst rail
 ============ ===================================== =============== ===============
-top          top straps to tile pins and top cells 1.5% (18 mV)    0.082% (VDD)
-tile         tile supply pins to tile cells        1.5% (18 mV)    0.067% (VSS)
-engine       sum of both                           3%              0.14% (VDD)
+top          top straps to tile pins and top cells 1.5% (18 mV)    0.083%
+tile         tile supply pins to tile cells        1.5% (18 mV)    0.099%
+engine       sum of both                           3%              0.18%
 ============ ===================================== =============== ===============
 
-The measured drops are estimates (run release-5, the top with its change).
+The measured drops are estimates (run release-6).
 They are taken at the power of the typical corner on the bench's workload,
 and at the top each tile draws its own run's power at the supply pins of its
 abstract. The drop in the chip's grid up to the block's straps is outside
 these shares.
+
+At 160 MHz the block draws 140.5 mW on the bench's workload at the typical
+corner, 27.4 mW in each tile and 31.0 mW in the top's own cells and SRAMs,
+against 123.9 mW at 140 MHz (release 1.4, run release-5). The clock trees take
+5.5 mW of each tile's power and 8.5 mW of the top's own.
 
 Tile abstract
 -------------
@@ -147,10 +160,10 @@ Clocking
 The chip's clock generator drives ``clk`` at the south-west corner pin. The
 insertion from that pin to any flop or SRAM of the block is at most 5.1 ns at
 the slow corner, the cap that balances the block with the tracking block. The
-routed block reaches its flops at 2.77 to 2.99 ns, a skew of 0.22 ns against
+routed block reaches its flops at 2.87 to 3.00 ns, a skew of 0.13 ns against
 the limit of 0.7 ns over every flop of the block (flat timing of both levels
-on each corner's parasitics, run release-5). SRAM clock pins are fed about 0.6
-ns ahead of their flops.
+on each corner's parasitics, run release-6). SRAM clock pins are fed ahead of
+their flops, about 0.6 ns at the top and 0.8 ns in the tiles.
 
 ``hclk`` comes from the fabric on the north edge and is asynchronous to
 ``clk``. Its tree is local to the AHB slave.
@@ -315,18 +328,16 @@ Spare cells and metal-only changes
 ----------------------------------
 
 Both levels hold groups of spare cells for fixes after the base masks: 27 groups in each
-tile and 26 at the top, each of 16 cells (inverters, a buffer, NAND, NOR, AOI22, OAI21, a
-multiplexer, an exclusive-or, a scan flop, two delay cells and two antenna diodes). Every
-placed logic cell has a group within 175 um in a tile and 300 um at the top. The spare
-flops are clocked by the trees and sit on the scan chains, 27 on ``clk`` in each tile and
-19 on ``clk`` and 7 on ``hclk`` at the top, so a test program shifts them with the other
-flops: each tile chain holds 920 flops, chains 16 to 18 hold 783 or 784, and chain 19 holds
-938. Their inputs are tied, their outputs open, and they draw leakage and, for the flops,
-clock power.
-The Specification (Spare cells) gives the plan and its cost. Release 1.4's change of the top
-took 36 of the top's spares (5 ``hclk`` flops, 30 gates and a buffer), so the top has 380
-left, 2 of them ``hclk`` flops, at 1.69% of its cell area and within 300 um of every logic
-cell (run release-5).
+tile, each of 16 cells (inverters, a buffer, NAND, NOR, AOI22, OAI21, a multiplexer, an
+exclusive-or, a scan flop, two delay cells and two antenna diodes), and 28 at the top, each
+with one delay cell. Every placed logic cell has a group within 175 um in a tile and 300 um
+at the top. The spare flops are clocked by the trees and sit on the scan chains, 27 on
+``clk`` in each tile and 20 on ``clk`` and 8 on ``hclk`` at the top, so a test program
+shifts them with the other flops: each tile chain holds 920 flops, chains 16 to 18 hold 795,
+and chain 19 holds 943. Their inputs are tied, their outputs open, and they draw leakage
+and, for the flops, clock power. The Specification (Spare cells) gives the plan and its
+cost. Release 2.0 uses none of them: the spares take 1.50% of the tile's cell area and
+1.91% of the top's (run release-6).
 
 A fix is made as a metal-only change (Hand-off notes, Metal-only changes). For a change of
 the tile, the chip receives a new tile GDS and new timing views, netlist and parasitics, and

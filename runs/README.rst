@@ -132,6 +132,8 @@ grade-4         both    745e152  routed, stage         +0.574    0        \-    
                                  and extracted
 margins-2       both    9dd8c8f  stage margins         \-        \-       \-        \-          \-   \-
                                  derived again
+signoff-7       both    b57760c  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
+                                 with --record         +0.966             +0.050                      345,854
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -175,3 +177,4 @@ Records
 - `Grade 160 MHz, placement 3 and the first full build <grade-3.rst>`_
 - `Grade 160 MHz, the SRAM advance leaking past placement <grade-4.rst>`_
 - `Stage margins at 160 MHz <margins-2.rst>`_
+- `Sign-off 7 <signoff-7.rst>`_

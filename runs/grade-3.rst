@@ -45,9 +45,11 @@ fast      hold    +0.050    +0.034    ``u_buffer.sample_data[12]`` (top)
 ========= ======= ========= ========= ===============================================
 
 Own is each level timed alone, tile rows first. The tile's ``bin_base`` path reads 0.329 ns
-worse in the flat design than alone. Within the tile it starts at the ``in_tile_id``
-register, which the tile's own constraints time from a port with a 4.5 ns budget; the flat
-figure passes, and it is the least margin of the release.
+worse in the flat design than alone. It runs from ``in_freq_step`` through the sum of the
+start frequency and the tile's step multiple, about 5.5 ns of logic at the slow corner, and
+in the flat timing of the final build (commit b57760c) its capture flop's clock arrives
+0.28 ns before its launch flop's. The flat figure passes, and it is the least margin of the
+release.
 
 The floor-plan check failed once on this build: chain 0 now ends on ``u_energy.cell_stat[4]``,
 a register held in the ``cell_*`` strip, so it drives the ``scan_out[0]`` buffer as well as
