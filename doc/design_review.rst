@@ -670,9 +670,9 @@ Speed grade of 160 MHz (release 2.0)
        RTL change states its area. No register stage was added in the
        tile: its misses were fixed at the clock (the SRAM advance timed at
        placement), and the two RTL changes are at the top.
-     - The floor-plan check in CI: 52.9% at global placement, as at release
-       1.4 (run grade-3). The list of changes in the specification gives
-       each change's area.
+     - The floor-plan check in CI: 52.8% at global placement against 52.9%
+       at release 1.4 (layouts of run signoff-7). The list of changes in the
+       specification gives each change's area.
    * - W4
      - The least ``rst_n`` pulse, 3 ``hclk`` less 2 ``clk`` cycles, grows
        from 15.7 to 17.5 ns, so a reset generator sized to release 1.4's
