@@ -740,7 +740,8 @@ statistics SRAMs' read paths, which have no logic: the SRAM's clock to output is
 - The tile reset pins get a branch of their own from a buffer at their centre,
   after global placement of the top (run grade-2).
 - The top balances its registers to the tile's clock insertion measured on the
-  routed tile, not to release 1.1's 1.27 ns (run grade-3).
+  routed tile, 1.375 ns, not to release 1.1's 1.27 ns (run grade-3). The skew over
+  every flop fell from 0.22 to 0.134 ns in the flat check (run signoff-7).
 
 Own targets at 160 MHz
 ^^^^^^^^^^^^^^^^^^^^^^

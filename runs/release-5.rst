@@ -97,9 +97,9 @@ RTL alone, in ``make checks``.
 Tile views against release 1.3
 ------------------------------
 
-Release 1.4 keeps release 1.3's tile. ``make compare-tile-views
-TILE_REFERENCE=/var/cache/radville-acq/release-4/handoff`` compared this hand-off with run
-release-4's:
+Release 1.4 keeps release 1.3's tile. ``make compare-tile-views TILE_REFERENCE=FOLDER``,
+with FOLDER the ``build/handoff`` folder of run release-4's build, compared this hand-off
+with run release-4's:
 
 .. code-block:: text
 
