@@ -374,24 +374,24 @@ branches reach the tile clock pins, and a local tree feeds the top's flops
 and sample SRAMs.
 
 ======================================= =========== ==============================
-Segment, slow corner                    Budget      Routed (release-4, checks)
+Segment, slow corner                    Budget      Routed (release 2.0, checks)
 ======================================= =========== ==============================
 corner pin to centre tap                2.0 ns      1.30 ns (release-1)
-centre tap to the four tile clock pins  0.5 ns      pins at 1.53 to 1.54 ns
-tile clock pin to tile flops            1.8 ns      at most 1.45 ns
-corner pin to any flop                  4.3 ns      at most 2.99 ns, cap 5.1 ns
-skew over every flop                    0.7 ns      0.22 ns (flat timing)
+centre tap to the four tile clock pins  0.5 ns      pins at 1.545 to 1.552 ns
+tile clock pin to tile flops            1.8 ns      1.335 to 1.420 ns
+corner pin to any flop                  4.3 ns      at most 3.00 ns, cap 5.1 ns
+skew over every flop                    0.7 ns      0.134 ns (flat timing)
 ======================================= =========== ==============================
 
 The trunk is built by script from ten ``sg13g2_buf_16`` at steps of about 260 um.
 Two ``sg13g2_buf_16`` at the tap and one ``sg13g2_buf_8`` at each channel mouth drive
-the tile clock pins. The tree builder makes only the local trees, and four
-``sg13g2_buf_4`` ahead of the local root bring the top's flops to the tile flops'
-mean arrival, which the top's flow takes as the tile's pin arrival plus 1.27 ns
-(``TILE_CLOCK_INSERTION``, the mean of release 1.1's tile). Release 1.2's tile reached
-its flops 1.31 to 1.52 ns after its pin, and release 1.3's tile has its mean arrival at
-1.35 ns, so the top's flops stand up to 0.1 ns ahead of the tile flops' mean, within the
-skew above.
+the tile clock pins. The tree builder makes only the local trees, and a chain of
+``sg13g2_buf_4`` ahead of the local root brings the top's flops to the tile flops'
+mean arrival, which the top's flow takes as the tile's pin arrival plus the tile's
+own insertion (``TILE_CLOCK_INSERTION``). From release 2.0 that insertion is measured
+on the routed tile when its slow view is written, the mean over its flops (1.375 ns).
+Up to release 1.4 it was release 1.1's constant of 1.27 ns, which left the top's flops
+up to 0.1 ns ahead of the tile flops' mean.
 
 - The top's flops are balanced to the arrival at the tile flops, and the
   skew over every flop of the engine is at most 0.7 ns. Flat timing across
@@ -400,8 +400,9 @@ skew above.
   registers, about 2.9 ns after the corner pin as routed. The outside
   registers are balanced to the same insertion, and the Integration notes
   give the window they must keep.
-- SRAM clock pins are fed about 0.6 ns ahead of their flops, and skew is
-  counted at flops only. The early clock buys read time and cuts hold repair
+- SRAM clock pins are fed ahead of their flops, by about 0.6 ns at the top
+  and 0.8 ns in the tile (0.6 ns up to release 1.4), and skew is counted at
+  flops only. The early clock buys read time and cuts hold repair
   on SRAM inputs, whose hold reaches 1.4 ns at the slow corner.
 - Clock buffers and inverters come from a restricted list of drives, and
   every clock net keeps the kit's fanout limit of 8. Delay cells are used
