@@ -148,10 +148,12 @@ tree and by the routed ECO.
 
 Before the tree the top is timed with the clock plan's arrivals rather than
 on one ideal edge (``flow/scripts/top_clock_plan.tcl``): the tile clock pins
-at 1.59 ns, the top's registers at 1.59 + 1.27 = 2.86 ns (the tile's
-registers, which its timing view places 1.27 ns behind its pin), and the
-sample SRAMs 0.6 ns ahead of them. The tile's placement keeps ideal clocks,
-since its own tree is balanced and its margin covers the rest.
+at 1.59 ns, the top's registers at 1.59 ns plus the tile's insertion (the
+tile's registers, which release 2.0 measures 1.375 ns behind its pin on the
+routed tile, and release 1.1's 1.27 ns before), and the sample SRAMs 0.6 ns
+ahead of them. The tile's placement keeps ideal clocks but for its SRAMs, which
+take the clock-tree step's 0.8 ns advance (run grade-4), since its own tree is
+balanced and its margin covers the rest.
 
 Each stage's database (``3_place``, ``4_cts``, ``5_1_grt``) is timed with the
 table and its own parasitics, and compared endpoint by endpoint with the
