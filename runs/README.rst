@@ -134,6 +134,9 @@ margins-2       both    9dd8c8f  stage margins         \-        \-       \-    
                                  derived again
 signoff-7       both    b57760c  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
                                  with --record         +0.966             +0.050                      345,854
+eco-trial-3     both    a40f4e5  the three trials on   \-        \-       \-        \-          \-   \-
+                                 2.0's layouts, 0 of 4
+                                 steps failed in each
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -178,3 +181,4 @@ Records
 - `Grade 160 MHz, the SRAM advance leaking past placement <grade-4.rst>`_
 - `Stage margins at 160 MHz <margins-2.rst>`_
 - `Sign-off 7 <signoff-7.rst>`_
+- `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
