@@ -4,10 +4,10 @@ Hand-off notes
 The engine leaves us as the routed layouts of its two levels, the tile ``acq_tile`` and the
 top ``acq_top``, with the views that chip integration times and checks them with. The flow
 that made them goes with it, for the next block. ``make handoff`` builds all of it into
-``build/handoff/`` from the layouts that sign-off passed. The views below were made by run
-release-6, for release 2.0, the 160 MHz grade (``clk`` at 6.25 ns) in a new mask set. Its
-outlines are release 1.2's: the tile is 1,154.88 by 825.26 um and the top 3,461.28 by
-1,730.64 um, and its pins, pin order and port budgets in nanoseconds are release 1.4's. Both
+``build/handoff/`` from the layouts that sign-off passed. The views below (33 files) were
+made by run release-6, for release 2.0, the 160 MHz grade (``clk`` at 6.25 ns) in a new mask
+set. Its outlines are release 1.2's: the tile is 1,154.88 by 825.26 um and the top 3,461.28
+by 1,730.64 um, and its pins, pin order and port budgets in nanoseconds are release 1.4's. Both
 levels carry spare cells for metal-only changes (Metal-only changes, below), and none is in
 use. The integration notes give their pins, supplies and clock arrivals.
 

@@ -170,14 +170,14 @@ their flops, about 0.6 ns at the top and 0.8 ns in the tiles.
 
 The mean arrival ``M`` of each clock at the top's own registers, midway
 between the early and the late arrival as the constraints take it, is printed
-by the hand-off's constraint sessions. On the layout of run release-5, with
+by the hand-off's constraint sessions. On the layout of run release-6, with
 each corner's parasitics, it is:
 
 ======= ========= ========= =========
 Clock   Slow, ns  Typ, ns   Fast, ns
 ======= ========= ========= =========
-clk     2.696     1.707     1.169
-hclk    0.809     0.510     0.338
+clk     2.790     1.768     1.209
+hclk    0.859     0.534     0.353
 ======= ========= ========= =========
 
 In ``shift`` mode both clocks run at 25 MHz (40 ns), and ``scan_en`` and

@@ -137,6 +137,12 @@ signoff-7       both    b57760c  SIGNOFF PASS, PASS    +0.574    0        +0.055
 eco-trial-3     both    a40f4e5  the three trials on   \-        \-       \-        \-          \-   \-
                                  2.0's layouts, 0 of 4
                                  steps failed in each
+release-6       both    a40f4e5  make signoff, fresh   +0.574    0        +0.055    0           0     429,554
+                                 clone: PASS, PASS;    +0.966             +0.050                      345,854
+                                 own checks 1 of 13
+                                 failed (rc-compare);
+                                 hand-off; --release:
+                                 PASS, PASS
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -182,3 +188,4 @@ Records
 - `Stage margins at 160 MHz <margins-2.rst>`_
 - `Sign-off 7 <signoff-7.rst>`_
 - `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
+- `Release 6 <release-6.rst>`_
