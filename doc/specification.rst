@@ -550,8 +550,10 @@ The tile's spares count four times in the chip, 25,876 um2 over the four
 tiles. With the spares and their ties in, the tile's utilization at global
 placement is 52.9% against 52.0% without them, within the floor-plan check's
 52% and 1.5 points. The top's mostly empty column goes from 16.0% to 16.2%
-(run spares-1). ``make check-spares`` holds both levels to the share and the
-reach. A check that leaves out spare cells does so only while the spare has
+(run spares-1). At release 2.0 the tile keeps its 27 groups at 1.50% and 52.8%,
+and the top has 28 groups, with 20 ``clk`` and 8 ``hclk`` flops and one delay cell
+a group, at 1.91% (run release-6). ``make check-spares`` holds both levels to the
+share and the reach. A check that leaves out spare cells does so only while the spare has
 no load, and says so in its output.
 
 Metal-only changes

@@ -26,7 +26,9 @@ acq_top                                       ``faults`` 5 of 5, ``record`` 19 o
 =============================== ============= ====================================================
 
 ``make signoff`` ends with status 2 because the wire-table comparison fails
-(``signoff/pending``). The layouts of both levels are byte for byte those of run signoff-7
+(``signoff/pending``). The landing checks (``.ci/run``) on a clean clone of commit 53b5edf,
+which adds this record to a40f4e5, with an empty home folder passed 9 of 9 steps in 11.5
+minutes, among them the check of the clock period and its planted fault. The layouts of both levels are byte for byte those of run signoff-7
 (the same MD5 of each level's final DEF), so the figures of that run, of run margins-2, of
 ``make layout-table`` and the pictures hold for this release.
 
