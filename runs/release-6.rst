@@ -73,6 +73,16 @@ The wire-table comparison: 15 of the tile's 500 worst paths beyond 5%, worst
 ``cell_noise[14]`` at -15.32%, -0.69% in total (pending). Flat timing in shift mode gave
 +27.401 and +0.068 ns, and IR drop 0.099% on the tile's worst rail and 0.083% on the top's.
 
+Planted faults of the own checks
+--------------------------------
+
+``make checks-faults`` on the same layouts after the release: 12 of the 13 planted faults
+failed their checks as they must, the new period fault among them. The flat-timing fault
+could not run: it swaps the tile's data buffers for delay cells and stopped on a spare
+buffer, whose output has no net (spares stand in the tile since release 1.3). The fault now
+leaves buffers without an output net alone, and it fails the check again (``FAIL slow setup
+flat -3.596 ns``, ``FAIL slow parasitics``). The check itself did not change.
+
 Hand-off list
 -------------
 
