@@ -8,7 +8,7 @@ build folder, ran ``make signoff SIGNOFF_RUN=release-6``. Beside it, ``signoff r
 ran on acq_tile once make signoff's tile run had passed, and on acq_top beside make signoff's
 own run of the top, which its ``levels`` check allows, since the tile's passing run on the
 same layout was there. ``make handoff`` followed. The commits after a40f4e5 change run
-records, pictures and documents only.
+records, pictures and documents, and the planted fault of the flat-timing check (below).
 
 =============================== ============= ====================================================
 Step                            Time          Result
