@@ -143,6 +143,11 @@ release-6       both    a40f4e5  make signoff, fresh   +0.574    0        +0.055
                                  failed (rc-compare);
                                  hand-off; --release:
                                  PASS, PASS
+drc-extra-2     top     a40f4e5  DRC with the extra    \-        \-       \-        \-         21,   \-
+                        layout   rules, stopped with                                           LU.c
+                                 LU.c and LU.c1 not                                            open
+                                 finished; 21 pSD.k
+                                 markers
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -189,3 +194,4 @@ Records
 - `Sign-off 7 <signoff-7.rst>`_
 - `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
 - `Release 6 <release-6.rst>`_
+- `Top DRC with the extra rules 2 <drc-extra-2.rst>`_

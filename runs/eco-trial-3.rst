@@ -1,5 +1,5 @@
 Trial of the metal-only change stage, on release 2.0's layouts
-=============================================================
+==============================================================
 
 ``make eco-trial-tile_trial``, ``eco-trial-top_trial`` and ``eco-trial-top_hold_trial`` on the
 routed layouts of release 2.0 (commit a40f4e5's flow, the layouts of runs signoff-7 and
