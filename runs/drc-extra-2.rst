@@ -32,8 +32,12 @@ at every other row boundary. They lie on a column of one-site ``sg13g2_fill_1`` 
 top's centre line (x = 1730.40 to 1730.88 um), where two fill cells, each row mirrored
 against the next, meet across a row boundary. The tile's own DRC in ``make signoff`` runs
 these rules and passes. The release run of the top does not run them, so its DRC passed;
-the markers are open. The cause in the row or fill set-up at the centre line is not yet
-found, and a fix changes the top's layout and so needs a release of its own.
+the markers are open. The slot comes from the sample SRAMs' hard halo blockages
+(``flow/scripts/top_rows.tcl``): the one of ``u_buffer.g_bank[0]`` ends at x = 1730.40 um and
+the one of ``g_bank[1]`` starts at 1731.04 um, from y = 928.78 to 1087.56 um, which leaves a
+slot of one site between them that only ``sg13g2_fill_1`` fills. Closing the slot (one
+blockage over both halos, or SRAMs placed so that no slot under two sites is left) changes
+the top's layout and so needs a release of its own.
 
 ``extra4`` had written nothing by the time given below, after which the run was stopped,
 since the session had to end. LU.c and LU.c1 therefore stay unchecked at the top.
