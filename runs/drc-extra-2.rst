@@ -39,5 +39,8 @@ slot of one site between them that only ``sg13g2_fill_1`` fills. Closing the slo
 blockage over both halos, or SRAMs placed so that no slot under two sites is left) changes
 the top's layout and so needs a release of its own.
 
-``extra4`` had written nothing by the time given below, after which the run was stopped,
-since the session had to end. LU.c and LU.c1 therefore stay unchecked at the top.
+``extra4`` had written nothing when the run was stopped at 07:02, 3 hours 42 minutes after
+the decks began and 3 hours 50 minutes after the run started, since the session had to end
+before its landing. LU.c and LU.c1 therefore stay unchecked at the top, and the run gave no
+verdict. drc-extra-1 had stopped the same deck after 3 hours 20 minutes, so the deck needs a
+run of more than 3 hours 42 minutes on this die, outside a session that must land first.
