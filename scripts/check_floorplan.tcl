@@ -32,6 +32,56 @@ proc judge { ok text } {
   }
 }
 
+# ONE-SITE FILL RUNS
+# A run of free sites between row ends, hard blockages and macros is filled, and a run of one
+# site takes only sg13g2_fill_1, whose pSD island across a row boundary breaks pSD.k. Runs of
+# none or of at least two sites are allowed.
+proc fill_runs { block } {
+  set obstacles {}
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      set box [$blockage getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set runs 0
+  set single {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set origin [$box xMin]
+    set site [[$row getSite] getWidth]
+    set sites [$row getSiteCount]
+    set taken {}
+    foreach obstacle $obstacles {
+      lassign $obstacle x0 y0 x1 y1
+      if { $y0 < [$box yMax] && [$box yMin] < $y1 && $x0 < [$box xMax] && [$box xMin] < $x1 } {
+        lappend taken [list [expr { max(0, ($x0 - $origin) / $site) }] \
+                            [expr { min($sites, ($x1 - $origin + $site - 1) / $site) }]]
+      }
+    }
+    set next 0
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $sites $sites]]] {
+      lassign $span first after
+      if { $first > $next } {
+        incr runs
+        if { $first - $next == 1 } {
+          lappend single [format "(%.2f, %.2f)" [expr { ($origin + $next * $site) / double($::dbu) }] \
+                                                 [expr { [$box yMin] / double($::dbu) }]]
+        }
+      }
+      set next [expr { max($next, $after) }]
+    }
+  }
+  judge [expr { $runs > 0 && [llength $single] == 0 }] \
+    "no free run of one site among $runs runs between row ends, hard blockages and macros ([llength $single] found [lrange $single 0 4])"
+}
+
 # TOP OUTLINE AND CHANNELS
 # Two tiles one above the other form a pair, and the gap between their boxes is the channel.
 if { [$block getName] == "acq_top" } {
@@ -64,6 +114,7 @@ if { [$block getName] == "acq_top" } {
     }
   }
   judge [expr { $channels == 2 }] "$channels channels, 2"
+  fill_runs $block
   if { $failures > 0 } {
     puts "$failures floor-plan checks failed"
     exit 1
@@ -286,6 +337,7 @@ foreach row [$block getRows] {
   }
 }
 judge [expr { $rows_in == 0 }] "no row in a halo ($rows_in found)"
+fill_runs $block
 
 # UTILIZATION
 # Standard-cell area over the core less the union of the SRAMs and their halos.

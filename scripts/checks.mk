@@ -194,6 +194,9 @@ check-outline-fault:
 	@! DB=$(CHECK_TOP_DB) FLOW_VARS=$(TOP_VARS) FAULT=tests/faults/outline_channel.tcl $(OUTLINE_RUN) \
 	  > $(CHECKS)/outline_fault.log 2>&1
 	$(call seen_failing,$(CHECKS)/outline_fault.log,^FAIL  channel)
+	@! DB=$(CHECK_TOP_DB) FLOW_VARS=$(TOP_VARS) FAULT=$(TOP_FLOORPLAN_FAULT) $(OUTLINE_RUN) \
+	  > $(CHECKS)/outline_slot_fault.log 2>&1
+	$(call seen_failing,$(CHECKS)/outline_slot_fault.log,^FAIL  no free run of one site.*(1730.40$(comma) )
 
 # HOLD BUFFERS
 check-hold-buffers:

@@ -66,6 +66,8 @@ step tile-floorplan-fault make tile-check-fault
 # CONSTRAINTS BEFORE ROUTING
 step tile-early early make tile-early
 step top-early early make top-early
+step top-floorplan-check make top-check
+step top-floorplan-fault make top-check-fault
 
 echo "failed steps:${failures:- none}"
 echo "${passed} passed, ${failed} failed"

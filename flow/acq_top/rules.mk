@@ -56,6 +56,25 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) place
 
+# TOP FLOOR-PLAN CHECKS
+# The outline, channels and fill runs at global placement. The fault restores release 2.0's two
+# separate halo blockages of the sample SRAMs, whose one-site slot the check must find.
+TOP_FLOORPLAN_FAULT = tests/faults/floorplan_sram_slot.tcl
+.PHONY: top-check top-check-fault
+
+top-check: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) vars > /dev/null
+	DB=$< FLOW_VARS=$(TOP)/flow/objects/ihp-sg13g2/acq_top/base/vars.tcl \
+	$(PNR) scripts/check_floorplan.tcl
+
+top-check-fault: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) vars > /dev/null
+	DB=$< FLOW_VARS=$(TOP)/flow/objects/ihp-sg13g2/acq_top/base/vars.tcl FAULT=$(TOP_FLOORPLAN_FAULT) \
+	  $(PNR) scripts/check_floorplan.tcl > $(TOP)/check_fault.log 2>&1 || true
+	grep -E "^fault:|^FAIL" $(TOP)/check_fault.log
+	grep -q "^FAIL  no free run of one site.*(1730.40, " $(TOP)/check_fault.log
+	grep -q "floor-plan checks failed" $(TOP)/check_fault.log
+
 # TOP CLOCK TREE
 # Each later stage has a content stamp of its own, so that a change to its settings or scripts
 # redoes that stage and those after it, never the placement. The stamps lie in the flow's
