@@ -148,6 +148,8 @@ drc-extra-2     top     a40f4e5  DRC with the extra    \-        \-       \-    
                                  LU.c and LU.c1 not                                            open
                                  finished; 21 pSD.k
                                  markers
+signoff-8       both    1416d40  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
+                                 with --record         +0.886             +0.045                      346,628
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -195,3 +197,4 @@ Records
 - `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
 - `Release 6 <release-6.rst>`_
 - `Top DRC with the extra rules 2 <drc-extra-2.rst>`_
+- `Sign-off 8 <signoff-8.rst>`_
