@@ -193,6 +193,7 @@ doc/acq_tile_spares.png: $(TILE_RESULTS)/6_final.gds flow/scripts/picture.py
 -include scripts/spares.mk
 -include scripts/tile_pin_slew.mk
 -include scripts/layout_table.mk
+-include scripts/latchup.mk
 -include flow/eco.mk
 
 # SIGN-OFF OF EVERY LEVEL
