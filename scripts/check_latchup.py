@@ -359,7 +359,19 @@ def cost(args):
         for number, size in enumerate(args.sizes):
             seconds, peak, error = results[number]
             handle.write(f"{size:.0f} {seconds:.1f} {peak} {'bound' if error else 'done'}\n")
-    predict(args, [(args.sizes[k] ** 2 / 1e6, results[k][0]) for k in range(len(boxes)) if results[k][2] is None])
+    return forecast(args)
+
+
+def forecast(args):
+    """Fits the finished windows of cost.txt; a window that was stopped only bounds the fit."""
+    points, bounds = [], []
+    with open(os.path.join(args.out, "cost.txt")) as handle:
+        for line in handle:
+            size, seconds, _, state = line.split()
+            (points if state == "done" else bounds).append((float(size) ** 2 / 1e6, float(seconds)))
+    predict(args, points)
+    for area, seconds in bounds:
+        print(f"stopped: {area:.3f} mm2 ran over {seconds / 60:.0f} min")
     return 0
 
 
@@ -417,6 +429,11 @@ def main():
     timing.add_argument("--parallel", type=int, default=2)
     timing.add_argument("--window", type=float, default=250.0, help="own part of the check's windows, um")
     timing.add_argument("--jobs", type=int, default=int(os.environ.get("LATCHUP_JOBS", "4")))
+    fit = sub.add_parser("forecast")
+    fit.add_argument("gds")
+    fit.add_argument("out")
+    fit.add_argument("--window", type=float, default=250.0, help="own part of the check's windows, um")
+    fit.add_argument("--jobs", type=int, default=int(os.environ.get("LATCHUP_JOBS", "4")))
     extract_only = sub.add_parser("extract")
     extract_only.add_argument("out")
     extract_only.add_argument("--deck", default=DECK)
@@ -425,6 +442,8 @@ def main():
         return check(args)
     if args.command == "cost":
         return cost(args)
+    if args.command == "forecast":
+        return forecast(args)
     text, layers = extract(args.deck)
     with open(args.out, "w") as handle:
         handle.write(text)
