@@ -148,6 +148,11 @@ drc-extra-2     top     a40f4e5  DRC with the extra    \-        \-       \-    
                                  LU.c and LU.c1 not                                            open
                                  finished; 21 pSD.k
                                  markers
+latchup-cost-1  top     62e8421  LU.c and LU.c1 timed  \-        \-       \-        \-         0     \-
+                        layout   on windows; own check
+                        2.1      PASS over 93 windows
+                                 in 15 min; whole deck
+                                 forecast 13 h or more
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -195,3 +200,4 @@ Records
 - `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
 - `Release 6 <release-6.rst>`_
 - `Top DRC with the extra rules 2 <drc-extra-2.rst>`_
+- `Latch-up rules LU.c and LU.c1 at the top, cost 1 <latchup-cost-1.rst>`_
