@@ -290,7 +290,7 @@ def check(args):
         if error is None:
             try:
                 markers = read_markers(stem)
-            except (DeckError, OSError) as problem:
+            except Exception as problem:
                 error = str(problem)
         return seconds, peak, error, markers
 
@@ -345,7 +345,7 @@ def cost(args):
         if error is None:
             try:
                 markers = read_markers(stem)
-            except (DeckError, OSError) as problem:
+            except Exception as problem:
                 error = str(problem)
         line = (f"size {args.sizes[number]:.0f} box {fmt_box(boxes[number])} {seconds:.1f} s "
                 f"{peak / 1024:.0f} MB " + (error or " ".join(f"{r} {len(markers[r])}" for r in RULES)))
