@@ -150,6 +150,11 @@ drc-extra-2     top     a40f4e5  DRC with the extra    \-        \-       \-    
                                  markers
 signoff-8       both    1416d40  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
                                  with --record         +0.886             +0.045                      346,628
+latchup-cost-1  top     62e8421  LU.c and LU.c1 timed  \-        \-       \-        \-         0     \-
+                        layout   on windows; own check
+                        2.1      PASS over 93 windows
+                                 in 15 min; whole deck
+                                 forecast 13 h or more
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -198,3 +203,4 @@ Records
 - `Release 6 <release-6.rst>`_
 - `Top DRC with the extra rules 2 <drc-extra-2.rst>`_
 - `Sign-off 8 <signoff-8.rst>`_
+- `Latch-up rules LU.c and LU.c1 at the top, cost 1 <latchup-cost-1.rst>`_
