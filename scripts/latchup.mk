@@ -2,6 +2,7 @@
 # The kit's two rules on windows of the top, each window flat on one thread. The rules and
 # their layers are read from the kit's deck on every run and written under the build folder.
 .PHONY: check-latchup check-latchup-fault latchup-cost
+CHECK_NAMES += latchup
 
 LATCHUP_GDS ?= $(TOP_RESULTS)/6_final.gds
 LATCHUP_JOBS ?= 4
