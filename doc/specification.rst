@@ -763,3 +763,33 @@ Own targets at 160 MHz
   port to its load. That gives the top 28 groups with 8 ``hclk`` spare flops, and its
   groups hold one delay cell, so that the share stays under 2% (1.91%, reach 299.3 um;
   the tile 1.50%, 174.5 um).
+
+Release 2.1, the top under the kit's full rules
+-----------------------------------------------
+
+Release 2.1 is release 2.0 with the top's layout clean under every rule of the kit. The
+RTL, the pins and pin order, the port budgets, the outlines and the tile are those of
+release 2.0, and the tile's views are equal to 2.0's (run signoff-8).
+
+The kit's extra rules, which the top's release run leaves out above 10,000 cells, found
+21 pSD.k markers on release 2.0's top, on a column of one-site fill cells in the one-site
+gap between the two sample SRAMs' halo blockages at the centre line (run drc-extra-2).
+Release 2.1 puts each halo edge on whole sites and closes any gap of under two sites to
+the core edge or another halo, so that every free run of sites is none or at least two
+sites long (Implementation flow, Fill runs). The floor-plan check holds both levels to
+that rule. The top's placement and routing then start from a new global placement of the
+same netlist, and its figures move slightly:
+
+=================================== ======================= =======================
+Figure                              Release 2.0             Release 2.1 (signoff-8)
+=================================== ======================= =======================
+top setup, hold                     +0.966, +0.050 ns       +0.886, +0.045 ns
+flat hold, func and shift           +0.074, +0.068 ns       +0.048, +0.036 ns
+clock insertion, skew               3.00, 0.134 ns          3.12, 0.196 ns
+top power with its tiles            140.508 mW              140.641 mW
+top spares                          1.91%, 28 groups        1.90%, 29 groups
+=================================== ======================= =======================
+
+The latch-up rules LU.c and LU.c1 have never ended on the whole top with the kit's deck,
+whose time grows faster than the checked area (run latchup-cost-1). The project's own check
+runs the same two rules, read from the kit's deck, on overlapping windows of the top.
