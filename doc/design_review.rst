@@ -693,3 +693,58 @@ Speed grade of 160 MHz (release 2.0)
        there. A check fails on a 140 MHz period left in a tracked file
        outside run records and release notes.
      - ``make check-period`` and ``make check-period-fault`` in CI.
+
+DRC-clean top (release 2.1)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 36 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - X1
+     - The latch-up deck (extra4) may never end on the whole top, so a run
+       that must end with every deck clean cannot close, and two runs of
+       five hours, one for the decks and one for the latch-up verdict,
+       would hold the machine twice.
+     - major
+     - One run with the extra rules on the final top, started at the start
+       of a session and stopped after five hours at most. Every deck but
+       extra4 must end with no marker, and extra4 alone decides LU.c and
+       LU.c1.
+     - Run drc-extra-3, its table of decks with times and markers. Not yet
+       run at this commit.
+   * - X2
+     - A marker fixed after the only extra-rule run would ship a top that
+       no such run saw.
+     - major
+     - Each extra-rule run names its layout by the MD5 of the final DEF.
+       The release run must carry the same MD5, and a fix repeats the run
+       on the new layout before the release.
+     - The MD5 in run drc-extra-3 and in run release-7, equal. Release
+       2.1's top is ``8af147add0ccf4645d01765a53732326`` in run signoff-8.
+   * - X3
+     - The deck's cost was unknown, since the stopped runs left no logs, so
+       a five-hour run and an own check in ``make checks`` would be planned
+       on guesses.
+     - minor
+     - LU.c and LU.c1 timed on windows of 250, 500 and 1,000 um of the
+       2.1 top, fitted against area, and the deck and the own check
+       forecast before the long run.
+     - Run latchup-cost-1: 22 s, 195 s and 41 min, t ~ A^1.70, the deck
+       13 h or more on the whole top, the own check 15 min on 4 workers.
+   * - X4
+     - The library has no tap cell and its ties are each cell's rail
+       diffusion, so a removed tie removes the shape that LU.c and LU.c1
+       measure and cannot make them fail.
+     - major
+     - Each planted fault removes the rail contacts of a tie over more than
+       12 um between two cells, in a copy of the top's GDS, once on an
+       NWell tie and once on a substrate tie.
+     - ``make check-latchup-fault``: LU.c and LU.c1 each seen at the
+       planted place and nowhere else, and the unplanted top passes (run
+       latchup-cost-1).
