@@ -5,6 +5,8 @@ SYNTHESIS_TOOL = gatesyn
 EQUIVALENCE_TOOL = eqcheck
 # Settings of the place-and-route tool's own, sourced by the top's global-route step
 export ROUTER_SETTINGS_TCL = $(abspath tools/router_settings.tcl)
+# The detailed route of a metal-only change, sourced by its stage
+export ECO_ROUTE_TCL = $(abspath tools/eco_route.tcl)
 PNR = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(OPENROAD_EXE) -version; $(EQUIVALENCE_TOOL) --version
 
