@@ -40,6 +40,9 @@ ifneq ($(ECO_DIR),)
 CHANGE_HOLD_MARGIN = 0.05
 # Seeds of the search for spares. Each gives one choice, and the stage wires the best of them.
 CHANGE_SEEDS = 1 2 3 4 5 6
+# Antenna faults of the rerouted nets are mended with metal bridges first (1). With 0 the router
+# leaves them, and every fault goes to the spare diodes.
+CHANGE_ANTENNA_BRIDGES = 1
 -include $(ECO_DIR)/settings.mk
 ECO_NAME = $(notdir $(ECO_DIR))
 ECO_LEVEL = $(if $(filter tile_%,$(ECO_NAME)),acq_tile,$(if $(filter top_%,$(ECO_NAME)),acq_top))
@@ -113,13 +116,14 @@ $(ECO_OUT)/cones.tcl: $(ECO_OUT)/cones/$(ECO_LEVEL).v $(ECO_DIR)/registers.txt s
 # WIRING INTO THE SPARES
 # The release's routed database and constraints are the start, and the variant's 6_1_fill.odb
 # the end, from which the flow writes the final database, reports and GDS.
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_apply.tcl scripts/eco_assign.py $(wildcard $(ECO_DIR)/settings.mk)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_OUT)/cones.tcl $(ECO_BASE)/6_final.odb flow/scripts/eco_apply.tcl scripts/eco_assign.py $(ECO_ROUTE_TCL) $(wildcard $(ECO_DIR)/settings.mk)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(ECO_BASE)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
 	cp $(ECO_BASE)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc
 	cp $(ECO_BASE)/1_2_yosys.v $(ECO_BASE)/1_2_yosys.sdc $(ECO_BASE)/5_route.sdc $(ECO_RESULTS)/
 	$(ECO_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco_apply.tcl) RUN_LOG_NAME_STEM=6_1_eco \
-	  ECO_CONES=$(abspath $<) ECO_ASSIGN=$(abspath scripts/eco_assign.py) CHANGE_HOLD_MARGIN=$(CHANGE_HOLD_MARGIN) CHANGE_SEEDS="$(CHANGE_SEEDS)" > /dev/null
+	  ECO_CONES=$(abspath $<) ECO_ASSIGN=$(abspath scripts/eco_assign.py) CHANGE_HOLD_MARGIN=$(CHANGE_HOLD_MARGIN) CHANGE_SEEDS="$(CHANGE_SEEDS)" \
+	  CHANGE_ANTENNA_BRIDGES=$(CHANGE_ANTENNA_BRIDGES) > /dev/null
 	grep -E 'FLW-095|Error' $(ECO_LOGS)/6_1_eco.log
 	test -f $@
 
@@ -132,7 +136,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_OUT)/changes.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_report.py
 	python3 scripts/eco_report.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def > $@.new || { cat $@.new; exit 1; }
 	echo "stage messages:" >> $@.new
-	grep -h -E 'FLW-09(5[4-7]|6[69]|7[0-4])|GRT-0012|ANT-000[12]' $(ECO_LOGS)/6_1_eco.log | sed 's/^/  /' >> $@.new
+	grep -h -E 'FLW-09(5[4-7]|6[069]|7[0-4])|GRT-0012|ANT-000[12]' $(ECO_LOGS)/6_1_eco.log | sed 's/^/  /' >> $@.new
 	echo "spares taken, with their places and longest connections:" >> $@.new
 	sed 's/^/  /' $(ECO_REPORTS)/6_eco_spares.txt >> $@.new
 	mv $@.new $@

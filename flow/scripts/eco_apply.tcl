@@ -236,49 +236,23 @@ proc take_back { } {
   set ::released {}
 }
 
-# PLACE OF THE CHANGE
-# The centre of the registers that the cones read and write
-set anchors {}
+# REGISTERS OF THE CHANGE
 foreach leaf $eco_leaves {
   lassign $leaf net kind what
-  if { $kind eq "register" } {
-    set inst [$block findInst $what]
-    if { $inst == "NULL" } {
-      utl::error FLW 953 "Register $what of the change is not in the layout."
-    }
-    lappend anchors [place_of $inst]
+  if { $kind eq "register" && [$block findInst $what] == "NULL" } {
+    utl::error FLW 953 "Register $what of the change is not in the layout."
   }
 }
 foreach register $eco_registers {
   lassign $register kind name
-  if { $kind eq "changed" } {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" } {
-      utl::error FLW 953 "Register $name of the change is not in the layout."
-    }
-    lappend anchors [place_of $inst]
+  if { $kind eq "changed" && [$block findInst $name] == "NULL" } {
+    utl::error FLW 953 "Register $name of the change is not in the layout."
   }
 }
 proc pin_place { name } {
   set box [[$::block findBTerm $name] getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
-foreach leaf $eco_leaves {
-  lassign $leaf net kind what
-  if { $kind in { port base_port } } {
-    lappend anchors [pin_place $what]
-  } elseif { $kind eq "base_next" } {
-    lappend anchors [place_of [release_register $what]]
-  }
-}
-foreach port $eco_ports {
-  lappend anchors [pin_place [lindex $port 0]]
-}
-proc centre_of { points } {
-  list [expr { [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / max(1, [llength $points]) }] \
-       [expr { [tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / max(1, [llength $points]) }]
-}
-set centre [centre_of $anchors]
 
 # NETS OF THE RELEASE IN FRONT OF ITS PORTS
 # Read before any port is rewired, since the port's buffer then takes the change's net.
@@ -744,6 +718,77 @@ if { $delays > 0 && [time_ends "Changed ends after hold repair"] > 0 } {
   utl::error FLW 968 "Hold repair left a setup miss (6_eco_timing.rpt): the change needs a new design."
 }
 
+# ENDS FOR THE REPORTS
+set channel [open $::env(REPORTS_DIR)/6_eco_ends.txt w]
+foreach end $ends {
+  puts $channel [join $end " "]
+}
+foreach tie $freed_ties {
+  puts $channel "freed_tie [join $tie]"
+}
+close $channel
+
+# ROUTES OF THE CHANGED NETS
+# Only the nets whose pins changed lose their wires. Every cell keeps its place, fill too.
+source $::env(ECO_ROUTE_TCL)
+proc reroute { } {
+  dict for { name flag } $::touched {
+    set net [$::block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  eco_detailed_route $::env(REPORTS_DIR)/6_eco_drc.rpt $::env(CHANGE_ANTENNA_BRIDGES)
+}
+reroute
+utl::info FLW 956 "ECO rerouted [dict size $::touched] nets"
+
+# ANTENNAS
+# The router mends antenna faults with metal bridges first. Each pin that still breaks a rule
+# gets the free spare diode nearest to it on its net, since a diode by the driver does not
+# guard a gate at the far end of a long wire, and the net is routed again.
+set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt]
+set diodes 0
+if { $faults > 0 } {
+  set ::touched [dict create]
+  global_route -start_incremental
+  set report [open $::env(REPORTS_DIR)/6_eco_antenna.rpt]
+  set violations {}
+  set name ""
+  set pin ""
+  while { [gets $report line] >= 0 } {
+    if { [regexp {^\s*Net:?\s+(\S+)} $line -> name] || [regexp {^\s*Pin:?\s+(\S+)} $line -> pin] } {
+      continue
+    }
+    if { [string match *VIOLATED* $line] } {
+      lappend violations [list $name $pin]
+    }
+  }
+  close $report
+  if { [llength $violations] == 0 } {
+    utl::error FLW 961 "The router counts $faults antenna faults, and 6_eco_antenna.rpt names no violated pin."
+  }
+  foreach violation [lsort -unique $violations] {
+    lassign $violation name pin
+    set net [$block findNet $name]
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $net == "NULL" || $inst == "NULL" } {
+      utl::error FLW 961 "Pin $pin on net $name of 6_eco_antenna.rpt is not in the layout."
+    }
+    set diode [take_spare sg13g2_antennanp [place_of $inst]]
+    [lindex [lmap iterm [$diode getITerms] { expr { [[$iterm getMTerm] getSigType] ni { POWER GROUND } ? $iterm : [continue] } }] 0] connect $net
+    touch $net
+    lappend used_insts $diode
+    incr diodes
+    utl::info FLW 960 [format "ECO puts spare diode %s on net %s, %.1f um from pin %s" [$diode getName] $name \
+      [expr { [distance [place_of $diode] [place_of $inst]] / double($dbu) }] $pin]
+  }
+  reroute
+  set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt]
+}
+utl::info FLW 957 "ECO antenna faults left: $faults, spare diodes used: $diodes"
+
 # SPARES FOR THE REPORTS
 # Each spare taken, with its place and its longest connection to another cell of its nets
 set channel [open $::env(REPORTS_DIR)/6_eco_spares.txt w]
@@ -766,63 +811,6 @@ foreach inst [lsort -unique $used_insts] {
     [[$inst getMaster] getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] [expr { $reach / double($dbu) }]]
 }
 close $channel
-
-# ENDS FOR THE REPORTS
-set channel [open $::env(REPORTS_DIR)/6_eco_ends.txt w]
-foreach end $ends {
-  puts $channel [join $end " "]
-}
-foreach tie $freed_ties {
-  puts $channel "freed_tie [join $tie]"
-}
-close $channel
-
-# ROUTES OF THE CHANGED NETS
-# Only the nets whose pins changed lose their wires. Every cell keeps its place, fill too.
-proc reroute { } {
-  dict for { name flag } $::touched {
-    set net [$::block findNet $name]
-    if { $net != "NULL" && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -bridge_antennas -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-}
-reroute
-utl::info FLW 956 "ECO rerouted [dict size $::touched] nets"
-
-# ANTENNAS
-# The router mends antenna faults with metal bridges first. A fault that is left gets a spare
-# diode on its net.
-set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt]
-set diodes 0
-if { $faults > 0 } {
-  set ::touched [dict create]
-  global_route -start_incremental
-  set report [open $::env(REPORTS_DIR)/6_eco_antenna.rpt]
-  set nets {}
-  foreach { line name } [regexp -all -inline -line {^\s*Net:?\s+(\S+)} [read $report]] {
-    lappend nets $name
-  }
-  set nets [lsort -unique $nets]
-  close $report
-  foreach name $nets {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      continue
-    }
-    set source [driver $net]
-    set near [expr { $source == "NULL" ? $centre : [place_of [$source getInst]] }]
-    set diode [take_spare sg13g2_antennanp $near]
-    [lindex [lmap iterm [$diode getITerms] { expr { [[$iterm getMTerm] getSigType] ni { POWER GROUND } ? $iterm : [continue] } }] 0] connect $net
-    touch $net
-    incr diodes
-  }
-  reroute
-  set faults [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antenna.rpt]
-}
-utl::info FLW 957 "ECO antenna faults left: $faults, spare diodes used: $diodes"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
