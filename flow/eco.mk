@@ -136,7 +136,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 $(ECO_OUT)/changes.txt: $(ECO_RESULTS)/6_final.gds scripts/eco_report.py
 	python3 scripts/eco_report.py $(ECO_BASE)/6_final.def $(ECO_RESULTS)/6_final.def > $@.new || { cat $@.new; exit 1; }
 	echo "stage messages:" >> $@.new
-	grep -h -E 'FLW-09(5[4-7]|6[069]|7[0-4])|GRT-0012|ANT-000[12]' $(ECO_LOGS)/6_1_eco.log | sed 's/^/  /' >> $@.new
+	grep -h -E 'FLW-09(5[4-8]|6[069]|7[0-4])|GRT-0012|ANT-000[12]' $(ECO_LOGS)/6_1_eco.log | sed 's/^/  /' >> $@.new
 	echo "spares taken, with their places and longest connections:" >> $@.new
 	sed 's/^/  /' $(ECO_REPORTS)/6_eco_spares.txt >> $@.new
 	mv $@.new $@

@@ -44,9 +44,11 @@ proc driver { net } {
   return "NULL"
 }
 
+# The database escapes the brackets of a bus bit's name, and the register list does not.
 proc release_register { name } {
   foreach inst [$::block getInsts] {
-    if { [lindex [split [$inst getName] $] 0] eq $name && [[$inst getMaster] isSequential] && [$inst findITerm D] != "NULL" } {
+    if { [lindex [split [string map { \\ "" } [$inst getName]] $] 0] eq $name && [[$inst getMaster] isSequential]
+         && [$inst findITerm D] != "NULL" } {
       return $inst
     }
   }
@@ -168,8 +170,8 @@ proc nearest_net { nets near } {
   return [lindex $best 1]
 }
 
-# A tie of the wanted value within the bounds, with a load to spare
-proc nearest_tie { value near } {
+# A tie of the wanted value within the bounds, with a load to spare, or none where it may lack
+proc nearest_tie { value near { required 1 } } {
   set master [expr { $value ? "sg13g2_tiehi" : "sg13g2_tielo" }]
   set best ""
   foreach inst [$::block getInsts] {
@@ -185,7 +187,7 @@ proc nearest_tie { value near } {
       set best [list $gap $net]
     }
   }
-  if { $best eq "" } {
+  if { $best eq "" && $required } {
     utl::error FLW 952 "No $master within $::env(TIE_MAX_DISTANCE) um has a load to spare."
   }
   return [lindex $best 1]
@@ -467,6 +469,8 @@ proc cone_net { name near } {
 # REGISTERS TAKE THEIR NEW NEXT STATE
 # A changed register's old next-state logic is left without a load. Its gates are tied off
 # from the inputs back, within the tie bounds, so that they draw nothing and load no net.
+# The top's ties lie by the spare groups, so an input with no tie in reach keeps its net,
+# and the gate, which loads nothing, is named instead of stopping the change.
 proc tie_off { net } {
   if { [loads $net] > 0 } {
     return
@@ -479,13 +483,27 @@ proc tie_off { net } {
   if { [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match sg13g2_tie* [[$inst getMaster] getName]] } {
     return
   }
-  incr ::dead
+  set tied 1
   foreach iterm [$inst getITerms] {
     if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] ni { POWER GROUND CLOCK } } {
       set old [$iterm getNet]
-      reconnect $iterm [nearest_tie 0 [place_of $inst]]
+      set source [driver $old]
+      if { $source != "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]] } {
+        continue
+      }
+      set tie [nearest_tie 0 [place_of $inst] 0]
+      if { $tie eq "" } {
+        set tied 0
+        continue
+      }
+      reconnect $iterm $tie
       tie_off $old
     }
+  }
+  if { $tied } {
+    incr ::dead
+  } else {
+    lappend ::untied [$inst getName]
   }
 }
 
@@ -497,6 +515,7 @@ set gate_of [dict create]
 set used {}
 set used_insts $port_buffers
 set dead 0
+set untied {}
 set freed_ties {}
 set ends {}
 set answer [open $answer_file]
@@ -643,6 +662,10 @@ foreach line $used {
   utl::info FLW 954 "ECO uses $line"
 }
 utl::info FLW 955 "ECO ties off $dead gates left without a load"
+if { [llength $untied] > 0 } {
+  utl::info FLW 958 "ECO leaves [llength $untied] gates without a load on their inputs, with no sg13g2_tielo\
+    within $::env(TIE_MAX_DISTANCE) um that has a load to spare: [join $untied {, }]"
+}
 
 # TIMING ON THE CHOSEN SPARES
 # Each changed path is timed before any wire is drawn, on wires estimated from the placement:
