@@ -1,0 +1,2 @@
+new u_queue.lost_flag
+changed u_engine.eng_status[5]
