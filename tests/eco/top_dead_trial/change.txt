@@ -1,4 +1,5 @@
-Fixes: CROSSINGS counted every search crossing, those that the bar of the last candidate held back included, so CROSSINGS was above CANDIDATES + DROPPED by a count that software could not read.
-Change: CROSSINGS counts the crossings that raise a candidate or are dropped while the Tong unit is busy, one cycle after DROPPED and CANDIDATES take them, so that CROSSINGS is CANDIDATES + DROPPED.
-Changed registers u_tong.crossings_seen[2:0] (clk, rst_sync_n): u_tong.dropped_seen + u_tong.raise_seen.
-Gates, about 8: a 3-bit adder of the two seen registers on inverters, NAND, NOR, OAI21 and XNOR spares. The release's count of the four search crossings, 10 gates by the Tong unit, is left without a load. The stage ties off those within 50 um of a tielo with a load to spare, 9 of them, and names the last one, an AND2 64 um from the nearest such tie.
+Fixes: the overrun flag (STATUS[5]) stayed set from an earlier run until CLEAR, so software that keeps OVERRUNS counting across runs and starts each run without CLEAR saw an overrun in every run after the first.
+Change: a START takes the overrun flag back to 0. OVERRUNS keeps counting until CLEAR or rst_n, and a single run, as the workload bench runs it, is unchanged.
+Changed register u_buffer.overrun_flag (clk, rst_sync_n): 0 on u_engine.clear, else 1 on an overrun, else 0 on u_engine.start_pulse, else held.
+The cone reads the run state from the next states of u_engine.eng_status[0] (not stopped) and u_engine.eng_status[1] (stopping), marked with keep, since every net of u_engine.state[1] carries 8 loads, the kit's fanout limit.
+Gates, about 12: NAND, NOR, INV, AOI22 and OAI21 spares for the overrun term and the flag. The release's A21O of the flag's next state is left without a load and is tied off to a tielo 44 um away.

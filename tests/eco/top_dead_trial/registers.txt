@@ -1,3 +1,3 @@
-changed u_tong.crossings_seen[0]
-changed u_tong.crossings_seen[1]
-changed u_tong.crossings_seen[2]
+changed u_buffer.overrun_flag
+next u_engine.running_next u_engine.eng_status[0]
+next u_engine.stopping_next u_engine.eng_status[1]

@@ -2,32 +2,28 @@
 
 module trial_tb;
 
-  localparam logic [11:0] ADDR_COMMAND    = 12'h004;
-  localparam logic [11:0] ADDR_STATUS     = 12'h008;
-  localparam logic [11:0] ADDR_DWELL      = 12'h028;
-  localparam logic [11:0] ADDR_ALPHA      = 12'h02C;
-  localparam logic [11:0] ADDR_CROSSINGS  = 12'h04C;
-  localparam logic [11:0] ADDR_DROPPED    = 12'h050;
-  localparam logic [11:0] ADDR_CANDIDATES = 12'h054;
+  localparam logic [11:0] ADDR_COMMAND  = 12'h004;
+  localparam logic [11:0] ADDR_STATUS   = 12'h008;
+  localparam logic [11:0] ADDR_DWELL    = 12'h028;
+  localparam logic [11:0] ADDR_ALPHA    = 12'h02C;
+  localparam logic [11:0] ADDR_OVERRUNS = 12'h064;
 
   localparam logic [31:0] START  = 32'h1;
   localparam logic [31:0] STOP   = 32'h2;
   localparam logic [31:0] COMMIT = 32'h8;
 
-  // one pass per dwell and one group, A = 1 and B = 0, alpha 0: every cell with energy
-  // crosses, and each candidate is accepted after one verification pass, after which the
-  // bar holds back the crossings of its group up to its phase
+  // one pass per dwell and one group, A = 1 and B = 0, alpha 0
   localparam logic [31:0] DWELL_FAST = 32'h0001_0000;
   localparam logic [31:0] ALPHA_ZERO = 32'h0000_0000;
 
   localparam int RUNNING  = 0;
   localparam int IN_RESET = 3;
   localparam int TRANSFER = 4;
+  localparam int OVERRUN  = 5;
 
   localparam real HCLK_PERIOD_NS = 10.0;
-  localparam int  SAMPLE_GAP = 8;
-  localparam int  CANDIDATES_WANTED = 4;
-  localparam int  RUN_LIMIT_CYCLES = 60000;
+  localparam int  OVERRUN_LIMIT_CYCLES = 20000;
+  localparam int  STOP_LIMIT_CYCLES = 20000;
 
   // CLOCKS
   // Read in the declaration, so that the period is set before any initial block starts.
@@ -127,7 +123,7 @@ module trial_tb;
   endtask
 
   initial begin
-    #((RUN_LIMIT_CYCLES + 20000) * clk_period_ns);
+    #((OVERRUN_LIMIT_CYCLES + 2 * STOP_LIMIT_CYCLES + 20000) * clk_period_ns);
     fail("watchdog expired");
     finish_run();
   end
@@ -215,7 +211,8 @@ module trial_tb;
   endtask
 
   // SAMPLES
-  // one sample every SAMPLE_GAP clk cycles, the rate at which replays run back to back
+  // one sample in every clk cycle, far faster than the replays take the blocks, so that
+  // both banks fill and samples are dropped
   bit stream_on = 1'b0;
 
   initial begin
@@ -223,21 +220,17 @@ module trial_tb;
     smp_data = 16'h0;
     forever begin
       @(negedge clk);
-      smp_valid = 1'b0;
-      if (stream_on) begin
-        repeat (SAMPLE_GAP - 1) @(negedge clk);
-        smp_valid = stream_on;
-        smp_data = 16'($urandom);
-      end
+      smp_valid = stream_on;
+      smp_data = 16'($urandom);
     end
   end
 
   // SCENARIO
   logic [31:0] status;
-  logic [31:0] crossings;
-  logic [31:0] dropped;
-  logic [31:0] candidates;
+  logic [31:0] overruns;
+  logic [31:0] overruns_stopped;
   real         limit_ns;
+  logic        expected_flag;
 
   initial begin
     expect_old = $test$plusargs("expect_old");
@@ -261,42 +254,43 @@ module trial_tb;
     wait_status(RUNNING, 1'b1, 4000, "START");
     stream_on = 1'b1;
 
-    // run until a few candidates have set the bar, then STOP, so that the counters stand still
-    candidates = '0;
-    limit_ns = $realtime + RUN_LIMIT_CYCLES * clk_period_ns;
-    while (candidates < CANDIDATES_WANTED && $realtime < limit_ns) begin
-      reg_read(ADDR_CANDIDATES, candidates);
-      repeat (64) @(posedge hclk);
+    // the first run drops samples, and STOP ends it with the flag set
+    overruns = '0;
+    limit_ns = $realtime + OVERRUN_LIMIT_CYCLES * clk_period_ns;
+    while (overruns == 0 && $realtime < limit_ns) begin
+      reg_read(ADDR_OVERRUNS, overruns);
+      repeat (16) @(posedge hclk);
     end
-    if (candidates < CANDIDATES_WANTED) begin
-      fail($sformatf("%0d candidates within %0d cycles, expected %0d", candidates, RUN_LIMIT_CYCLES,
-                     CANDIDATES_WANTED));
+    stream_on = 1'b0;
+    if (overruns == 0) begin
+      fail($sformatf("no sample was dropped within %0d cycles", OVERRUN_LIMIT_CYCLES));
       finish_run();
     end
     reg_write(ADDR_COMMAND, STOP);
-    stream_on = 1'b0;
-    wait_status(RUNNING, 1'b0, 20000, "STOP");
-
+    wait_status(RUNNING, 1'b0, STOP_LIMIT_CYCLES, "STOP");
     snapshot_wait();
     reg_read(ADDR_STATUS, status);
-    reg_read(ADDR_CROSSINGS, crossings);
-    reg_read(ADDR_DROPPED, dropped);
-    reg_read(ADDR_CANDIDATES, candidates);
-    $display("after STOP: STATUS 0x%08h, CROSSINGS %0d, DROPPED %0d, CANDIDATES %0d", status, crossings, dropped,
-             candidates);
-    if (candidates == 0)
-      fail("no candidate was raised");
+    reg_read(ADDR_OVERRUNS, overruns_stopped);
+    $display("after STOP: STATUS 0x%08h, OVERRUNS %0d", status, overruns_stopped);
+    if (overruns_stopped == 0)
+      fail("OVERRUNS is 0 after a run that dropped samples");
+    if (status[OVERRUN] !== 1'b1)
+      fail($sformatf("STATUS[5] is %b after a run that dropped samples", status[OVERRUN]));
 
-    // The old count takes the crossings that the bar held back as well, and the run holds some.
-    if (expect_old) begin
-      if (crossings <= candidates + dropped)
-        fail($sformatf("CROSSINGS %0d is not above CANDIDATES + DROPPED %0d, so no crossing was barred", crossings,
-                       candidates + dropped));
-    end else begin
-      if (crossings != candidates + dropped)
-        fail($sformatf("CROSSINGS %0d is not CANDIDATES + DROPPED %0d", crossings, candidates + dropped));
-    end
+    // START without CLEAR takes the flag back to 0 and leaves the counter as it is
+    reg_write(ADDR_COMMAND, START);
+    wait_status(RUNNING, 1'b1, STOP_LIMIT_CYCLES, "second START");
+    snapshot_wait();
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_OVERRUNS, overruns);
+    expected_flag = expect_old ? 1'b1 : 1'b0;
+    $display("after the second START: STATUS 0x%08h, OVERRUNS %0d", status, overruns);
+    if (status[OVERRUN] !== expected_flag)
+      fail($sformatf("STATUS[5] is %b after a START, expected %b", status[OVERRUN], expected_flag));
+    if (overruns != overruns_stopped)
+      fail($sformatf("OVERRUNS is %0d after a START, %0d before it", overruns, overruns_stopped));
 
+    reg_write(ADDR_COMMAND, STOP);
     finish_run();
   end
 
