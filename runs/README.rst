@@ -148,6 +148,11 @@ drc-extra-2     top     a40f4e5  DRC with the extra    \-        \-       \-    
                                  LU.c and LU.c1 not                                            open
                                  finished; 21 pSD.k
                                  markers
+eco-trial-4     both    58197ca  five trials on 2.1's  \-        \-       \-        \-          \-   \-
+                                 layouts, 0 of 4
+                                 steps failed in each;
+                                 tie-off and spare
+                                 diode acted
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -195,3 +200,4 @@ Records
 - `Trial of the metal-only change stage, on release 2.0's layouts <eco-trial-3.rst>`_
 - `Release 6 <release-6.rst>`_
 - `Top DRC with the extra rules 2 <drc-extra-2.rst>`_
+- `Trial of the metal-only change stage, on release 2.1's layouts <eco-trial-4.rst>`_
