@@ -79,7 +79,8 @@ RTL (``BENCH PASS``).
     [INFO ANT-0001] Found 0 pin violations.
     [INFO FLW-0957] ECO antenna faults left: 0, spare diodes used: 1
 
-The fault was the Metal4 cumulative area ratio at ``spare_25_inv_0/A``, 251 against 200.
+The fault was the Metal4 cumulative area ratio at ``spare_25_inv_0/A``, 251 against 200 in
+the trial's first build, whose report the second check overwrites.
 
 Counts
 ------
