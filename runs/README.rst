@@ -155,6 +155,11 @@ latchup-cost-1  top     62e8421  LU.c and LU.c1 timed  \-        \-       \-    
                         2.1      PASS over 93 windows
                                  in 15 min; whole deck
                                  forecast 13 h or more
+eco-trial-4     both    58197ca  five trials on 2.1's  \-        \-       \-        \-          \-   \-
+                                 layouts, 0 of 4
+                                 steps failed in each;
+                                 tie-off and spare
+                                 diode acted
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -204,3 +209,4 @@ Records
 - `Top DRC with the extra rules 2 <drc-extra-2.rst>`_
 - `Sign-off 8 <signoff-8.rst>`_
 - `Latch-up rules LU.c and LU.c1 at the top, cost 1 <latchup-cost-1.rst>`_
+- `Trial of the metal-only change stage, on release 2.1's layouts <eco-trial-4.rst>`_
