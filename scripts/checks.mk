@@ -196,7 +196,7 @@ check-outline-fault:
 	$(call seen_failing,$(CHECKS)/outline_fault.log,^FAIL  channel)
 	@! DB=$(CHECK_TOP_DB) FLOW_VARS=$(TOP_VARS) FAULT=$(TOP_FLOORPLAN_FAULT) $(OUTLINE_RUN) \
 	  > $(CHECKS)/outline_slot_fault.log 2>&1
-	$(call seen_failing,$(CHECKS)/outline_slot_fault.log,^FAIL  no free run of one site.*(1730.40$(comma) )
+	$(call seen_failing,$(CHECKS)/outline_slot_fault.log,^FAIL  no free run of one site.*{.1730.40$(comma) )
 
 # HOLD BUFFERS
 check-hold-buffers:
