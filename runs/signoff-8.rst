@@ -82,3 +82,17 @@ and 174.5 um, top 1.90% and 299.3 um) pass. The IR check first ran while the top
 writing its report and failed for the missing report. Run again on the finished run, it
 passed (tile 0.099%, top 0.101%). The wire-table comparison fails as listed in
 ``signoff/pending``, on the tile, whose layout did not change.
+
+``make checks-faults`` at commit 0e06c05 on the same layouts: 0 of 14 planted faults went
+unseen (33 minutes), among them the floor-plan check's restored 2.0 blockages (43 one-site
+runs at x 1730.40 um) and the latch-up check's two faults.
+
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of commit a93850c beside the lock, with an empty build
+folder, took 55 minutes on 8 threads: acq_tile ``SIGNOFF PASS`` (30 passed, the record check
+17 of 17), acq_top ``SIGNOFF PASS`` (32 passed), own checks 1 of 14 failed (the wire-table
+comparison, listed), the latch-up check among them passing over 93 windows. Its final DEFs
+have the MD5 sums above, so the top rebuilds to the same layout from committed files. This
+was not a release run.
