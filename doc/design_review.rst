@@ -200,8 +200,8 @@ Second review
        next group. Later cells of that group were never candidates.
      - major
      - After a decision the group is searched again with every cell at or
-       before the decided one barred. The search moves on when a dwell of
-       that group raises no candidate.
+       before the decided one barred. A dwell of that group that raises no
+       candidate clears the bar.
      - ``spur``, ``verify``. Passes in run function-1.
    * - S3
      - The energy of two 18-bit sums takes up to 36 bits, so a strong

@@ -87,8 +87,9 @@ Reset behaviour
 
 - While ``rst_n`` is low (and until its synchronizer releases), samples are
   ignored, ``det_valid`` is 0 and no detection is queued. The engine's
-  counters, Tong state, queue and sequence number are cleared. The AHB slave
-  keeps answering, and writes complete into the ``hclk`` register file.
+  counters, LATENCY, the overrun flag, Tong state, queue and sequence number
+  are cleared. The AHB slave keeps answering, and writes complete into the
+  ``hclk`` register file.
 - After ``rst_n`` is released the engine is stopped and asks the slave for
   its configuration. The slave answers with a transfer of the held set (see
   `Configuration transfer`_). The engine does not start until a START command
@@ -97,6 +98,8 @@ Reset behaviour
   and the staging and held sets return to their reset values. The engine
   keeps its captured configuration and its run state, and keeps running.
   A transfer request that falls because of this reset is not a new request.
+  A command whose transfer it cuts short may act or not, and acts at most
+  once.
 - A transfer in the first cycle after either reset ends is served normally.
 
 In ``func`` mode ``rst_n`` must stay low for at least 3 ``hclk`` cycles less
@@ -114,14 +117,17 @@ Samples
 -------
 
 A sample is taken in every cycle with ``smp_valid`` high while the engine is
-initialising or running. Consecutive samples must be at least 8 cycles apart
-for full throughput. Closer samples are still written, and a block then
-simply fills sooner.
+initialising or running. A sample at the edge that takes a START is taken,
+and one at the edge that takes a STOP is not. Initialising lasts 301 ``clk``
+cycles from the edge that takes the START. Consecutive samples must be at
+least 8 cycles apart for full throughput. Closer samples are still written,
+and a block then simply fills sooner.
 
 Samples are written in blocks of 256 into two banks. The first sample after
 a START has address 0 of bank 0. When a bank is full its block is ready for
-replay and the writer moves to the other bank. A sample that arrives while
-both banks hold blocks that are not yet fully replayed is dropped, the
+replay and the writer moves to the other bank. A block that fills while the
+engine is initialising waits until initialising ends. A sample that arrives
+while both banks hold blocks that are not yet fully replayed is dropped, the
 OVERRUNS counter counts it, and the overrun flag in STATUS is set until a
 CLEAR. Samples are ignored while the engine is stopped or stopping.
 
@@ -225,13 +231,16 @@ Dwells and the Tong test
   candidate cell's statistic is compared using ALPHA.verify, and the counter
   steps up on a crossing and down otherwise. At ``counter >= A`` the
   candidate is accepted and a detection record is queued. At
-  ``counter <= 0`` it is dismissed.
+  ``counter <= 0`` it is dismissed. Accept is tested first. The counter is
+  tested only at the end of a verification dwell, so a candidate always gets
+  at least one, whatever ``A`` and ``B`` are.
 - After an accept or a dismiss the search restarts the candidate's bin group
   from its first pass, with every cell of that group at or before the
   decided cell (key ``4 * phase + tile``) barred from candidacy. A search
-  dwell of that group that raises no candidate clears the bar, and the search
-  moves on to the next group. So a persistent crossing cannot hide the cells
-  after it.
+  dwell of that group that raises no candidate clears the bar. So a
+  persistent crossing cannot hide the cells after it. The search moves to the
+  next group when a dwell's last pass starts, so the following pass searches
+  that group unless a candidate is known by then.
 - The sequencer fixes each pass's assignment (search or verification, group,
   first and last pass) at the pass's first replay read, from the Tong state
   at that moment. A decision on correlator ``j`` of a slot whose last replay
@@ -294,7 +303,7 @@ Registers
 All registers are 32 bits at word addresses. Only word accesses
 (``ahb_hsize = 2``) write. A read of an unused address, a write to a
 read-only register and a write that is not a word get the ERROR response (see
-`Bus errors`_).
+`Bus errors`_). Bits outside the fields are not stored and read 0.
 
 ======= ============ ===== =========== ==========================================
 Address Name         Type  Reset       Content
@@ -327,12 +336,15 @@ Address Name         Type  Reset       Content
 0x064   OVERRUNS     RO    0           samples dropped
 0x068   LATENCY      RO    0           [7:0] worst cycles from a slot's last
                                        replay read until a pass start can
-                                       take up the decision on its last cell
+                                       take up the decision on its last cell,
+                                       measured on the slots of last passes
 ======= ============ ===== =========== ==========================================
 
 STATUS bits: [0] running (initialising, running or stopping), [1] stopping,
 [2] initialising, [3] engine in reset, [4] transfer in flight, [5] overrun,
-[6] verifying, [7] a record is queued.
+[6] verifying, [7] a record is queued. Bits [0] to [2] and [5] to [7] come
+from the counters' snapshot. Bits [3] and [4] are the slave's own, and [3]
+follows the engine reset within 3 ``hclk`` cycles.
 
 Counters are 32 bits and wrap. CLEAR sets them, LATENCY and the overrun flag
 to 0. The values read on ``hclk`` come from a snapshot that is at most 32
@@ -399,12 +411,12 @@ write) and the START, STOP and CLEAR bits.
   stable until the acknowledge returns.
 - The engine applies the captured set at once if it is stopped, else when it
   next stops. The command bits act at once. START while initialising,
-  running or stopping and STOP while stopped are ignored, and a write with
-  both START and STOP set is a STOP.
+  running or stopping, and STOP while stopping or stopped, are ignored. A
+  write with both START and STOP set is a STOP.
 - A write to a configuration register or to COMMAND while a transfer is in
-  flight gets wait states until the transfer ends. While the engine is seen in
-  reset (STATUS[3]) a transfer is abandoned, writes get no wait states, and a
-  command is discarded.
+  flight gets wait states until the transfer ends. Reads never get wait
+  states. While the engine is seen in reset (STATUS[3]) a transfer is
+  abandoned, writes get no wait states, and a command is discarded.
 - After ``rst_n`` is released the engine requests its configuration. The
   slave then sends the held set with no command, and writes to COMMAND and to
   configuration registers wait until that transfer ends. This keeps a commit
@@ -431,8 +443,8 @@ configuration or COMMAND write during a     wait states until the transfer ends
 transfer
 two tiles cross in the same cycle           the lower tile index is taken first,
                                             the other is DROPPED or barred
-crossing while the Tong unit is busy        DROPPED, found again on a later
-                                            sweep of the group
+crossing while the Tong unit is busy        DROPPED unless barred, found again
+                                            on a later sweep of the group
 a record finds the queue full               lost, counted in LOST, sequence
                                             number used
 samples closer than 8 cycles                written; a sample with both banks
@@ -442,6 +454,11 @@ and by a read-modify-write                  read-modify-write of that bank
 noise entry read by a last pass and         the read sees the update of every
 written by the noise update                 earlier completed dwell
 START while stopping                        ignored
+STOP while stopping                         ignored, the stop's end does not
+                                            move
+CLEAR and a counted event, an overrun or a  the order is free, so the event is
+LATENCY measurement together                counted before the CLEAR (and so
+                                            cleared) or after it
 =========================================== ====================================
 
 Tile interface

@@ -104,9 +104,8 @@ Normal operation runs as follows.
   passes never raise a candidate and never update the noise floor.
 - **After a decision.** The candidate's group is searched again from its
   first pass, with every cell at or before the decided cell barred from
-  candidacy. The search moves on to the next group after a dwell of that
-  group raises no candidate. A persistent crossing therefore cannot hide the
-  cells after it.
+  candidacy. A search dwell of that group that raises no candidate clears
+  the bar. A persistent crossing therefore cannot hide the cells after it.
 - **Detections.** A 64-bit record enters a four-entry queue that drains on
   ``det_valid && det_ready``. Backpressure never stalls the replays. A record
   that finds the queue full is lost and counted, and its sequence number is
