@@ -399,11 +399,11 @@ class Engine:
     def on_crossing(self, time, tile, entry, phase):
         self.counters["CROSSINGS"] += 1
         key = 4 * phase + tile
-        if self.candidate is not None:
+        if self.bar is not None and self.bar[0] == entry.group and key <= self.bar[1]:
+            entry.events.append(f"{time}: phase {phase} tile {tile} barred")
+        elif self.candidate is not None:
             self.counters["DROPPED"] += 1
             entry.events.append(f"{time}: phase {phase} tile {tile} dropped")
-        elif self.bar is not None and self.bar[0] == entry.group and key <= self.bar[1]:
-            entry.events.append(f"{time}: phase {phase} tile {tile} barred")
         else:
             self.counters["CANDIDATES"] += 1
             self.candidate = Candidate(len(self.candidates), entry.group, tile, phase,
