@@ -73,7 +73,8 @@
       "+test=fast",
       "+test=resets",
       "+test=control",
-      "+test=bus_error"
+      "+test=bus_error",
+      "+test=clock_hold"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-runs=(workload nnc1 late fraction spur verify backpressure fast resets control bus_error)
+runs=(workload nnc1 late fraction spur verify backpressure fast resets control bus_error clock_hold)
 period_ns=${PERIOD_NS:-$(python3 -c 'import json, sys; print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"))' designs/acq_top.json)}
 if [ -z "$period_ns" ]; then
     echo "FAIL no clk period in designs/acq_top.json"
