@@ -591,14 +591,31 @@ module acq_top #(
   );
 
   // DECISION LOOP CHECKS
+  // A check that looks back N edges is judged only from the edge after N edges out of reset.
+  // clk may stop across an engine reset, and the history would then still hold the cycles
+  // before it. The edge count is for the checks alone, so synthesis leaves it out.
+`ifndef SYNTHESIS
+  logic [2:0] edges_out_of_reset;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      edges_out_of_reset <= 3'd0;
+    end else if (edges_out_of_reset != 3'd7) begin
+      edges_out_of_reset <= edges_out_of_reset + 3'd1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   loop_depth : assert property (@(posedge clk) disable iff (!rst_sync_n)
-                                next_cell_seen == $past(input_valid, 3));
+                                edges_out_of_reset >= 3'd3 |-> next_cell_seen == $past(input_valid, 3));
   loop_raise : assert property (@(posedge clk) disable iff (!rst_sync_n)
-                                running && $rose(tong_busy) |=> next_mode && next_group == candidate_group);
+                                edges_out_of_reset >= 3'd1 && running && $rose(tong_busy)
+                                |=> next_mode && next_group == candidate_group);
   loop_decide : assert property (@(posedge clk) disable iff (!rst_sync_n)
-                                 running && $fell(tong_busy) |=> !next_mode && next_group == candidate_group && next_first
+                                 edges_out_of_reset >= 3'd1 && running && $fell(tong_busy)
+                                 |=> !next_mode && next_group == candidate_group && next_first
                                  && next_last == (active_search_passes_m1 == 4'd0));
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

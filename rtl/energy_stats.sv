@@ -270,10 +270,26 @@ module energy_stats (
   assign bank_data_1 = g_bank[1].data;
   assign held_data = held_bank ? bank_data_1 : bank_data_0;
 
+  // DEPTH CHECKS
+  // Judged only from the edge after 4 edges out of reset, since clk may stop across a reset and
+  // leave the cycles before it in the history. The edge count is for the checks alone, so
+  // synthesis leaves it out.
+`ifndef SYNTHESIS
+  logic [2:0] edges_out_of_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_out_of_reset <= 3'd0;
+    end else if (edges_out_of_reset != 3'd7) begin
+      edges_out_of_reset <= edges_out_of_reset + 3'd1;
+    end
+  end
+
   dump_to_cell_depth: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(dump_issue, 4) |-> cell_update);
+    edges_out_of_reset >= 3'd4 && $past(dump_issue, 4) |-> cell_update);
 
   cell_from_dump: assert property (@(posedge clk) disable iff (!rst_n)
-    cell_update |-> $past(dump_issue, 4));
+    edges_out_of_reset >= 3'd4 && cell_update |-> $past(dump_issue, 4));
+`endif
 
 endmodule
