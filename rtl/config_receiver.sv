@@ -30,24 +30,31 @@ module config_receiver (
 );
 
   // REQUEST EDGE
+  // A request that was already high when the engine reset ended belongs to a transfer that the
+  // reset cut short. It is acknowledged but never captured, whatever the length of the reset,
+  // so the engine takes a request only once it has seen it low since its reset. The
+  // synchronizer follows the hclk side, which rst_n does not touch, so it has no reset and
+  // shows the true request from the first edge out of reset.
   logic request_sync;
   logic request_seen;
+  logic request_low_seen;
   logic capture;
 
   sync_2ff u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_sync_n),
+    .rst_n    (1'b1),
     .data_in  (request),
     .data_out (request_sync)
   );
 
-  assign capture = request_sync && !request_seen;
+  assign capture = request_sync && !request_seen && request_low_seen;
   assign acknowledge = request_seen;
 
   // HANDSHAKE AND COMMANDS
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       request_seen <= 1'b0;
+      request_low_seen <= 1'b0;
       ready <= 1'b0;
       wanted <= 1'b1;
       cfg_capture <= 1'b0;
@@ -56,6 +63,7 @@ module config_receiver (
       cmd_clear <= 1'b0;
     end else begin
       request_seen <= request_sync;
+      if (!request_sync) request_low_seen <= 1'b1;
       ready <= 1'b1;
       if (capture) wanted <= 1'b0;
       cfg_capture <= capture;

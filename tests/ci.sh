@@ -42,6 +42,10 @@ function_checks() {
 }
 step function function_checks
 
+# RESET PULSE
+step reset-pulse make reset-pulse
+step reset-pulse-fault make reset-pulse-fault
+
 # CLOCK PERIOD
 step period make check-period
 step period-fault make check-period-fault
