@@ -31,17 +31,20 @@ $(TILE_RESULTS)/5_route.odb: $(TILE)/flow/route.sha256
 
 # TILE ECO, FINAL DATABASE AND GDS
 # The ECO stage stands in for the flow's metal fill step and writes 6_1_fill.odb. It reads
-# parasitics extracted in a session of their own, since extraction drops the router's patches.
+# parasitics extracted in a session of their own, since extraction drops the router's patches,
+# with each corner's capacitance scaled as sign-off scales it.
 tile-final: $(TILE_RESULTS)/6_final.gds
 
 $(TILE)/flow/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/tile_extract.tcl flow/scripts/tile_eco.tcl,true)
+	$(call stamp,$< flow/scripts/tile_extract.tcl flow/scripts/tile_eco.tcl,echo $(RC_SLOW_SCALE) $(RC_FAST_SCALE))
 
 $(TILE_RESULTS)/6_final.gds: $(TILE)/flow/final.sha256
 	DB=$(TILE_RESULTS)/5_route.odb SPEF=$(TILE_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PNR) flow/scripts/tile_extract.tcl > $(TILE_LOGS)/5_4_extract.log 2>&1
+	$(call scale_spef,$(TILE_RESULTS)/5_route.spef,$(RC_SLOW_SCALE),$(TILE_RESULTS)/5_route_slow.spef)
+	$(call scale_spef,$(TILE_RESULTS)/5_route.spef,$(RC_FAST_SCALE),$(TILE_RESULTS)/5_route_fast.spef)
 	$(TILE_FLOW) run RUN_SCRIPT=$(abspath flow/scripts/tile_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
-	  ROUTED_SPEF=$(abspath $(TILE_RESULTS)/5_route.spef) > /dev/null
+	  ROUTED_SPEF_SLOW=$(abspath $(TILE_RESULTS)/5_route_slow.spef) ROUTED_SPEF_FAST=$(abspath $(TILE_RESULTS)/5_route_fast.spef) > /dev/null
 	grep -E 'FLW-093|ECO|Error' $(TILE_LOGS)/6_1_eco.log
 	$(TILE_FLOW) do-6_final.sdc do-6_report do-gds
 

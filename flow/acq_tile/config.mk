@@ -71,3 +71,7 @@ export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/tile_antennas.tcl
 # Power recovery gained under 1% at placement (0.23%) and at global route (0.45% of cell area,
 # 0.56% of power), so the tile runs it at neither (run power-1).
 export POWER_RECOVERY =
+
+# ECO
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03

@@ -118,14 +118,16 @@ $(TOP_RESULTS)/5_route.odb: $(TOP)/flow/route.sha256
 top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP)/flow/final.sha256: $(TOP_RESULTS)/5_route.odb FORCE
-	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds,true)
+	$(call stamp,$< flow/scripts/top_extract.tcl flow/scripts/top_eco.tcl $(BUILD)/acq_tile/flow/results/ihp-sg13g2/acq_tile/base/6_final.gds,echo $(RC_SLOW_SCALE) $(RC_FAST_SCALE))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP)/flow/final.sha256
 	DB=$(TOP_RESULTS)/5_route.odb SPEF=$(TOP_RESULTS)/5_route.spef RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  $(PNR) flow/scripts/top_extract.tcl > $(TOP_LOGS)/5_4_extract.log 2>&1
+	$(call scale_spef,$(TOP_RESULTS)/5_route.spef,$(RC_SLOW_SCALE),$(TOP_RESULTS)/5_route_slow.spef)
+	$(call scale_spef,$(TOP_RESULTS)/5_route.spef,$(RC_FAST_SCALE),$(TOP_RESULTS)/5_route_fast.spef)
 	rm -f $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_1_eco \
-	  ROUTED_SPEF=$(abspath $(TOP_RESULTS)/5_route.spef) > /dev/null
+	  ROUTED_SPEF_SLOW=$(abspath $(TOP_RESULTS)/5_route_slow.spef) ROUTED_SPEF_FAST=$(abspath $(TOP_RESULTS)/5_route_fast.spef) > /dev/null
 	grep -E 'FLW-096|Error' $(TOP_LOGS)/6_1_eco.log
 	test -f $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_FLOW) $(TOP_KEEP_NETLIST) do-6_final.sdc do-6_report do-gds

@@ -11,6 +11,12 @@ RC_FAULT = tests/faults/rc_table.tcl
 RC_SLOW_SCALE = 1.12
 RC_FAST_SCALE = 0.88
 
+# $(1) nominal SPEF, $(2) capacitance scale, $(3) the scaled copy
+define scale_spef
+	sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT $(2) PF/' $(1) > $(3)
+	grep -q '^\*C_UNIT $(2) PF' $(3)
+endef
+
 # LEVEL
 # The table is fitted on the tile. Comparison and margins serve either level (RC_LEVEL=top).
 RC_LEVEL ?= tile

@@ -9,9 +9,14 @@ set_false_path -setup -from [get_ports scan_in*]
 
 # EXTRACTED WIRES
 # The SPEF comes from a session of its own, because extraction drops the router's patches
-# from the database that this stage writes.
+# from the database that this stage writes. Each corner reads it scaled as sign-off times it.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ROUTED_SPEF)
+  read_spef -corner $corner $::env(ROUTED_SPEF_[string toupper $corner])
+}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  utl::info FLW 936 [format "Routed, %s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
@@ -34,14 +39,18 @@ proc net_pins { block } {
   return $pins
 }
 
-if { $setup < 0 || $hold < 0 } {
+# Below its margin, setup is repaired first, then hold with the delay cells freed for that step
+# alone. The margins are the level's, as at the top.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if { $setup < $setup_margin || $hold < $hold_margin } {
   set block [ord::get_db_block]
   set before [net_pins $block]
   remove_fillers
   global_route -start_incremental
-  repair_timing_helper -setup
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing_helper -hold
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set_dont_use $::env(HOLD_CELLS)
   detailed_placement
   set changed 0
@@ -60,7 +69,8 @@ if { $setup < 0 || $hold < 0 } {
   filler_placement $::env(FILL_CELLS)
   global_connect
 } else {
-  utl::info FLW 932 "No setup or hold misses on the routed tile"
+  utl::info FLW 932 [format "No setup slack below %.3f ns or hold slack below %.3f ns on the routed tile" \
+    $setup_margin $hold_margin]
 }
 check_placement -verbose
 

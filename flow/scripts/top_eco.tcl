@@ -4,8 +4,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # EXTRACTED WIRES
+# Each corner reads the extraction scaled as sign-off times it.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ROUTED_SPEF)
+  read_spef -corner $corner $::env(ROUTED_SPEF_[string toupper $corner])
+}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  utl::info FLW 964 [format "Routed, %s corner: setup slack %.3f ns, hold slack %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 # The timer gives worst slacks in seconds.
 set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
@@ -32,7 +38,7 @@ proc net_pins { block } {
 
 # REPAIR
 # Below its margin, setup is repaired first, then hold with the delay cells freed for that step
-# alone. The margins cover the spread between this extraction and sign-off's RC corners.
+# alone. The margins are the level's.
 set block [ord::get_db_block]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
