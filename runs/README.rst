@@ -160,6 +160,17 @@ eco-trial-4     both    58197ca  five trials on 2.1's  \-        \-       \-    
                                  steps failed in each;
                                  tie-off and spare
                                  diode acted
+clock-hold-1    top     1b6da67  bench run clock_hold  \-        \-       \-        \-          \-   \-
+                                 fails on the old
+                                 checks, passes after
+reset-pulse-1   top     6e201bc  reset-pulse bench:    \-        \-       \-        \-          \-   \-
+                                 41 of 60 settings
+                                 fail before, none
+                                 after
+signoff-9       both    2e0eb08  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
+                                 with --record; own    +0.846             +0.042                      345,279
+                                 checks 1 of 14
+                                 failed (rc-compare)
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -210,3 +221,6 @@ Records
 - `Sign-off 8 <signoff-8.rst>`_
 - `Latch-up rules LU.c and LU.c1 at the top, cost 1 <latchup-cost-1.rst>`_
 - `Trial of the metal-only change stage, on release 2.1's layouts <eco-trial-4.rst>`_
+- `Clock held across an engine reset 1 <clock-hold-1.rst>`_
+- `Reset pulse 1 <reset-pulse-1.rst>`_
+- `Sign-off 9 <signoff-9.rst>`_
