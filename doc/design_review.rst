@@ -678,11 +678,13 @@ Speed grade of 160 MHz (release 2.0)
        from 15.7 to 17.5 ns, so a reset generator sized to release 1.4's
        figure breaks release 2.0's rule.
      - minor
-     - The interface and integration notes and the list of changes give
-       17.5 ns, and the integration notes' reset generator of 2 ``hclk``
-       cycles (20 ns) keeps it with 2.5 ns of room.
-     - The bench's reset runs at 6.25 ns (run signoff-7, bench 15 of 15)
-       and the notes' figure.
+     - Release 2.0 gave 17.5 ns, which held only with no delay on the
+       crossing's wires. The engine now ignores a request that it has not
+       seen low since its reset, so no pulse length lets a transfer in
+       flight act, and a pulse of 1 ns resets the engine.
+     - ``make reset-pulse`` (both simulators, pulses of 1 to 20 ns, wire
+       delays up to 1.5 ns) and its planted fault, in CI (run
+       reset-pulse-1).
    * - W5
      - The four-state check, the bench script and the trial benches set
        the 140 MHz period themselves, so each would pass at release 2.0 without

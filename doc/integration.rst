@@ -24,7 +24,7 @@ keep-out            the whole outline, on every layer up to TopMetal2
 Release 2.0 is the 160 MHz grade of release 1.4 in a new mask set. Its pins,
 pin order and port budgets in nanoseconds are release 1.4's, so it drops into
 the same slot. Two things at the ports differ: ``ahb_hresp`` is driven by the
-RTL (see Programming sequence), and the least ``rst_n`` pulse grows to 17.5 ns
+RTL (see Programming sequence), and ``rst_n`` needs no least pulse beyond 1 ns
 (see Resets).
 
 The block's own wiring spreads over the whole outline on every signal layer,
@@ -242,14 +242,11 @@ released in either order.
 - An engine reset alone leaves the register file as it was. On release the
   engine is stopped and requests the held set. Writes to COMMAND and to the
   configuration registers get wait states until that reload ends.
-- ``rst_n`` must stay low for at least 3 ``hclk`` cycles less 2 ``clk``
-  cycles, 17.5 ns with both clocks at speed (100 and 160 MHz), so that the
-  slave drops a transfer in flight before the engine can take it. Release 1.4
-  at 140 MHz needed 15.7 ns, so a generator sized to that figure is too short
-  for release 2.0. A reset generator that holds ``rst_n`` for 2 ``hclk``
-  cycles (20 ns) keeps the rule with 2.5 ns of room for the flops' own
-  delays. ``hresetn`` must stay low for at least one ``hclk``
-  cycle.
+- A pulse of 1 ns or more on ``rst_n`` resets the engine. The engine ignores
+  a transfer request that was already high when its reset ended, so a
+  transfer in flight at the reset never acts, whatever the pulse length and
+  the delays on the crossing. ``hresetn`` must stay low for at least one
+  ``hclk`` cycle.
 
 No SRAM is cleared by reset, and none needs to be. Samples are ignored and
 ``det_valid`` is low while ``rst_n`` is asserted.

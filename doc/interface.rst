@@ -102,14 +102,17 @@ Reset behaviour
   once.
 - A transfer in the first cycle after either reset ends is served normally.
 
-In ``func`` mode ``rst_n`` must stay low for at least 3 ``hclk`` cycles less
-2 ``clk`` cycles, which is 17.5 ns at 100 and 160 MHz (15.7 ns at 140 MHz, up
-to release 1.4). The slave needs up to
-3 ``hclk`` cycles to see the engine reset and drop a request in flight, and
-the engine first samples the request on the third ``clk`` edge after
-``rst_n`` rises. A shorter pulse during a transfer can let the engine
-capture that transfer, command included, before the reload. ``hresetn``
-must stay low for at least one ``hclk`` cycle. No transfer starts in the 3
+The engine takes a transfer only on a rising request that it has seen low
+since its reset. A transfer in flight when ``rst_n`` falls is therefore
+acknowledged without effect, whatever the length of the pulse, and the first
+set that the engine captures after the reset is the held set with no
+command. The slave sends it twice when it sees the engine's request for its
+set before it sees the reset. So ``rst_n`` has no least pulse of its own: a
+pulse of 1 ns or more resets the engine, since the reset synchronizer's flops
+need 0.77 ns at the slow corner. A command written after ``rst_n`` falls but
+before the slave sees the reset can still act after a pulse shorter than 3
+``hclk`` cycles, because the engine may be out of reset when it arrives.
+``hresetn`` must stay low for at least one ``hclk`` cycle. No transfer starts in the 3
 ``hclk`` cycles after its release, which outlasts the acknowledge of a
 request that it cut short. That acknowledge falls within 3 ``clk`` cycles.
 

@@ -709,8 +709,9 @@ worst candidate latency (79 cycles) 564 ns              494 ns
 least ``rst_n`` pulse               15.7 ns             17.5 ns
 =================================== =================== ===================
 
-The least ``rst_n`` pulse is 3 ``hclk`` cycles less 2 ``clk`` cycles, so it grows
-with the faster ``clk``. A reset generator sized to release 1.4's figure is too short.
+Releases 1.4 and 2.0 asked for ``rst_n`` low for 3 ``hclk`` cycles less 2 ``clk``
+cycles, a bound that holds only with no delay on the crossing's wires. Release 2.1 has
+no such bound (Release 2.1, Repairs).
 
 Changes for the grade
 ^^^^^^^^^^^^^^^^^^^^^
@@ -766,9 +767,10 @@ Own targets at 160 MHz
 Release 2.1, the top under the kit's full rules
 -----------------------------------------------
 
-Release 2.1 is release 2.0 with the top's layout clean under every rule of the kit. The
-RTL, the pins and pin order, the port budgets, the outlines and the tile are those of
-release 2.0, and the tile's views are equal to 2.0's (run signoff-8).
+Release 2.1 is release 2.0 with the top's layout clean under every rule of the kit and
+the repairs below. The pins and pin order, the port budgets, the outlines and the tile are
+those of release 2.0, and the tile's views are equal to 2.0's (runs signoff-8 and
+signoff-9).
 
 The kit's extra rules, which the top's release run leaves out above 10,000 cells, found
 21 pSD.k markers on release 2.0's top, on a column of one-site fill cells in the one-site
@@ -792,3 +794,21 @@ top spares                          1.91%, 28 groups        1.90%, 29 groups
 The latch-up rules LU.c and LU.c1 have never ended on the whole top with the kit's deck,
 whose time grows faster than the checked area (run latchup-cost-1). The project's own check
 runs the same two rules, read from the kit's deck, on overlapping windows of the top.
+
+Repairs
+^^^^^^^
+
+- A configuration transfer in flight when ``rst_n`` falls could act after a pulse of the
+  published 17.5 ns once the ``ready`` or ``request`` wire had any delay (run
+  reset-pulse-1). The engine now takes a request only after it has seen it low since its
+  reset, so no pulse length matters and a pulse of 1 ns resets the engine (Interface and
+  behaviour, Reset behaviour). One flop at the top.
+- The RTL's checks that look back N edges (the decision loop's depth at the top, the dump to
+  cell depth in the tiles) read samples from before an engine reset when ``clk`` stopped
+  across it. They are judged from the edge after N edges out of reset (run clock-hold-1).
+  Synthesis leaves the count out, so the netlists do not change for it.
+- The change stages of both levels time each corner on the extraction scaled as sign-off
+  scales it, and the tile's repairs below margins of its own, 0.05 ns for setup and 0.03 ns
+  for hold, as the top's does (Implementation flow).
+
+The top's layout was built again for the one flop (run signoff-9).
