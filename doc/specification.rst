@@ -778,17 +778,17 @@ gap between the two sample SRAMs' halo blockages at the centre line (run drc-ext
 Release 2.1 puts each halo edge on whole sites and closes any gap of under two sites to
 the core edge or another halo, so that every free run of sites is none or at least two
 sites long (Implementation flow, Fill runs). The floor-plan check holds both levels to
-that rule. The top's placement and routing then start from a new global placement of the
-same netlist, and its figures move slightly:
+that rule. The top's placement and routing then start from a new global placement, and
+with the receiver's extra flop below from a new synthesis, and its figures move slightly:
 
 =================================== ======================= =======================
-Figure                              Release 2.0             Release 2.1 (signoff-8)
+Figure                              Release 2.0             Release 2.1 (signoff-9)
 =================================== ======================= =======================
-top setup, hold                     +0.966, +0.050 ns       +0.886, +0.045 ns
-flat hold, func and shift           +0.074, +0.068 ns       +0.048, +0.036 ns
-clock insertion, skew               3.00, 0.134 ns          3.12, 0.196 ns
-top power with its tiles            140.508 mW              140.641 mW
-top spares                          1.91%, 28 groups        1.90%, 29 groups
+top setup, hold                     +0.966, +0.050 ns       +0.846, +0.042 ns
+flat hold, func and shift           +0.074, +0.068 ns       +0.074, +0.043 ns
+clock insertion, skew               3.00, 0.134 ns          3.05, 0.143 ns
+top power with its tiles            140.508 mW              140.859 mW
+top spares                          1.91%, 28 groups        1.84%, 28 groups
 =================================== ======================= =======================
 
 The latch-up rules LU.c and LU.c1 have never ended on the whole top with the kit's deck,
@@ -810,5 +810,3 @@ Repairs
 - The change stages of both levels time each corner on the extraction scaled as sign-off
   scales it, and the tile's repairs below margins of its own, 0.05 ns for setup and 0.03 ns
   for hold, as the top's does (Implementation flow).
-
-The top's layout was built again for the one flop (run signoff-9).
