@@ -45,6 +45,11 @@ Sign-off's figures on the same layouts are tile +0.574 setup (slow) and +0.055 h
 top +0.846 setup (slow) and +0.086 func hold (fast). So the stage reads hold 0.011 ns high on
 the tile, within its 0.03 ns margin, and setup 0.02 to 0.09 ns low.
 
+Neither stage had to repair, so the tile's repair branch, new in its form, was run once on a
+copy of the routed tile (flow variant ``tiletest``, not kept) with ``ECO_HOLD_MARGIN`` raised
+to 0.10 ns: 53 endpoints below it, 489 hold buffers inserted, 922 nets routed again, and the
+router ended with 0 violations. That layout was not signed off.
+
 The top against run signoff-8
 -----------------------------
 
