@@ -105,16 +105,17 @@ Reset behaviour
 The engine takes a transfer only on a rising request that it has seen low
 since its reset. A transfer in flight when ``rst_n`` falls is therefore
 acknowledged without effect, whatever the length of the pulse, and the first
-set that the engine captures after the reset is the held set with no
-command. The slave sends it twice when it sees the engine's request for its
-set before it sees the reset. So ``rst_n`` has no least pulse of its own: a
-pulse of 1 ns or more resets the engine, since the reset synchronizer's flops
-need 0.77 ns at the slow corner. A command written after ``rst_n`` falls but
-before the slave sees the reset can still act after a pulse shorter than 3
-``hclk`` cycles, because the engine may be out of reset when it arrives.
-``hresetn`` must stay low for at least one ``hclk`` cycle. No transfer starts in the 3
-``hclk`` cycles after its release, which outlasts the acknowledge of a
-request that it cut short. That acknowledge falls within 3 ``clk`` cycles.
+transfer that the engine captures after the reset is the reload of the held
+set, with no command. The slave can send the reload twice, when it sees the
+engine's request for its set before it sees the reset. So ``rst_n`` has no
+least pulse of its own. A pulse of 1 ns or more resets the engine, since the
+reset synchronizer's flops need 0.77 ns at the slow corner. A command
+written after ``rst_n`` falls but before the slave sees the reset can still
+act after a pulse shorter than 3 ``hclk`` cycles, because the engine may be
+out of reset when it arrives. ``hresetn`` must stay low for at least one
+``hclk`` cycle. No transfer starts in the 3 ``hclk`` cycles after its
+release, which outlasts the acknowledge of a request that it cut short. That
+acknowledge falls within 3 ``clk`` cycles.
 
 Samples
 -------
