@@ -86,6 +86,16 @@ Figures of the top are sign-off's (power at the typical corner on the workload) 
 ``make checks``. The top's stage margins (1.00, 0.75 and 0.65 ns) are met with +0.017,
 +0.018 and +0.135 ns to spare.
 
+From a fresh clone
+------------------
+
+``make signoff`` from a fresh clone of commit 123ca78 with an empty build folder took 61
+minutes on 8 threads. It rebuilt both final DEFs with the MD5 sums above, gave ``SIGNOFF
+PASS`` on the tile (30 passed) and the top (32 passed, the record check among them, within 2%
+of the figures that this run wrote), and ran the own checks with the same outcome: 1 of 14
+failed, the wire-table comparison. No metal-only change is released, so the ECO step had
+nothing to build.
+
 Not run here
 ------------
 
@@ -93,4 +103,4 @@ Not run here
   and the one extra-rule run on 2.1's slot fix has not run on this layout either.
 - The trials of the change stage (``tests/eco``) on this top. They last ran on the layouts
   of commit 3956c83 (run eco-trial-4); their patches still apply to this RTL.
-- ``signoff run --release`` and ``make handoff`` from a fresh clone.
+- ``signoff run --release`` and ``make handoff``.
