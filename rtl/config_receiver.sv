@@ -33,12 +33,14 @@ module config_receiver (
   // A request that was already high when the engine reset ended belongs to a transfer that the
   // reset cut short. It is acknowledged but never captured, whatever the length of the reset,
   // so the engine takes a request only once it has seen it low since its reset. The
-  // synchronizer follows the hclk side, which rst_n does not touch, so it has no reset and
-  // shows the true request from the first edge out of reset.
-  logic request_sync;
-  logic request_seen;
-  logic request_low_seen;
-  logic capture;
+  // synchronizer follows the hclk side, which rst_n does not touch, so it has no reset.
+  // Lows seen in the first 3 cycles out of reset do not count, because a request sent before
+  // the reset may still be on its wire, which is bounded to one clk period, or in the synchronizer.
+  logic       request_sync;
+  logic       request_seen;
+  logic       request_low_seen;
+  logic       capture;
+  logic [1:0] settle_count;
 
   sync_2ff u_request_sync (
     .clk      (clk),
@@ -55,6 +57,7 @@ module config_receiver (
     if (!rst_sync_n) begin
       request_seen <= 1'b0;
       request_low_seen <= 1'b0;
+      settle_count <= 2'd3;
       ready <= 1'b0;
       wanted <= 1'b1;
       cfg_capture <= 1'b0;
@@ -63,7 +66,8 @@ module config_receiver (
       cmd_clear <= 1'b0;
     end else begin
       request_seen <= request_sync;
-      if (!request_sync) request_low_seen <= 1'b1;
+      if (settle_count != 2'd0) settle_count <= settle_count - 2'd1;
+      if (!request_sync && settle_count == 2'd0) request_low_seen <= 1'b1;
       ready <= 1'b1;
       if (capture) wanted <= 1'b0;
       cfg_capture <= capture;

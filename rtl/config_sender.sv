@@ -47,23 +47,24 @@ module config_sender #(
   );
 
   // SETTLING
-  // No transfer starts for three cycles after hresetn or an engine reset. By
+  // No transfer starts for four cycles after hresetn or an engine reset. By
   // then the acknowledge of a request that the reset cut short has arrived,
-  // so it cannot be taken for the acknowledge of the next request.
-  logic [1:0] settle_count;
+  // with both wires at their bound of one clk period, so it cannot be taken
+  // for the acknowledge of the next request.
+  logic [2:0] settle_count;
   logic       settling;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      settle_count <= 2'd3;
+      settle_count <= 3'd4;
     end else if (!engine_ready) begin
-      settle_count <= 2'd3;
-    end else if (settle_count != 2'd0) begin
-      settle_count <= settle_count - 2'd1;
+      settle_count <= 3'd4;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
     end
   end
 
-  assign settling = (settle_count != 2'd0);
+  assign settling = (settle_count != 3'd0);
 
   // RELOAD AFTER ENGINE RESET
   logic reload_pending;

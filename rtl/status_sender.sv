@@ -11,18 +11,33 @@ module status_sender #(
   input  logic             acknowledge
 );
 
-  logic acknowledge_sync;
-  logic load;
+  // The hclk side has no engine reset and finishes a transfer that it has seen, so the
+  // acknowledge synchronizer has no reset either, and no snapshot is loaded in reset or in
+  // the 7 cycles after it. By then the acknowledge of a request that the reset cut short has
+  // arrived, so it is not taken for the next one, and a payload that the hclk side may
+  // still be copying has not changed.
+  logic       acknowledge_sync;
+  logic       load;
+  logic [2:0] settle_count;
 
   sync_2ff u_acknowledge_sync (
     .clk      (clk),
-    .rst_n    (rst_sync_n),
+    .rst_n    (1'b1),
     .data_in  (acknowledge),
     .data_out (acknowledge_sync)
   );
 
+  // SETTLING
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      settle_count <= 3'd7;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
   // HANDSHAKE
-  assign load = !request && !acknowledge_sync;
+  assign load = settle_count == 3'd0 && !request && !acknowledge_sync;
 
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin

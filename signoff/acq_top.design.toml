@@ -91,7 +91,7 @@ reason = "the held set and the commands, loaded when a transfer starts and held 
 scheme = "qualified"
 from = ["u_ctrl.u_status_sender.payload"]
 to = ["u_ctrl.u_status_receiver.data_out"]
-reason = "status and counters, loaded when a transfer starts and held until it is acknowledged; hclk copies them on the synchronized request"
+reason = "status and counters, loaded when a transfer starts, never in an engine reset or the 7 clk cycles after it, and held until it is acknowledged; hclk copies them on the synchronized request"
 
 # STRUCTURE
 [[allow]]
