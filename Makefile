@@ -153,26 +153,16 @@ ci:
 	tests/ci.sh
 
 # RESET PULSE
-# A configuration transfer in flight when rst_n falls never acts, whatever the pulse length.
-# The fault lets a copy of the RTL take a request that was high when the reset ended.
-RESET_PULSE_FAULT = tests/faults/reset_pulse_stale_request.sed
-RESET_PULSE_FAULT_DIR = $(BUILD)/reset_pulse_fault
-
+# A transfer that an engine reset cuts short never acts and never corrupts a status copy,
+# whatever the pulse length and the delays within their bound. Each planted fault in a copy of
+# the RTL must fail the bench part that covers it.
 .PHONY: reset-pulse reset-pulse-fault
 
 reset-pulse:
 	tests/reset_pulse/run.sh
 
 reset-pulse-fault:
-	rm -rf $(RESET_PULSE_FAULT_DIR)
-	mkdir -p $(RESET_PULSE_FAULT_DIR)
-	cp -r rtl $(RESET_PULSE_FAULT_DIR)/
-	sed -i -f $(RESET_PULSE_FAULT) $(RESET_PULSE_FAULT_DIR)/rtl/config_receiver.sv
-	! cmp -s rtl/config_receiver.sv $(RESET_PULSE_FAULT_DIR)/rtl/config_receiver.sv
-	! tests/reset_pulse/run.sh $(RESET_PULSE_FAULT_DIR)/rtl > $(RESET_PULSE_FAULT_DIR)/run.log 2>&1
-	grep -E '^(verilator|simulator): phase .*: [1-9][0-9]* of [0-9]+ took the command' $(RESET_PULSE_FAULT_DIR)/run.log | head -4
-	grep -q -E '^verilator: phase .*: [1-9][0-9]* of [0-9]+ took the command' $(RESET_PULSE_FAULT_DIR)/run.log
-	grep -q -E '^simulator: phase .*: [1-9][0-9]* of [0-9]+ took the command' $(RESET_PULSE_FAULT_DIR)/run.log
+	tests/reset_pulse/faults.sh
 
 # PICTURES
 # The routed layouts from their DEF, with the tile's own drawn into the top. The supply grid

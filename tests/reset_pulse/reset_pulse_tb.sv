@@ -4,21 +4,48 @@ module reset_pulse_tb;
 
   // SETTINGS
   localparam int  PHASES = 3;
-  localparam int  DELAYS = 4;
-  localparam int  PULSES = 5;
+  localparam int  LINK_SETTINGS = 9;
+  localparam int  PULSES = 7;
   localparam int  OFFSETS = 300;
   localparam real OFFSET_STEP_NS = 0.1;
+  localparam int  LATE_LEADS = 400;            // rst_n 0.1 to 40 ns ahead of a START
 
   real phase_ns [PHASES] = '{0.0, 2.1, 4.2};   // clk edge after the common hclk edge
-  real delay_ns [DELAYS] = '{0.0, 0.3, 1.0, 1.5};
-  real pulse_ns [PULSES] = '{1.0, 5.0, 10.0, 17.5, 20.0};
+  real pulse_ns [PULSES] = '{1.0, 3.0, 5.0, 7.0, 10.0, 17.5, 20.0};
 
+  // configuration wires, one setting a row
+  real request_delay_ns     [LINK_SETTINGS] = '{0.0, 0.3, 1.0, 1.5, 2.0, 4.0, 6.0, 6.25, 6.25};
+  real acknowledge_delay_ns [LINK_SETTINGS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0,  6.25};
+  real ready_delay_ns       [LINK_SETTINGS] = '{0.0, 0.3, 1.0, 1.5, 0.0, 0.0, 0.0, 0.0,  6.25};
+  real wanted_delay_ns      [LINK_SETTINGS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0,  6.25};
+  real payload_delay_ns     [LINK_SETTINGS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0,  6.25};
+
+  localparam int  STATUS_WIDTH = 64;
+  localparam int  STATUS_SETTINGS = 6;
+  localparam int  STATUS_PULSES = 5;
+  localparam int  STATUS_OFFSETS = 1001;
+  localparam real WINDOW_NS = 2000.0;          // checked after the engine's release
+  localparam real NO_RESET_NS = 4000.0;
+
+  real status_pulse_ns [STATUS_PULSES] = '{1.0, 5.0, 10.0, 17.5, 40.0};
+
+  // status wires, one setting a row; link is every configuration wire
+  real spread_ns                   [STATUS_SETTINGS] = '{2.0, 4.0, 6.25, 6.25, 6.25, 6.25};
+  real status_request_delay_ns     [STATUS_SETTINGS] = '{0.0, 0.0, 0.0,  6.25, 0.0,  6.25};
+  real status_acknowledge_delay_ns [STATUS_SETTINGS] = '{0.0, 0.0, 0.0,  0.0,  6.25, 6.25};
+  real link_delay_ns               [STATUS_SETTINGS] = '{0.0, 0.0, 0.0,  0.0,  0.0,  6.25};
+
+  localparam real    BOUND_NS = 6.25;          // set_max_delay on every crossing
   localparam real    HCLK_HALF_NS = 5.0;
   localparam real    CLK_HALF_NS = 3.125;
   localparam longint COMMON_PS = 50000;        // both clocks line up again every 50 ns
   localparam int     QUIET_CYCLES = 8;         // hclk cycles with nothing moving
   localparam int     SETTLE_LIMIT = 400;       // hclk cycles before a case counts as hung
-  localparam real    WATCHDOG_NS = 40.0e6;
+  localparam real    LINK_CASE_NS = 400.0;     // a configuration case takes about 300 ns
+  localparam real    STATUS_CASE_NS = WINDOW_NS + 500.0;
+  localparam real    WATCHDOG_NS = 2.0 * PHASES * (LINK_SETTINGS * PULSES * (OFFSETS + LATE_LEADS) * LINK_CASE_NS
+                                   + STATUS_SETTINGS * (STATUS_PULSES * STATUS_OFFSETS * STATUS_CASE_NS + NO_RESET_NS));
+  localparam longint NEVER_PS = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam logic [2:0] START = 3'b100;
   localparam logic [2:0] NO_COMMAND = 3'b000;
@@ -63,7 +90,7 @@ module reset_pulse_tb;
     return longint'(now_ns * 1000.0);
   endfunction
 
-  // DEVICE UNDER TEST
+  // CONFIGURATION LINK
   logic         rst_n = 1'b0;
   logic         hresetn = 1'b0;
   logic         command_valid = 1'b0;
@@ -73,11 +100,14 @@ module reset_pulse_tb;
   logic         engine_ready;
   logic         request_sent;
   logic         request_arrived;
-  logic [191:0] payload;
-  logic         acknowledge;
+  logic [191:0] payload_sent;
+  logic [191:0] payload_arrived;
+  logic         acknowledge_sent;
+  logic         acknowledge_arrived;
   logic         ready_sent;
   logic         ready_arrived;
-  logic         wanted;
+  logic         wanted_sent;
+  logic         wanted_arrived;
   logic         rst_sync_n;
 
   logic         cfg_capture;
@@ -108,10 +138,10 @@ module reset_pulse_tb;
     .in_flight     (in_flight),
     .engine_ready  (engine_ready),
     .request       (request_sent),
-    .payload       (payload),
-    .acknowledge   (acknowledge),
+    .payload       (payload_sent),
+    .acknowledge   (acknowledge_arrived),
     .ready         (ready_arrived),
-    .wanted        (wanted)
+    .wanted        (wanted_arrived)
   );
 
   reset_sync u_reset_sync (
@@ -125,10 +155,10 @@ module reset_pulse_tb;
     .clk                  (clk),
     .rst_sync_n           (rst_sync_n),
     .request              (request_arrived),
-    .payload              (payload),
-    .acknowledge          (acknowledge),
+    .payload              (payload_arrived),
+    .acknowledge          (acknowledge_sent),
     .ready                (ready_sent),
-    .wanted               (wanted),
+    .wanted               (wanted_sent),
     .cfg_capture          (cfg_capture),
     .cfg_freq_start       (cfg_freq_start),
     .cfg_freq_step        (cfg_freq_step),
@@ -155,16 +185,141 @@ module reset_pulse_tb;
                          cfg_tong_b, cfg_tong_a, cfg_groups_m1, cfg_verify_passes_m1, cfg_search_passes_m1,
                          cfg_alpha_verify, cfg_alpha_search, cfg_noise_init};
 
+  // STATUS LINK
+  logic [31:0]             cycle_count;
+  logic                    status_request_sent;
+  logic                    status_request_arrived;
+  logic [STATUS_WIDTH-1:0] status_payload_sent;
+  logic [STATUS_WIDTH-1:0] status_payload_arrived;
+  logic                    status_acknowledge_sent;
+  logic                    status_acknowledge_arrived;
+  logic [STATUS_WIDTH-1:0] status_data_out;
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      cycle_count <= 32'd0;
+    end else begin
+      cycle_count <= cycle_count + 32'd1;
+    end
+  end
+
+  status_sender #(
+    .WIDTH (STATUS_WIDTH)
+  ) u_status_sender (
+    .clk         (clk),
+    .rst_sync_n  (rst_sync_n),
+    .data_in     ({~cycle_count, cycle_count}),
+    .request     (status_request_sent),
+    .payload     (status_payload_sent),
+    .acknowledge (status_acknowledge_arrived)
+  );
+
+  status_receiver #(
+    .WIDTH (STATUS_WIDTH)
+  ) u_status_receiver (
+    .hclk         (hclk),
+    .request      (status_request_arrived),
+    .payload      (status_payload_arrived),
+    .acknowledge  (status_acknowledge_sent),
+    .engine_ready (engine_ready),
+    .data_out     (status_data_out)
+  );
+
   // WIRE DELAYS
-  // A delayed nonblocking assignment schedules every change on its own, so a
-  // pulse shorter than the delay arrives whole. A delayed continuous
-  // assignment would swallow it.
-  real wire_delay_ns = 0.0;
+  // Each change forks a process that holds its value until the delay is over,
+  // so a pulse shorter than the delay arrives whole. Verilator reads the value
+  // of an intra-assignment delayed nonblocking assignment late and would
+  // swallow such a pulse, and a delayed continuous assignment swallows it in
+  // every simulator.
+  real request_delay = 0.0;
+  real acknowledge_delay = 0.0;
+  real ready_delay = 0.0;
+  real wanted_delay = 0.0;
+  real payload_delay = 0.0;
+  real status_request_delay = 0.0;
+  real status_acknowledge_delay = 0.0;
+  real bit_delay [STATUS_WIDTH];
 
-  always @(request_sent) request_arrived <= #(wire_delay_ns) request_sent;
-  always @(ready_sent) ready_arrived <= #(wire_delay_ns) ready_sent;
+  always @(request_sent) begin
+    fork
+      automatic logic value = request_sent;
+      #(request_delay) request_arrived <= value;
+    join_none
+  end
 
-  // MONITOR
+  always @(acknowledge_sent) begin
+    fork
+      automatic logic value = acknowledge_sent;
+      #(acknowledge_delay) acknowledge_arrived <= value;
+    join_none
+  end
+
+  always @(ready_sent) begin
+    fork
+      automatic logic value = ready_sent;
+      #(ready_delay) ready_arrived <= value;
+    join_none
+  end
+
+  always @(wanted_sent) begin
+    fork
+      automatic logic value = wanted_sent;
+      #(wanted_delay) wanted_arrived <= value;
+    join_none
+  end
+
+  always @(payload_sent) begin
+    fork
+      automatic logic [191:0] value = payload_sent;
+      #(payload_delay) payload_arrived <= value;
+    join_none
+  end
+
+  always @(status_request_sent) begin
+    fork
+      automatic logic value = status_request_sent;
+      #(status_request_delay) status_request_arrived <= value;
+    join_none
+  end
+
+  always @(status_acknowledge_sent) begin
+    fork
+      automatic logic value = status_acknowledge_sent;
+      #(status_acknowledge_delay) status_acknowledge_arrived <= value;
+    join_none
+  end
+
+  // Each payload bit has its own delay, so a copy taken while the snapshot
+  // moves shows old and new bits side by side.
+  for (genvar i = 0; i < STATUS_WIDTH; i++) begin : g_status_bit
+    logic arrived;
+
+    always @(status_payload_sent[i]) begin
+      fork
+        automatic logic value = status_payload_sent[i];
+        #(bit_delay[i]) arrived <= value;
+      join_none
+    end
+
+    assign status_payload_arrived[i] = arrived;
+  end
+
+  task automatic set_link_delays(input real request_ns, input real acknowledge_ns, input real ready_ns,
+                                 input real wanted_ns, input real payload_ns);
+    request_delay = request_ns;
+    acknowledge_delay = acknowledge_ns;
+    ready_delay = ready_ns;
+    wanted_delay = wanted_ns;
+    payload_delay = payload_ns;
+  endtask
+
+  task automatic set_status_delays(input real spread, input real request_ns, input real acknowledge_ns);
+    for (int i = 0; i < STATUS_WIDTH; i++) bit_delay[i] = spread * i / (STATUS_WIDTH - 1);
+    status_request_delay = request_ns;
+    status_acknowledge_delay = acknowledge_ns;
+  endtask
+
+  // COMMAND MONITOR
   // Counting starts when rst_n rises. rst_sync_n is low then, so every
   // capture counted belongs to the engine after the reset.
   logic watching = 1'b0;
@@ -181,10 +336,102 @@ module reset_pulse_tb;
     end
   end
 
+  // HANDSHAKE ORDER
+  // The slave may drop its request on the acknowledge only once the engine has
+  // acknowledged that very request, that is after the request reached it. A drop
+  // because of a reset is not judged.
+  longint request_rise_ps = 0;
+  longint acknowledge_rise_ps = 0;
+  logic   drop_on_acknowledge = 1'b0;
+  int     early_drops = 0;
+
+  always @(posedge request_sent) request_rise_ps = now_ps();
+  always @(posedge acknowledge_sent) acknowledge_rise_ps = now_ps();
+
+  always @(posedge hclk) begin
+    drop_on_acknowledge <= request_sent === 1'b1 && hresetn === 1'b1 && u_sender.engine_ready === 1'b1
+                           && u_sender.acknowledge_sync === 1'b1;
+  end
+
+  always @(negedge request_sent) begin
+    if (watching && drop_on_acknowledge
+        && acknowledge_rise_ps < request_rise_ps + longint'(request_delay * 1000.0)) begin
+      early_drops++;
+    end
+  end
+
+  // COPY MONITOR
+  // A copy is judged at the falling hclk edge after it, from the word taken and
+  // the last payload change at or before the copying edge. A change on that very
+  // edge counts as 0 ns, although both simulators would still copy the old word.
+  logic   copy_taken = 1'b0;
+  longint copy_edge_ps = 0;
+  longint change_ps = 0;
+  longint previous_change_ps = 0;
+  logic   status_watching = 1'b0;
+  longint window_start_ps = NEVER_PS;
+  longint window_end_ps = NEVER_PS;
+  int     mixed_copies = 0;
+  int     window_copies = 0;
+  int     close_copies = 0;                    // in the window, under the bound
+
+  // copies in the stretch without reset
+  longint steady_start_ps = NEVER_PS;
+  longint steady_end_ps = NEVER_PS;
+  int     steady_copies = 0;
+  int     steady_mixed = 0;
+  longint steady_smallest_ps = NEVER_PS;
+
+  always @(status_payload_sent) begin
+    previous_change_ps = change_ps;
+    change_ps = now_ps();
+  end
+
+  always @(posedge hclk) begin
+    copy_taken <= u_status_receiver.copy === 1'b1 && engine_ready === 1'b1;
+    copy_edge_ps <= now_ps();
+  end
+
+  always @(negedge hclk) begin
+    longint margin_ps;
+    bit     mixed;
+
+    if (status_watching && copy_taken) begin
+      margin_ps = copy_edge_ps - (change_ps <= copy_edge_ps ? change_ps : previous_change_ps);
+      mixed = status_data_out[63:32] !== ~status_data_out[31:0];
+      mixed_copies += mixed;
+      if (copy_edge_ps >= window_start_ps && copy_edge_ps <= window_end_ps) begin
+        window_copies++;
+        if (margin_ps < longint'(BOUND_NS * 1000.0)) close_copies++;
+      end
+      if (copy_edge_ps >= steady_start_ps && copy_edge_ps < steady_end_ps) begin
+        steady_copies++;
+        steady_mixed += mixed;
+        if (margin_ps < steady_smallest_ps) steady_smallest_ps = margin_ps;
+      end
+    end
+  end
+
+  function automatic void clear_case_counts();
+    mixed_copies = 0;
+    window_copies = 0;
+    close_copies = 0;
+    window_start_ps = NEVER_PS;
+    window_end_ps = NEVER_PS;
+  endfunction
+
+  function automatic void clear_steady_counts();
+    steady_copies = 0;
+    steady_mixed = 0;
+    steady_smallest_ps = NEVER_PS;
+  endfunction
+
   // SETTLING
   function automatic bit link_idle();
-    return rst_sync_n === 1'b1 && ready_sent === 1'b1 && engine_ready === 1'b1 && busy === 1'b0
-        && in_flight === 1'b0 && request_sent === 1'b0 && acknowledge === 1'b0 && wanted === 1'b0;
+    return rst_sync_n === 1'b1 && ready_sent === 1'b1 && ready_arrived === 1'b1 && engine_ready === 1'b1
+        && busy === 1'b0 && in_flight === 1'b0 && request_sent === 1'b0 && request_arrived === 1'b0
+        && acknowledge_sent === 1'b0 && acknowledge_arrived === 1'b0 && wanted_sent === 1'b0
+        && wanted_arrived === 1'b0;
   endfunction
 
   task automatic wait_settled(output bit hung);
@@ -252,15 +499,17 @@ module reset_pulse_tb;
     end
   endtask
 
-  // ONE CASE
+  // ONE CONFIGURATION CASE
   // A START goes out at a common hclk edge and rst_n falls offset_ns later.
   int setup_faults = 0;
 
-  task automatic run_case(input real offset_ns, input real length_ns, output bit took, output bit missed, output bit doubled);
+  task automatic run_case(input real offset_ns, input real length_ns, output bit took, output bit missed, output bit doubled,
+                          output bit dropped);
     bit hung;
 
     commands_taken = 0;
     reload_captures = 0;
+    early_drops = 0;
     wait_common_edge();
     command_valid = 1'b1;
     payload_next = {START, HELD_SET};
@@ -290,20 +539,162 @@ module reset_pulse_tb;
     // A second command-free capture is allowed. When the slave sees the engine's request for
     // its set before it sees the reset, it sends the held set twice, and both copies are equal.
     doubled = reload_captures > 1;
+    dropped = early_drops != 0;
     if (hung) reset_both();
   endtask
 
+  // ONE LATE CASE
+  // rst_n falls lead_ns before the hclk edge that sends a START, so the slave may
+  // send it before it sees the reset. The command may act or not, but the
+  // handshake must keep its order and the reload must follow.
+  task automatic run_late_case(input real lead_ns, input real length_ns, output bit took, output bit missed,
+                               output bit doubled, output bit dropped);
+    bit hung;
+
+    commands_taken = 0;
+    reload_captures = 0;
+    early_drops = 0;
+    wait_common_edge();
+
+    fork
+      begin
+        #(55.0 - lead_ns);
+        rst_n = 1'b0;
+        #(length_ns);
+        rst_n = 1'b1;
+        watching = 1'b1;
+      end
+      begin
+        #(50.0);
+        command_valid = 1'b1;
+        payload_next = {START, HELD_SET};
+        @(posedge hclk);
+        @(negedge hclk);
+        command_valid = 1'b0;
+        payload_next = {NO_COMMAND, HELD_SET};
+      end
+    join
+
+    wait_settled(hung);
+    watching = 1'b0;
+    took = commands_taken != 0;
+    missed = hung || reload_captures == 0 || captured_set !== HELD_SET;
+    doubled = reload_captures > 1;
+    dropped = early_drops != 0;
+    if (hung) reset_both();
+  endtask
+
+  // ONE STATUS CASE
+  // The timeout is a module variable, since a forked process in Verilator
+  // may not write a task's output after a delay.
+  bit request_timed_out = 1'b0;
+
+  task automatic wait_status_request(output bit timed_out);
+    request_timed_out = 1'b0;
+    fork
+      @(posedge status_request_sent);
+      begin
+        repeat (SETTLE_LIMIT) @(negedge hclk);
+        request_timed_out = 1'b1;
+      end
+    join_any
+    disable fork;
+    timed_out = request_timed_out;
+  endtask
+
+  // rst_n falls offset_ns after the sender raises its request, and the copies
+  // are judged up to WINDOW_NS after the engine's release.
+  task automatic run_status_case(input real offset_ns, input real length_ns,
+                                 output bit mixed, output bit out_of_phase, output bit without_copy, output bit hung);
+    bit timed_out;
+
+    clear_case_counts();
+    wait_status_request(timed_out);
+    if (timed_out) begin
+      mixed = mixed_copies != 0;
+      out_of_phase = 1'b0;
+      without_copy = 1'b0;
+      hung = 1'b1;
+      reset_both();
+      return;
+    end
+
+    if (offset_ns > 0.0) #(offset_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    @(posedge rst_sync_n);
+    window_start_ps = now_ps();
+    window_end_ps = window_start_ps + longint'(WINDOW_NS * 1000.0);
+    #(WINDOW_NS);
+    repeat (2) @(negedge hclk);
+
+    wait_settled(hung);
+    mixed = mixed_copies != 0;
+    out_of_phase = close_copies != 0;
+    without_copy = window_copies == 0;
+    if (hung) reset_both();
+  endtask
+
+  // STRETCH WITHOUT RESET
+  // A long reset of both sides first, since a handshake that a short pulse put
+  // out of phase may stay so for good.
+  task automatic run_without_reset();
+    reset_both();
+    clear_steady_counts();
+    steady_start_ps = now_ps();
+    steady_end_ps = NEVER_PS;
+    #(NO_RESET_NS);
+    steady_end_ps = now_ps();
+    repeat (2) @(negedge hclk);
+  endtask
+
+  // SCAN BYPASS
+  // With test_mode high the reset goes straight from the pin, clk or no clk.
+  logic bypass_rst_n = 1'b1;
+  logic bypass_rst_sync_n;
+  int   bypass_faults = 0;
+
+  reset_sync u_bypass_sync (
+    .clk        (clk),
+    .rst_n      (bypass_rst_n),
+    .test_mode  (1'b1),
+    .rst_sync_n (bypass_rst_sync_n)
+  );
+
+  task automatic check_bypass();
+    for (int step = 0; step < 6; step++) begin
+      bypass_rst_n = step[0];
+      #(0.1);
+      if (bypass_rst_sync_n !== bypass_rst_n) bypass_faults++;
+      #(7.0);
+      if (bypass_rst_sync_n !== bypass_rst_n) bypass_faults++;
+    end
+  endtask
+
   // SWEEP
+  // +part=link, +part=status or +part=bypass runs one part alone.
   initial begin
     int  failed_settings;
     int  took_count;
     int  missed_count;
     int  doubled_count;
+    int  mixed_count;
+    int  out_of_phase_count;
+    int  without_copy_count;
+    int  hung_count;
     bit  took;
     bit  missed;
     bit  doubled;
+    bit  mixed;
+    bit  out_of_phase;
+    bit  without_copy;
     bit  hung;
+    bit  dropped;
+    int  dropped_count;
+    string part;
 
+    if (!$value$plusargs("part=%s", part)) part = "all";
     failed_settings = 0;
     #50;
     hresetn = 1'b1;
@@ -314,26 +705,94 @@ module reset_pulse_tb;
       $fatal(1, "link hung");
     end
 
-    for (int phase = 0; phase < PHASES; phase++) begin
+    // scan bypass
+    if (part == "all" || part == "bypass") begin
+      check_bypass();
+      $display("scan bypass: %0d faults", bypass_faults);
+      if (bypass_faults != 0) failed_settings++;
+    end
+
+    // configuration transfer
+    for (int phase = 0; phase < PHASES && (part == "all" || part == "link"); phase++) begin
       set_phase(phase_ns[phase]);
-      for (int delay = 0; delay < DELAYS; delay++) begin
-        wire_delay_ns = delay_ns[delay];
+      for (int setting = 0; setting < LINK_SETTINGS; setting++) begin
+        set_link_delays(request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
+                        wanted_delay_ns[setting], payload_delay_ns[setting]);
         for (int pulse = 0; pulse < PULSES; pulse++) begin
           took_count = 0;
           missed_count = 0;
           doubled_count = 0;
+          dropped_count = 0;
           for (int offset = 0; offset < OFFSETS; offset++) begin
-            run_case(offset * OFFSET_STEP_NS, pulse_ns[pulse], took, missed, doubled);
+            run_case(offset * OFFSET_STEP_NS, pulse_ns[pulse], took, missed, doubled, dropped);
             took_count += took;
             missed_count += missed;
             doubled_count += doubled;
+            dropped_count += dropped;
           end
-          $display("phase %.1f ns delay %.1f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice",
-                   phase_ns[phase], delay_ns[delay], pulse_ns[pulse], took_count, OFFSETS, missed_count, doubled_count);
-          if (took_count != 0 || missed_count != 0) failed_settings++;
+          $display("phase %.1f ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
+                   phase_ns[phase], request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
+                   wanted_delay_ns[setting], payload_delay_ns[setting], pulse_ns[pulse],
+                   took_count, OFFSETS, missed_count, doubled_count, dropped_count);
+          if (took_count != 0 || missed_count != 0 || dropped_count != 0) failed_settings++;
+
+          took_count = 0;
+          missed_count = 0;
+          doubled_count = 0;
+          dropped_count = 0;
+          for (int lead = 1; lead <= LATE_LEADS; lead++) begin
+            run_late_case(lead * OFFSET_STEP_NS, pulse_ns[pulse], took, missed, doubled, dropped);
+            took_count += took;
+            missed_count += missed;
+            doubled_count += doubled;
+            dropped_count += dropped;
+          end
+          $display("late phase %.1f ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
+                   phase_ns[phase], request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
+                   wanted_delay_ns[setting], payload_delay_ns[setting], pulse_ns[pulse],
+                   took_count, LATE_LEADS, missed_count, doubled_count, dropped_count);
+          if (missed_count != 0 || dropped_count != 0) failed_settings++;
         end
       end
     end
+
+    // status handshake
+    status_watching = 1'b1;
+    for (int phase = 0; phase < PHASES && (part == "all" || part == "status"); phase++) begin
+      set_link_delays(0.0, 0.0, 0.0, 0.0, 0.0);
+      set_phase(phase_ns[phase]);
+      for (int setting = 0; setting < STATUS_SETTINGS; setting++) begin
+        set_link_delays(link_delay_ns[setting], link_delay_ns[setting], link_delay_ns[setting],
+                        link_delay_ns[setting], link_delay_ns[setting]);
+        set_status_delays(spread_ns[setting], status_request_delay_ns[setting], status_acknowledge_delay_ns[setting]);
+        run_without_reset();
+        $display("status phase %.1f ns spread %.2f ns request %.2f ns acknowledge %.2f ns link %.2f ns no reset: %0d copies, %0d mixed, the closest %.2f ns after a payload change",
+                 phase_ns[phase], spread_ns[setting], status_request_delay_ns[setting], status_acknowledge_delay_ns[setting],
+                 link_delay_ns[setting], steady_copies, steady_mixed, steady_copies == 0 ? 0.0 : steady_smallest_ps / 1000.0);
+        if (steady_copies == 0 || steady_mixed != 0 || steady_smallest_ps < longint'(BOUND_NS * 1000.0)) failed_settings++;
+
+        for (int pulse = 0; pulse < STATUS_PULSES; pulse++) begin
+          mixed_count = 0;
+          out_of_phase_count = 0;
+          without_copy_count = 0;
+          hung_count = 0;
+          for (int offset = 0; offset < STATUS_OFFSETS; offset++) begin
+            run_status_case(offset * OFFSET_STEP_NS, status_pulse_ns[pulse], mixed, out_of_phase, without_copy, hung);
+            mixed_count += mixed;
+            out_of_phase_count += out_of_phase;
+            without_copy_count += without_copy;
+            hung_count += hung;
+          end
+          $display("status phase %.1f ns spread %.2f ns request %.2f ns acknowledge %.2f ns link %.2f ns pulse %.1f ns: %0d of %0d mixed copies, %0d of %0d out of phase, %0d without a copy%s",
+                   phase_ns[phase], spread_ns[setting], status_request_delay_ns[setting], status_acknowledge_delay_ns[setting],
+                   link_delay_ns[setting], status_pulse_ns[pulse], mixed_count, STATUS_OFFSETS,
+                   out_of_phase_count, STATUS_OFFSETS, without_copy_count,
+                   hung_count == 0 ? "" : $sformatf(", %0d hung", hung_count));
+          if (mixed_count != 0 || out_of_phase_count != 0 || without_copy_count != 0 || hung_count != 0) failed_settings++;
+        end
+      end
+    end
+    status_watching = 1'b0;
 
     if (setup_faults != 0) $display("%0d STARTs did not leave the sender on their edge", setup_faults);
     if (failed_settings == 0 && setup_faults == 0 && phase_faults == 0) begin

@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
 set -u
 
-# An RTL folder given on the command line is taken from the caller's folder.
+# An RTL folder given on the command line is taken from the caller's folder, and
+# any further arguments are plusargs of the bench.
 if [ $# -gt 0 ]; then
     if ! rtl=$(cd -- "$1" 2>/dev/null && pwd); then
         echo "RESET PULSE FAIL no RTL folder $1"
         exit 1
     fi
+    shift
 fi
 cd "$(dirname "$0")/../.."
 rtl=${rtl:-$PWD/rtl}
 
-scratch=build/reset_pulse
+scratch=${RESET_PULSE_SCRATCH:-build/reset_pulse}
 hook=${SIMULATOR_HOOK:-tools/simulate.sh}
 list=$scratch/reset_pulse.f
 time_limit=900
@@ -36,7 +38,7 @@ report() {
     local simulator=$1
     local log=$2
     local status=$3
-    grep -e "^phase " -e "^RESET PULSE" -e "STARTs did not" -e "came out at" "$log" | sed "s/^/$simulator: /"
+    grep -e "^phase " -e "^late phase " -e "^status phase " -e "^scan bypass" -e "^RESET PULSE" -e "STARTs did not" -e "came out at" "$log" | sed "s/^/$simulator: /"
     if [ "$status" -eq 0 ] && grep -qx "RESET PULSE PASS" "$log" \
         && ! grep -q -e "RESET PULSE FAIL" -e "^%Error" -e "^%Fatal" "$log"; then
         passed=$((passed + 1))
@@ -55,7 +57,7 @@ echo "RTL from $rtl"
 if timed "$scratch/logs/verilator_build.log" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -f "$list" \
     --top-module reset_pulse_tb --Mdir "$scratch/verilator" -o reset_pulse -j 4; then
     build_seconds=$seconds
-    timed "$scratch/logs/verilator.log" "$scratch/verilator/reset_pulse"
+    timed "$scratch/logs/verilator.log" "$scratch/verilator/reset_pulse" "$@"
     status=$?
     echo "verilator: build $build_seconds s, run $seconds s"
     seconds=$(awk -v build="$build_seconds" -v run="$seconds" 'BEGIN { printf "%.1f", build + run }')
@@ -68,7 +70,7 @@ fi
 # SIMULATOR
 # The hook takes the file list, the top, a cache folder and the plusargs.
 if [ -f "$hook" ]; then
-    timed "$scratch/logs/simulator.log" bash "$hook" "$list" reset_pulse_tb "$scratch/simulator"
+    timed "$scratch/logs/simulator.log" bash "$hook" "$list" reset_pulse_tb "$scratch/simulator" "$@"
     report simulator "$scratch/logs/simulator.log" $?
 else
     failed=$((failed + 1))
