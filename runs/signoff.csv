@@ -18,19 +18,19 @@ acq_top,bench_cells_per_block,1024
 acq_top,bench_cells_per_block_nnc1,1024
 acq_top,bench_latency_cycles,79
 acq_top,bench_replays_per_block,8
-acq_top,cell_area_um2,345279
+acq_top,cell_area_um2,345436
 acq_top,core_area_um2,5.90396e+06
 acq_top,die_area_um2,5.99023e+06
-acq_top,excepted_endpoints,6029
+acq_top,excepted_endpoints,6036
 acq_top,exceptions,11
-acq_top,hold_slack_ns,0.042275
+acq_top,hold_slack_ns,0.059513
 acq_top,max_delays_ns,46.25
 acq_top,period_ns,6.25
-acq_top,power_mw,140.859
-acq_top,setup_slack_ns,0.846143
-acq_top,synth_cells,13784
-acq_top,timed_endpoints,18137
-acq_top,wire_length_um,1.39685e+06
+acq_top,power_mw,140.878
+acq_top,setup_slack_ns,0.798151
+acq_top,synth_cells,13785
+acq_top,timed_endpoints,18171
+acq_top,wire_length_um,1.39105e+06
 acq_top-bus_error,bench_cells_per_block,1024
 acq_top-bus_error,bench_cells_per_block_nnc1,1024
 acq_top-bus_error,bench_latency_cycles,79
