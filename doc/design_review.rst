@@ -680,11 +680,14 @@ Speed grade of 160 MHz (release 2.0)
      - minor
      - Release 2.0 gave 17.5 ns, which held only with no delay on the
        crossing's wires. The engine now ignores a request that it has not
-       seen low since its reset, so no pulse length lets a transfer in
-       flight act, and a pulse of 1 ns resets the engine.
-     - ``make reset-pulse`` (both simulators, pulses of 1 to 20 ns, wire
-       delays up to 1.5 ns) and its planted fault, in CI (run
-       reset-pulse-1).
+       seen low since its reset, counting no low in its first 3 cycles out
+       of reset, so no pulse length and no wire delay within the bound lets
+       a transfer in flight act, and a pulse of 1 ns resets the engine. Each
+       side of a handshake waits out a transfer that its own reset cut
+       short (specification, Crossings).
+     - ``make reset-pulse`` (both simulators, pulses of 1 to 40 ns, wire
+       delays up to the bound of 6.25 ns, the status handshake too) and its
+       planted faults, in CI (runs reset-pulse-1 and reset-pulse-2).
    * - W5
      - The four-state check, the bench script and the trial benches set
        the 140 MHz period themselves, so each would pass at release 2.0 without
@@ -728,7 +731,7 @@ DRC-clean top (release 2.1)
        The release run must carry the same MD5, and a fix repeats the run
        on the new layout before the release.
      - The MD5 in run drc-extra-3 and in run release-7, equal. Release
-       2.1's top is ``8af147add0ccf4645d01765a53732326`` in run signoff-8.
+       2.1's top is ``5141595ba89bc84e3d6bcd39e113f4fc`` in run signoff-10.
    * - X3
      - The deck's cost was unknown, since the stopped runs left no logs, so
        a five-hour run and an own check in ``make checks`` would be planned

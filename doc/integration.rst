@@ -243,10 +243,12 @@ released in either order.
   engine is stopped and requests the held set. Writes to COMMAND and to the
   configuration registers get wait states until that reload ends.
 - A pulse of 1 ns or more on ``rst_n`` resets the engine. The engine ignores
-  a transfer request that was already high when its reset ended, so a
-  transfer in flight at the reset never acts, whatever the pulse length and
-  the delays on the crossing. ``hresetn`` must stay low for at least one
-  ``hclk`` cycle.
+  a transfer request that was already high, or still on its way, when its
+  reset ended, so a transfer in flight at the reset never acts, whatever the
+  pulse length and the delays on the crossing within their bound of one
+  ``clk`` period. Counters and status read over the bus are always values
+  that the engine held. ``hresetn`` must stay low for at least one ``hclk``
+  cycle.
 
 No SRAM is cleared by reset, and none needs to be. Samples are ignored and
 ``det_valid`` is low while ``rst_n`` is asserted.

@@ -103,19 +103,25 @@ Reset behaviour
 - A transfer in the first cycle after either reset ends is served normally.
 
 The engine takes a transfer only on a rising request that it has seen low
-since its reset. A transfer in flight when ``rst_n`` falls is therefore
-acknowledged without effect, whatever the length of the pulse, and the first
-transfer that the engine captures after the reset is the reload of the held
-set, with no command. The slave can send the reload twice, when it sees the
-engine's request for its set before it sees the reset. So ``rst_n`` has no
-least pulse of its own. A pulse of 1 ns or more resets the engine, since the
-reset synchronizer's flops need 0.77 ns at the slow corner. A command
-written after ``rst_n`` falls but before the slave sees the reset can still
-act after a pulse shorter than 3 ``hclk`` cycles, because the engine may be
-out of reset when it arrives. ``hresetn`` must stay low for at least one
-``hclk`` cycle. No transfer starts in the 3 ``hclk`` cycles after its
-release, which outlasts the acknowledge of a request that it cut short. That
-acknowledge falls within 3 ``clk`` cycles.
+since its reset, and a low seen in its first 3 ``clk`` cycles out of reset
+does not count. A transfer in flight when ``rst_n`` falls is therefore
+acknowledged without effect, whatever the length of the pulse and the delays
+on the crossing within their bound, and the first transfer that the engine
+captures after the reset is the reload of the held set, with no command. The
+slave can send the reload twice, when it sees the engine's request for its
+set before it sees the reset. So ``rst_n`` has no least pulse of its own. A
+pulse of 1 ns or more resets the engine, since the reset synchronizer's flops
+need 0.69 ns at the slow corner with the slew of their reset net. A command written after ``rst_n`` falls but
+before the slave sees the reset may still act after a pulse shorter than 3
+``hclk`` cycles, because the engine may be out of reset when it arrives.
+``hresetn`` must stay low for at least one ``hclk`` cycle. No transfer starts
+in the 4 ``hclk`` cycles after its release, which outlasts the acknowledge of
+a request that it cut short.
+
+An engine reset never changes the status snapshot while the slave may be
+copying it, because the engine loads no snapshot in reset or in the 7 ``clk``
+cycles after it. Every counter and STATUS value read on ``hclk`` is therefore
+one that the engine held, or 0 while the slave sees the engine in reset.
 
 Samples
 -------
@@ -428,7 +434,7 @@ write) and the START, STOP and CLEAR bits.
   engine is seen in reset still copies the staging set, so the reload carries
   it. A command written in the few ``hclk`` cycles after ``rst_n`` is released,
   while STATUS[3] still shows the reset, is discarded.
-- No transfer starts in the first 3 ``hclk`` cycles after ``hresetn`` or after
+- No transfer starts in the first 4 ``hclk`` cycles after ``hresetn`` or after
   the engine is seen leaving reset, and writes to COMMAND or configuration
   registers wait during that time.
 - Status and counters reach ``hclk`` by the same kind of handshake, running

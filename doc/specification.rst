@@ -226,6 +226,53 @@ Each request, acknowledge and level passes a ``sync_2ff``. The data paths of
 the handshakes are bounded by ``set_max_delay`` of one ``clk`` period, with the
 hold check removed.
 
+Each reset clears one side of a handshake only. ``rst_n`` clears the ``clk``
+side and ``hresetn`` the ``hclk`` side, and a synchronizer that watches the
+other side has no reset, so it shows that side's true state from the first
+edge. A side that is reset forgets a transfer that the other side may still
+finish. So after its reset it waits until whatever that transfer still sends
+has arrived, with every wire at its bound B of one ``clk`` period:
+
+======================== ================================== ============ ================
+Side, after its reset    Waits for                          Wait         Margin, 1 ns
+                                                                         ``rst_n`` pulse
+======================== ================================== ============ ================
+engine, configuration    a request sent before the reset    3 ``clk``    13.5 ns
+engine, status           the acknowledge of the request     7 ``clk``    12.25 ns
+                         that the reset cleared
+slave, configuration     the acknowledge of the request     4 ``hclk``   5 ns
+                         that the reset cleared
+======================== ================================== ============ ================
+
+The figures count with T = 6.25 ns for ``clk``, H = 10 ns for ``hclk`` and
+B = T. An edge reads a synchronizer's output as its input stood two edges
+earlier. The engine's logic leaves reset on the third ``clk`` edge after
+``rst_n`` rises, so at least P + 2T after ``rst_n`` fell, for a pulse P.
+
+- The engine takes a rising request only after it has seen the request low,
+  and it counts no low in its first 3 cycles out of reset. Its first edge
+  that counts reads the request as it stood P + 3T after the fall, and a
+  request sent before the fall arrives within B. The margin is P + 2T.
+- The status sender loads no snapshot in reset or in the 7 cycles after it.
+  Its request falls with the reset, the slave may still sample it B later,
+  and the slave's acknowledge follows two ``hclk`` edges after that and
+  reaches the engine within 2B + 2H of the fall. The first load reads the
+  acknowledge as it stood P + 7T after the fall, a margin of P + 7T - 2B - 2H.
+  Until then the payload that the slave may be copying does not change.
+- No configuration transfer starts in the 4 ``hclk`` cycles after
+  ``hresetn`` or after the slave last sees the engine in reset. The request
+  that the slave dropped may still reach the engine B later, the engine
+  acknowledges two ``clk`` edges after that, and the acknowledge reaches the
+  slave within 2B + 2T, 25 ns. The first start reads it as it stood 3H
+  after the slave dropped its request, a margin of 5 ns.
+
+The status margin must also cover the time from the fall of ``rst_n`` at the
+reset synchronizer to the fall of the sender's request, 3.7 ns at the slow
+corner in the top's layout (the synchronizer's clear to output and the reset
+net, run reset-pulse-2), so 8.5 ns remain. The other two margins count from
+events that no reset net delays, and need to cover only a flop's setup and
+clock to output.
+
 Resets
 ^^^^^^
 
@@ -769,8 +816,8 @@ Release 2.1, the top under the kit's full rules
 
 Release 2.1 is release 2.0 with the top's layout clean under every rule of the kit and
 the repairs below. The pins and pin order, the port budgets, the outlines and the tile are
-those of release 2.0, and the tile's views are equal to 2.0's (runs signoff-8 and
-signoff-9).
+those of release 2.0, and the tile's views are equal to 2.0's (runs signoff-8 to
+signoff-10).
 
 The kit's extra rules, which the top's release run leaves out above 10,000 cells, found
 21 pSD.k markers on release 2.0's top, on a column of one-site fill cells in the one-site
@@ -779,17 +826,17 @@ Release 2.1 puts each halo edge on whole sites and closes any gap of under two s
 the core edge or another halo, so that every free run of sites is none or at least two
 sites long (Implementation flow, Fill runs). The floor-plan check holds both levels to
 that rule. The top's placement and routing then start from a new global placement, and
-with the receiver's extra flop below from a new synthesis, and its figures move slightly:
+with the repairs below from a new synthesis, and its figures move slightly:
 
-=================================== ======================= =======================
-Figure                              Release 2.0             Release 2.1 (signoff-9)
-=================================== ======================= =======================
-top setup, hold                     +0.966, +0.050 ns       +0.846, +0.042 ns
-flat hold, func and shift           +0.074, +0.068 ns       +0.074, +0.043 ns
-clock insertion, skew               3.00, 0.134 ns          3.05, 0.143 ns
-top power with its tiles            140.508 mW              140.859 mW
-top spares                          1.91%, 28 groups        1.84%, 28 groups
-=================================== ======================= =======================
+=================================== ======================= ========================
+Figure                              Release 2.0             Release 2.1 (signoff-10)
+=================================== ======================= ========================
+top setup, hold                     +0.966, +0.050 ns       +0.798, +0.060 ns
+flat hold, func and shift           +0.074, +0.068 ns       +0.074, +0.074 ns
+clock insertion, skew               3.00, 0.134 ns          3.00, 0.115 ns
+top power with its tiles            140.508 mW              140.878 mW
+top spares                          1.91%, 28 groups        1.91%, 29 groups
+=================================== ======================= ========================
 
 The latch-up rules LU.c and LU.c1 have never ended on the whole top with the kit's deck,
 whose time grows faster than the checked area (run latchup-cost-1). The project's own check
@@ -798,11 +845,13 @@ runs the same two rules, read from the kit's deck, on overlapping windows of the
 Repairs
 ^^^^^^^
 
-- A configuration transfer in flight when ``rst_n`` falls could act after a pulse of the
-  published 17.5 ns once the ``ready`` or ``request`` wire had any delay (run
-  reset-pulse-1). The engine now takes a request only after it has seen it low since its
-  reset, so no pulse length matters and a pulse of 1 ns resets the engine (Interface and
-  behaviour, Reset behaviour). One flop at the top.
+- Each side of a handshake waits after its own reset until whatever a transfer that the
+  reset cut short still sends has arrived, with every wire at its bound (Crossings). A
+  transfer in flight when ``rst_n`` falls never acts, whatever the pulse length, and every
+  value read on ``hclk`` is one that the engine held. Release 2.0's least pulse of 17.5 ns
+  held only with no delay on the wires, and its status sender could take the acknowledge
+  of a cut transfer for the next one (runs reset-pulse-1 and reset-pulse-2). Seven flops
+  at the top.
 - The RTL's checks that look back N edges (the decision loop's depth at the top, the dump to
   cell depth in the tiles) read samples from before an engine reset when ``clk`` stopped
   across it. They are judged from the edge after N edges out of reset (run clock-hold-1).

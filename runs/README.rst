@@ -171,6 +171,12 @@ signoff-9       both    2e0eb08  SIGNOFF PASS, PASS    +0.574    0        +0.055
                                  with --record; own    +0.846             +0.042                      345,279
                                  checks 1 of 14
                                  failed (rc-compare)
+reset-pulse-2   top     61b261a  reset-pulse bench     \-        \-       \-        \-          \-   \-
+                                 with wires at their
+                                 bound and the status
+                                 link: 106 settings
+                                 fail before, none
+                                 after
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -224,3 +230,4 @@ Records
 - `Clock held across an engine reset 1 <clock-hold-1.rst>`_
 - `Reset pulse 1 <reset-pulse-1.rst>`_
 - `Sign-off 9 <signoff-9.rst>`_
+- `Reset pulse 2 <reset-pulse-2.rst>`_
