@@ -11,6 +11,7 @@ faults=(
     "stale_request config_receiver link phase .*: [1-9][0-9]* of [0-9]+ took the command"
     "early_arming config_receiver link phase .*: [1-9][0-9]* of [0-9]+ took the command"
     "short_settle config_sender link (late )?phase .* [1-9][0-9]* dropped before their acknowledge"
+    "fabric_one_cycle_settle config_sender fabric fabric phase .* [1-9][0-9]* dropped before their acknowledge"
     "status_reset status_sender status status phase .*: [1-9][0-9]* of [0-9]+ mixed copies"
     "bypass_stuck reset_sync bypass scan bypass: [1-9][0-9]* faults"
 )

@@ -10,6 +10,9 @@ module reset_pulse_tb;
   localparam real OFFSET_STEP_NS = 0.1;
   localparam int  LATE_LEADS = 400;            // rst_n 0.1 to 40 ns ahead of a START
 
+  localparam int  FINE_PHASES = 25;            // +phases=fine, 0 to 6 ns in 0.25 ns steps
+  localparam real FINE_STEP_NS = 0.25;
+
   real phase_ns [PHASES] = '{0.0, 2.1, 4.2};   // clk edge after the common hclk edge
   real pulse_ns [PULSES] = '{1.0, 3.0, 5.0, 7.0, 10.0, 17.5, 20.0};
 
@@ -19,6 +22,21 @@ module reset_pulse_tb;
   real ready_delay_ns       [LINK_SETTINGS] = '{0.0, 0.3, 1.0, 1.5, 0.0, 0.0, 0.0, 0.0,  6.25};
   real wanted_delay_ns      [LINK_SETTINGS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0,  6.25};
   real payload_delay_ns     [LINK_SETTINGS] = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0,  6.25};
+
+  // fabric reset wires, one setting a row; ready and wanted do not move in these cases
+  localparam int  FABRIC_SETTINGS = 6;
+  localparam int  FABRIC_LENGTHS = 2;
+  localparam int  FABRIC_OFFSETS = 801;        // hresetn 0 to 80 ns after a START
+  localparam int  START_EDGES = 5;             // hclk edges in the common period
+  localparam real RELEASE_NS = 0.2;            // hresetn rises this long after an hclk edge
+
+  int  fabric_cycles [FABRIC_LENGTHS] = '{1, 3};  // least hclk cycles low
+
+  real fabric_request_delay_ns     [FABRIC_SETTINGS] = '{0.0, 6.25, 0.0,  6.25, 0.0,  6.25};
+  real fabric_acknowledge_delay_ns [FABRIC_SETTINGS] = '{0.0, 0.0,  6.25, 6.25, 0.0,  6.25};
+  real fabric_ready_delay_ns       [FABRIC_SETTINGS] = '{0.0, 0.0,  0.0,  0.0,  0.0,  6.25};
+  real fabric_wanted_delay_ns      [FABRIC_SETTINGS] = '{0.0, 0.0,  0.0,  0.0,  0.0,  6.25};
+  real fabric_payload_delay_ns     [FABRIC_SETTINGS] = '{0.0, 0.0,  0.0,  0.0,  6.25, 6.25};
 
   localparam int  STATUS_WIDTH = 64;
   localparam int  STATUS_SETTINGS = 6;
@@ -39,15 +57,19 @@ module reset_pulse_tb;
   localparam real    HCLK_HALF_NS = 5.0;
   localparam real    CLK_HALF_NS = 3.125;
   localparam longint COMMON_PS = 50000;        // both clocks line up again every 50 ns
+  localparam longint HCLK_PS = 10000;
   localparam int     QUIET_CYCLES = 8;         // hclk cycles with nothing moving
   localparam int     SETTLE_LIMIT = 400;       // hclk cycles before a case counts as hung
   localparam real    LINK_CASE_NS = 400.0;     // a configuration case takes about 300 ns
   localparam real    STATUS_CASE_NS = WINDOW_NS + 500.0;
-  localparam real    WATCHDOG_NS = 2.0 * PHASES * (LINK_SETTINGS * PULSES * (OFFSETS + LATE_LEADS) * LINK_CASE_NS
-                                   + STATUS_SETTINGS * (STATUS_PULSES * STATUS_OFFSETS * STATUS_CASE_NS + NO_RESET_NS));
+  localparam real    FABRIC_CASE_NS = 500.0;
+  localparam real    LINK_PHASE_NS = LINK_SETTINGS * PULSES * (OFFSETS + LATE_LEADS) * LINK_CASE_NS
+                                     + FABRIC_SETTINGS * FABRIC_LENGTHS * START_EDGES * FABRIC_OFFSETS * FABRIC_CASE_NS;
+  localparam real    STATUS_PHASE_NS = STATUS_SETTINGS * (STATUS_PULSES * STATUS_OFFSETS * STATUS_CASE_NS + NO_RESET_NS);
   localparam longint NEVER_PS = 64'h7FFF_FFFF_FFFF_FFFF;
 
   localparam logic [2:0] START = 3'b100;
+  localparam logic [2:0] STOP = 3'b010;
   localparam logic [2:0] NO_COMMAND = 3'b000;
 
   localparam logic [188:0] HELD_SET = {
@@ -56,6 +78,10 @@ module reset_pulse_tb;
     4'h3, 4'h5, 5'h0F, 4'h2, 4'h1,            // tong, groups and passes
     8'h30, 8'h50, 16'h0200                    // alphas and noise
   };
+
+  // Every bit of the second set differs from the first, so a capture of the wrong or a torn
+  // payload shows.
+  localparam logic [188:0] SECOND_SET = ~HELD_SET;
 
   // CLOCKS
   // hclk rises at 5 ns plus whole cycles. clk starts in line with it and is
@@ -80,6 +106,31 @@ module reset_pulse_tb;
       #(CLK_HALF_NS) clk = 1'b0;
     end
   end
+
+  // +phases=fine runs the link and fabric parts at every FINE_STEP_NS
+  real link_phase_ns [$];
+
+  function automatic void choose_phases();
+    string phases;
+
+    link_phase_ns.delete();
+    if ($value$plusargs("phases=%s", phases) && phases == "fine") begin
+      for (int i = 0; i < FINE_PHASES; i++) link_phase_ns.push_back(i * FINE_STEP_NS);
+    end else begin
+      foreach (phase_ns[i]) link_phase_ns.push_back(phase_ns[i]);
+    end
+  endfunction
+
+  // Phases of the default list keep their one decimal in the report lines
+  function automatic string phase_text(input real phase);
+    real tenths;
+    real rest;
+
+    tenths = phase * 10.0;
+    rest = tenths - real'(longint'(tenths));
+    if (rest < 0.001 && rest > -0.001) return $sformatf("%.1f", phase);
+    return $sformatf("%.2f", phase);
+  endfunction
 
   // $realtime loses its fraction inside an expression in Verilator, so it is
   // read into a variable first.
@@ -360,6 +411,35 @@ module reset_pulse_tb;
     end
   end
 
+  // FABRIC MONITOR
+  // hresetn leaves the engine running, so each capture in a fabric case belongs to
+  // the first command or the second, and carries the set sent with it.
+  logic   fabric_watching = 1'b0;
+  longint release_edge_ps = 0;                 // hclk edge just before hresetn rises
+  longint quiet_end_ps = 0;                    // last hclk edge on which no transfer may start
+  int     first_captures = 0;
+  int     second_captures = 0;
+  int     wrong_sets = 0;
+  int     early_starts = 0;
+
+  always @(posedge clk) begin
+    if (fabric_watching && rst_sync_n === 1'b1 && cfg_capture !== 1'b0) begin
+      if ({cmd_start, cmd_stop, cmd_clear} === START) begin
+        first_captures++;
+        if (captured_set !== HELD_SET) wrong_sets++;
+      end else if ({cmd_start, cmd_stop, cmd_clear} === STOP) begin
+        second_captures++;
+        if (captured_set !== SECOND_SET) wrong_sets++;
+      end else begin
+        wrong_sets++;
+      end
+    end
+  end
+
+  always @(posedge request_sent) begin
+    if (fabric_watching && now_ps() > release_edge_ps && now_ps() <= quiet_end_ps) early_starts++;
+  end
+
   // COPY MONITOR
   // A copy is judged at the falling hclk edge after it, from the word taken and
   // the last payload change at or before the copying edge. A change on that very
@@ -584,6 +664,77 @@ module reset_pulse_tb;
     if (hung) reset_both();
   endtask
 
+  // The first hclk rise at or after time_ps
+  function automatic longint hclk_rise_ps(input longint time_ps);
+    return HCLK_PS / 2 + (time_ps - HCLK_PS / 2 + HCLK_PS - 1) / HCLK_PS * HCLK_PS;
+  endfunction
+
+  // ONE FABRIC CASE
+  // A START goes out start_edge hclk edges after a common edge, so the five edges of the
+  // common period meet clk at five phases 1.25 ns apart. hresetn falls offset_ns later and
+  // rises just after the first hclk edge at least cycles periods after its fall. A STOP
+  // with the second set is written in the next cycle and held until the slave sends it.
+  task automatic run_fabric_case(input int start_edge, input real offset_ns, input int cycles, output bit took,
+                                 output bit first_twice, output bit second_missed, output bit second_twice,
+                                 output bit wrong_set, output bit early, output bit dropped, output bit hung);
+    int waited;
+
+    first_captures = 0;
+    second_captures = 0;
+    wrong_sets = 0;
+    early_starts = 0;
+    early_drops = 0;
+    release_edge_ps = NEVER_PS;
+    quiet_end_ps = 0;
+    wait_common_edge();
+    repeat (start_edge) @(negedge hclk);
+    fabric_watching = 1'b1;
+    watching = 1'b1;
+    command_valid = 1'b1;
+    payload_next = {START, HELD_SET};
+    @(posedge hclk);
+
+    fork
+      begin
+        @(negedge hclk);
+        command_valid = 1'b0;
+        payload_next = {NO_COMMAND, HELD_SET};
+      end
+      begin
+        if (offset_ns > 0.0) #(offset_ns);
+        hresetn = 1'b0;
+        release_edge_ps = hclk_rise_ps(now_ps() + cycles * HCLK_PS);
+        quiet_end_ps = release_edge_ps + 4 * HCLK_PS;
+        #(real'(release_edge_ps - now_ps()) / 1000.0 + RELEASE_NS);
+        hresetn = 1'b1;
+      end
+    join
+
+    // second command
+    command_valid = 1'b1;
+    payload_next = {STOP, SECOND_SET};
+    waited = 0;
+    while (request_sent !== 1'b1 && waited < SETTLE_LIMIT) begin
+      @(negedge hclk);
+      waited++;
+    end
+    command_valid = 1'b0;
+    payload_next = {NO_COMMAND, SECOND_SET};
+
+    wait_settled(hung);
+    hung |= waited == SETTLE_LIMIT;
+    fabric_watching = 1'b0;
+    watching = 1'b0;
+    took = first_captures != 0;
+    first_twice = first_captures > 1;
+    second_missed = second_captures == 0;
+    second_twice = second_captures > 1;
+    wrong_set = wrong_sets != 0;
+    early = early_starts != 0;
+    dropped = early_drops != 0;
+    if (hung) reset_both();
+  endtask
+
   // ONE STATUS CASE
   // The timeout is a module variable, since a forked process in Verilator
   // may not write a task's output after a delay.
@@ -673,7 +824,7 @@ module reset_pulse_tb;
   endtask
 
   // SWEEP
-  // +part=link, +part=status or +part=bypass runs one part alone.
+  // +part=link, +part=fabric, +part=status or +part=bypass runs one part alone.
   initial begin
     int  failed_settings;
     int  took_count;
@@ -692,9 +843,20 @@ module reset_pulse_tb;
     bit  hung;
     bit  dropped;
     int  dropped_count;
+    bit  first_twice;
+    bit  second_missed;
+    bit  second_twice;
+    bit  wrong_set;
+    bit  early;
+    int  first_twice_count;
+    int  second_missed_count;
+    int  second_twice_count;
+    int  wrong_set_count;
+    int  early_count;
     string part;
 
     if (!$value$plusargs("part=%s", part)) part = "all";
+    choose_phases();
     failed_settings = 0;
     #50;
     hresetn = 1'b1;
@@ -713,8 +875,8 @@ module reset_pulse_tb;
     end
 
     // configuration transfer
-    for (int phase = 0; phase < PHASES && (part == "all" || part == "link"); phase++) begin
-      set_phase(phase_ns[phase]);
+    for (int phase = 0; phase < link_phase_ns.size() && (part == "all" || part == "link"); phase++) begin
+      set_phase(link_phase_ns[phase]);
       for (int setting = 0; setting < LINK_SETTINGS; setting++) begin
         set_link_delays(request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
                         wanted_delay_ns[setting], payload_delay_ns[setting]);
@@ -730,8 +892,8 @@ module reset_pulse_tb;
             doubled_count += doubled;
             dropped_count += dropped;
           end
-          $display("phase %.1f ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
-                   phase_ns[phase], request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
+          $display("phase %s ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
+                   phase_text(link_phase_ns[phase]), request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
                    wanted_delay_ns[setting], payload_delay_ns[setting], pulse_ns[pulse],
                    took_count, OFFSETS, missed_count, doubled_count, dropped_count);
           if (took_count != 0 || missed_count != 0 || dropped_count != 0) failed_settings++;
@@ -747,14 +909,56 @@ module reset_pulse_tb;
             doubled_count += doubled;
             dropped_count += dropped;
           end
-          $display("late phase %.1f ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
-                   phase_ns[phase], request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
+          $display("late phase %s ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns pulse %.1f ns: %0d of %0d took the command, %0d without reload, %0d captured twice, %0d dropped before their acknowledge",
+                   phase_text(link_phase_ns[phase]), request_delay_ns[setting], acknowledge_delay_ns[setting], ready_delay_ns[setting],
                    wanted_delay_ns[setting], payload_delay_ns[setting], pulse_ns[pulse],
                    took_count, LATE_LEADS, missed_count, doubled_count, dropped_count);
           if (missed_count != 0 || dropped_count != 0) failed_settings++;
         end
       end
     end
+
+    // fabric reset alone
+    for (int phase = 0; phase < link_phase_ns.size() && (part == "all" || part == "fabric"); phase++) begin
+      set_phase(link_phase_ns[phase]);
+      for (int setting = 0; setting < FABRIC_SETTINGS; setting++) begin
+        set_link_delays(fabric_request_delay_ns[setting], fabric_acknowledge_delay_ns[setting],
+                        fabric_ready_delay_ns[setting], fabric_wanted_delay_ns[setting], fabric_payload_delay_ns[setting]);
+        for (int length = 0; length < FABRIC_LENGTHS; length++) begin
+          took_count = 0;
+          first_twice_count = 0;
+          second_missed_count = 0;
+          second_twice_count = 0;
+          wrong_set_count = 0;
+          early_count = 0;
+          dropped_count = 0;
+          hung_count = 0;
+          for (int start_edge = 0; start_edge < START_EDGES; start_edge++) begin
+            for (int offset = 0; offset < FABRIC_OFFSETS; offset++) begin
+              run_fabric_case(start_edge, offset * OFFSET_STEP_NS, fabric_cycles[length], took, first_twice,
+                              second_missed, second_twice, wrong_set, early, dropped, hung);
+              took_count += took;
+              first_twice_count += first_twice;
+              second_missed_count += second_missed;
+              second_twice_count += second_twice;
+              wrong_set_count += wrong_set;
+              early_count += early;
+              dropped_count += dropped;
+              hung_count += hung;
+            end
+          end
+          $display("fabric phase %s ns delay request %.2f acknowledge %.2f ready %.2f wanted %.2f payload %.2f ns hresetn %0d cycles: %0d of %0d took the first command, %0d took it twice, %0d without the second, %0d took the second twice, %0d wrong sets, %0d started early, %0d dropped before their acknowledge%s",
+                   phase_text(link_phase_ns[phase]), fabric_request_delay_ns[setting], fabric_acknowledge_delay_ns[setting],
+                   fabric_ready_delay_ns[setting], fabric_wanted_delay_ns[setting], fabric_payload_delay_ns[setting],
+                   fabric_cycles[length], took_count, START_EDGES * FABRIC_OFFSETS, first_twice_count, second_missed_count,
+                   second_twice_count, wrong_set_count, early_count, dropped_count,
+                   hung_count == 0 ? "" : $sformatf(", %0d hung", hung_count));
+          if (first_twice_count != 0 || second_missed_count != 0 || second_twice_count != 0 || wrong_set_count != 0
+              || early_count != 0 || dropped_count != 0 || hung_count != 0) failed_settings++;
+        end
+      end
+    end
+    payload_next = {NO_COMMAND, HELD_SET};
 
     // status handshake
     status_watching = 1'b1;
@@ -806,8 +1010,13 @@ module reset_pulse_tb;
 
   // WATCHDOG
   initial begin
-    #(WATCHDOG_NS);
-    $display("RESET PULSE FAIL the sweep did not finish in %.0f ns", WATCHDOG_NS);
+    string phases;
+    real   limit_ns;
+
+    limit_ns = 2.0 * (PHASES * (LINK_PHASE_NS + STATUS_PHASE_NS));
+    if ($value$plusargs("phases=%s", phases) && phases == "fine") limit_ns += 2.0 * FINE_PHASES * LINK_PHASE_NS;
+    #(limit_ns);
+    $display("RESET PULSE FAIL the sweep did not finish in %.0f ns", limit_ns);
     $fatal(1, "watchdog");
   end
 

@@ -17,6 +17,10 @@ scratch=${RESET_PULSE_SCRATCH:-build/reset_pulse}
 hook=${SIMULATOR_HOOK:-tools/simulate.sh}
 list=$scratch/reset_pulse.f
 time_limit=900
+# The fine phase sweep runs the link and fabric parts at eight times as many phases.
+for argument in "$@"; do
+    [ "$argument" = "+phases=fine" ] && time_limit=7200
+done
 mkdir -p "$scratch/logs"
 printf '%s\n' "-y $rtl" "+libext+.sv" tests/reset_pulse/reset_pulse_tb.sv > "$list"
 passed=0
@@ -38,7 +42,7 @@ report() {
     local simulator=$1
     local log=$2
     local status=$3
-    grep -e "^phase " -e "^late phase " -e "^status phase " -e "^scan bypass" -e "^RESET PULSE" -e "STARTs did not" -e "came out at" "$log" | sed "s/^/$simulator: /"
+    grep -e "^phase " -e "^late phase " -e "^fabric phase " -e "^status phase " -e "^scan bypass" -e "^RESET PULSE" -e "STARTs did not" -e "came out at" "$log" | sed "s/^/$simulator: /"
     if [ "$status" -eq 0 ] && grep -qx "RESET PULSE PASS" "$log" \
         && ! grep -q -e "RESET PULSE FAIL" -e "^%Error" -e "^%Fatal" "$log"; then
         passed=$((passed + 1))
