@@ -269,9 +269,10 @@ earlier. The engine's logic leaves reset on the third ``clk`` edge after
 The status margin must also cover the time from the fall of ``rst_n`` at the
 reset synchronizer to the fall of the sender's request, 3.7 ns at the slow
 corner in the top's layout (the synchronizer's clear to output and the reset
-net, run reset-pulse-2), so 8.5 ns remain. The other two margins count from
-events that no reset net delays, and need to cover only a flop's setup and
-clock to output.
+net, run reset-pulse-2), so 8.5 ns remain. The recovery check holds the same
+net's delay under one ``clk`` period, so some margin remains on any layout
+that meets timing. The other two margins count from events that no reset net
+delays, and need to cover only a flop's setup and clock to output.
 
 Resets
 ^^^^^^

@@ -177,6 +177,10 @@ reset-pulse-2   top     61b261a  reset-pulse bench     \-        \-       \-    
                                  link: 106 settings
                                  fail before, none
                                  after
+signoff-10      both    61b261a  SIGNOFF PASS, PASS    +0.574    0        +0.055    0           0     429,554
+                                 with --record; own    +0.798             +0.060                      345,436
+                                 checks 1 of 14
+                                 failed (rc-compare)
 =============== ======= ======== ===================== ========= ======== ========= ========== ===== ==============
 
 Records
@@ -231,3 +235,4 @@ Records
 - `Reset pulse 1 <reset-pulse-1.rst>`_
 - `Sign-off 9 <signoff-9.rst>`_
 - `Reset pulse 2 <reset-pulse-2.rst>`_
+- `Sign-off 10 <signoff-10.rst>`_

@@ -33,6 +33,13 @@ The bench
   half is not the inverse of its low half, and out of phase when it comes less than 6.25 ns
   after a payload change in the 2 us after the engine's release. A 4 us stretch without a
   reset is judged the same way in each setting.
+- Fabric reset. ``hresetn`` falls 0 to 80 ns after a START leaves the slave, from each of
+  the five ``hclk`` edges of the 50 ns common period, and stays low for one or three ``hclk``
+  cycles with its release just after an ``hclk`` edge. A STOP with the inverse set is written
+  in the first cycle after the release. Six wire settings, from all 0 to all at 6.25 ns. Each
+  case fails on the first command taken twice, the second lost or taken twice, a capture
+  with the wrong set, a request raised in the 4 cycles after the release, or a request
+  dropped before its acknowledge (commit 55db552).
 - Scan bypass. A ``reset_sync`` with ``test_mode`` high must follow its pin at once.
 
 Wire delays now fork a process for each change. The two-state simulator reads the value of a
@@ -124,33 +131,43 @@ settings the engine captures the held set twice, as in run reset-pulse-1, both t
 command. Up to 128 of the 400 late cases at a setting take the START, which Interface and
 behaviour allows for a command written after ``rst_n`` falls.
 
-``make reset-pulse-fault`` puts five faults into copies of the RTL and runs the part of the
+The fabric part passes too, at commit 55db552: 3,816 to 3,856 of 4,005 cases per line take
+the first command, which ``hresetn`` may cut short, and none takes a command twice, loses the
+second, captures a wrong set, starts early or drops a request before its acknowledge. The
+whole bench takes about 3 minutes in the two-state simulator and 40 s in the four-state one.
+
+``make reset-pulse-fault`` puts six faults into copies of the RTL and runs the part of the
 bench that covers each, side by side, in about 3 minutes. Each fails in both simulators:
 
-============== =============================================== ========================================
-Fault          Change                                          First line it fails with (two-state)
-============== =============================================== ========================================
-stale_request  capture a request that was high at the release  300 of 300 took the command (1 ns, no
-                                                               delay)
-early_arming   count a low request from the first edge out of  53 of 300 took the command (1 ns, request
-               reset                                           6.25 ns)
-short_settle   the slave waits 2 ``hclk`` cycles               3 dropped before their acknowledge (late
-                                                               cases, request 6.25 ns)
-status_reset   release 2.1's status sender                     110 of 1001 mixed copies (1 ns, spread
-                                                               2 ns)
-bypass_stuck   ``test_mode`` holds the engine in reset         scan bypass: 6 faults
-============== =============================================== ========================================
+======================= ========================================= ======================================
+Fault                   Change                                    First line it fails with (two-state)
+======================= ========================================= ======================================
+stale_request           capture a request that was high at the    300 of 300 took the command (1 ns, no
+                        release                                   delay)
+early_arming            count a low request from the first edge   53 of 300 took the command (1 ns,
+                        out of reset                              request 6.25 ns)
+short_settle            the slave waits 2 ``hclk`` cycles         3 dropped before their acknowledge
+                                                                  (late cases, request 6.25 ns)
+fabric_one_cycle_settle the slave waits 1 ``hclk`` cycle          129 dropped before their acknowledge
+                                                                  (``hresetn`` 1 cycle, request 6.25 ns)
+status_reset            the reset clears the acknowledge          110 of 1001 mixed copies (1 ns,
+                        synchronizer, and loads go on in reset    spread 2 ns)
+bypass_stuck            ``test_mode`` holds the engine in reset   scan bypass: 6 faults
+======================= ========================================= ======================================
 
 Notes
 -----
 
 - The slave's wait of 4 cycles rests on the derivation. With 3, as before, the bench shows no
-  failure: the case needs a command sent in the last ``hclk`` cycle before the slave sees a
-  short engine reset, and an acknowledge pulse that straddles a later ``hclk`` edge, which the
-  bench's three phases do not produce. With 2 it fails, which is the planted fault.
-- The bench never pulses ``hresetn`` alone, so the slave's wait after ``hresetn`` is covered by
-  the derivation only (15 ns of margin less the ``hresetn`` net, 1.6 ns to the slave's request
-  flop in this layout).
+  lost or dropped transfer, also with ``+phases=fine`` (25 ``clk`` phases 0.25 ns apart in
+  the link and fabric parts) and in a trial copy with 125 phases. The derivation's case needs
+  a command sent in the last ``hclk`` cycle before the slave sees a short engine reset, and
+  an acknowledge that the slave samples after its wait. In the bench each wire has one delay
+  for both edges, so the stale acknowledge is one ``clk`` period wide and falls between
+  ``hclk`` samples. With 3 cycles the fabric part fails only on its start rule; with 2 after
+  an engine reset and 1 after ``hresetn`` it drops requests, which are the planted faults.
+- The slave's wait after ``hresetn`` has 15 ns of margin less the ``hresetn`` net, 1.6 ns to
+  the slave's request flop in this layout.
 - In the status part the bit delays rise with the bit index, so a copy torn between bits j and
   j + 32 in the same way would pass the check. The ready wire is never delayed alone there.
 - The configuration part's offsets end at 29.9 ns after the START, while a START delayed
